@@ -48,10 +48,6 @@ module msu_spill_describe #(
   reg  [1:0]  head_entry;
   reg  [12:0] colors_before;
 
-  integer b;
-  integer e;
-  integer state_entry;
-  integer finish_index;
 
   function [1:0] next_entry;
     input [1:0] current;
@@ -76,7 +72,8 @@ module msu_spill_describe #(
   wire finish = (entry_state[2*finish_entry +: 2] == ARRIVED);
   reg  [5:0] count_sum;
 
-  always @(*) begin
+  always @(*) begin : count_total
+    integer b;
     count_sum = 6'd0;
     for (b = 0; b < 16; b = b + 1) begin
       count_sum = count_sum + {4'd0, finish_data[10*b +: 2]};
@@ -85,7 +82,8 @@ module msu_spill_describe #(
 
   wire [12:0] colors_after = colors_before + 13'd16 + {7'd0, count_sum};
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : entry_states
+    integer state_entry;
     if (reset || start) begin
       entry_state <= 6'd0;
       issue_group <= reset ? 7'd64 : 7'd0;
@@ -150,7 +148,9 @@ module msu_spill_describe #(
   end
 
   // entry contents: count and sample indices of each pixel, bank order
-  always @(posedge clk) begin
+  always @(posedge clk) begin : entry_contents
+    integer e;
+    integer b;
     for (e = 0; e < 3; e = e + 1) begin
       for (b = 0; b < 16; b = b + 1) begin
         if (arrive && arrive_entry == e && ((P == 16) || (b / 8) == arrive_bank_half)) begin
@@ -160,7 +160,8 @@ module msu_spill_describe #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : entry_positions
+    integer finish_index;
     for (finish_index = 0; finish_index < 3; finish_index = finish_index + 1) begin
       if (finish && finish_entry == finish_index) begin
         entry_first_beat[10*finish_index +: 10] <= {4'd0, finish_group} + {1'b0, colors_before[12:3]};
@@ -184,7 +185,8 @@ module msu_spill_describe #(
   // joins the rotation because flipping bit 3 of a pixel index is a rotation by eight pixels
   reg  [159:0] swapped;
 
-  always @(*) begin
+  always @(*) begin : bank_swap
+    integer b;
     for (b = 0; b < 16; b = b + 1) begin
       swapped[10*b +: 10] = head_y[0] ? head_data[10*(b ^ 4) +: 10] : head_data[10*b +: 10];
     end

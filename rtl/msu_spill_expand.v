@@ -41,9 +41,6 @@ module msu_spill_expand #(
   reg  [3:0]     stage_beat;
   reg            stage_next_group;
 
-  integer m;
-  integer p;
-
   // next half group in pixel order
   wire [5:0] load_group = loaded[6:1];
   wire       load_half = loaded[0];
@@ -75,7 +72,8 @@ module msu_spill_expand #(
   reg  [3:0]     cursor_next;
   reg  [1:0]     skip_next;
 
-  always @(*) begin
+  always @(*) begin : window_sums
+    integer m;
     for (m = 0; m < 8; m = m + 1) begin
       if (younger_valid || (cursor + m < 8)) begin
         amount[m] = {1'b0, window_4[13*m +: 2]} + 3'd1;
@@ -101,10 +99,28 @@ module msu_spill_expand #(
     cursor_next = {1'b0, cursor} + consumed;
   end
 
+  // Colors from each position of the older half group to its end. The
+  // window moves on once the rest of the older half fits in this octet,
+  // which is the same as cursor_next reaching 8, but comes from the
+  // registers without the window's shifts and prefix sums.
+  reg  [5:0]     older_rest [0:7];
+  reg  [7:0]     older_fits;
+
+  always @(*) begin : rest_sums
+    integer j;
+    older_rest[7] = {4'd0, older_pixels[13*7 +: 2]} + 6'd1;
+    for (j = 6; j >= 0; j = j - 1) begin
+      older_rest[j] = older_rest[j+1] + {4'd0, older_pixels[13*j +: 2]} + 6'd1;
+    end
+    for (j = 0; j < 8; j = j + 1) begin
+      older_fits[j] = older_rest[j] <= 6'd8 + {4'd0, skip};
+    end
+  end
+
   wire at_end = loaded[7];
   wire stage_free = !stage_valid || row_ready;
   wire run = older_valid && (younger_valid || at_end) && stage_free;
-  wire shift = run && cursor_next[3];
+  wire shift = run && older_fits[cursor];
 
   // half group registers
   wire older_after = shift ? younger_valid : older_valid;
@@ -162,7 +178,8 @@ module msu_spill_expand #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : stage_registers
+    integer m;
     if (run) begin
       for (m = 0; m < 8; m = m + 1) begin
         stage_base[11*m +: 11] <= window_4[13*m+2 +: 11];
@@ -182,7 +199,9 @@ module msu_spill_expand #(
   reg  [1:0]  sample;
   reg  [10:0] slot;
 
-  always @(*) begin
+  always @(*) begin : word_slots
+    integer m;
+    integer p;
     for (p = 0; p < 8; p = p + 1) begin
       base = stage_base[10:0];
       first = 4'd0 - {2'd0, stage_skip};

@@ -38,8 +38,6 @@ module msu_spill_pack (
   reg           out_valid;
   reg  [255:0]  out_data;
 
-  integer p;
-  integer r;
 
   // one crossbar per row parity
   wire [255:0] routed_even;
@@ -70,7 +68,8 @@ module msu_spill_pack (
   reg  [7:0] zero_position;
   reg  [7:0] incoming;
 
-  always @(*) begin
+  always @(*) begin : position_kinds
+    integer p;
     for (p = 0; p < 8; p = p + 1) begin
       describe_position[p] = (first_describe && p >= describe_offset) || (second_describe && p < describe_offset);
       zero_position[p] = last && (fragments[2:0] != 3'd0) && (p >= fragments[2:0]);
@@ -100,7 +99,9 @@ module msu_spill_pack (
   always @(posedge clk) begin
     if (reset || start) begin
       written <= 64'd0;
-    end else begin
+    end else begin : written_flags
+      integer r;
+      integer p;
       for (r = 0; r < 8; r = r + 1) begin
         for (p = 0; p < 8; p = p + 1) begin
           if (pop && head_row == r) begin
@@ -119,7 +120,8 @@ module msu_spill_pack (
   reg  [255:0] merged;
   wire [255:0] routed_head = head_row[0] ? routed_odd : routed_even;
 
-  always @(*) begin
+  always @(*) begin : word_merge
+    integer p;
     for (p = 0; p < 8; p = p + 1) begin
       if (fixed_position[p]) begin
         merged[32*p +: 32] = describe_words[32*p +: 32] & {32{describe_position[p]}};
