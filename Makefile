@@ -97,8 +97,8 @@ $(eval $(call openroad_stage,4_place,$(FLOW_BUILD)/3_pdn.odb,place,\
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp
 
-# Stages after placement
--include flow/backend.mk
+# Stages after placement, the hand-off views and the IR feed points
+include flow/backend.mk flow/views.mk flow/bumps.mk
 
 # Checks of our own: the floorplan rules on the floorplan (utilization is
 # judged there, before timing repair), placement rules and the SLVT share on
@@ -125,9 +125,25 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-ci:
 	signoff run signoff/realgar_msu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
-# Every stage to GDS, then the full sign-off run
+# Own checks of the final database and views: the scan flush through every
+# chain, the IR feed points, the abstract, the floorplan rules and the
+# SLVT share, each also shown to fail on a planted fault
+include checks/scan_flush.mk
+FINAL_DB = $(FLOW_BUILD)/6_final.odb
+
+.PHONY: check-final check-faults
+check-final: final views
+	ODB=$(FINAL_DB) UTIL_MAX=100 $(CHECK) checks/floorplan.tcl
+	ODB=$(FINAL_DB) $(CHECK) checks/vt_share.tcl
+	$(MAKE) --no-print-directory check-scan-flush check-ir-sources check-lef-abstract
+
+check-faults: final views
+	$(MAKE) --no-print-directory check-scan-flush-faults check-ir-sources-fault check-lef-abstract-fault
+
+# Every stage to GDS, the views and our own checks, then the full sign-off
+# run
 .PHONY: signoff
-signoff: final
+signoff: check-final check-faults
 	signoff run signoff/realgar_msu.toml
 
 # Continuous integration: the model, the bench through sign-off, and the

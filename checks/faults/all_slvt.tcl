@@ -1,6 +1,10 @@
-# Deliberate test fault: swaps every LVT and RVT cell of the placed database to its SLVT
+# Deliberate test fault: swaps every LVT and RVT cell of the database (env ODB, default the final one) to its SLVT
 # twin, so that checks/vt_share.tcl must fail on it.
-read_db build/flow/4_place.odb
+set odb_file build/flow/6_final.odb
+if {[info exists ::env(ODB)]} {
+  set odb_file $::env(ODB)
+}
+read_db $odb_file
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
@@ -11,4 +15,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-write_db build/flow/4_place.odb
+write_db $odb_file
