@@ -15,7 +15,8 @@ final_timing = for sdc in $(MODE_SDCS); do for corner in slow fast; do \
     flow/final_timing.tcl; done; done
 
 $(eval $(call openroad_stage,4_1_scan,$(FLOW_BUILD)/4_place.odb,scan))
-$(eval $(call openroad_stage,4_2_cts,$(FLOW_BUILD)/4_1_scan.odb,cts,flow/corners.tcl))
+$(eval $(call openroad_stage,4_2_cts_tree,$(FLOW_BUILD)/4_1_scan.odb,cts,flow/corners.tcl flow/clock_report.tcl))
+$(eval $(call openroad_stage,4_2_cts,$(FLOW_BUILD)/4_2_cts_tree.odb,cts_repair,flow/corners.tcl flow/clock_report.tcl))
 $(eval $(call openroad_stage,5_route,$(FLOW_BUILD)/4_2_cts.odb,route,flow/corners.tcl))
 $(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_route.odb,finish,\
   flow/corners.tcl flow/final_timing.tcl,$(call final_timing)))

@@ -28,6 +28,9 @@ export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
 
+# The L2 spill port's output register, which loads on l2_spill_ready
+export CLOCK_GATE_EXCLUDE = u_spill.u_pack.l2_spill_data*
+
 # Kit SRAMs: 16 pointer banks and 8 color banks
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x21.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef

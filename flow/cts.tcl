@@ -1,7 +1,8 @@
-# Clock trees for clk and rclk, the SRAMs' clock taps, then setup and hold
-# repair at the slow and the fast corner.
+# Clock trees for clk and rclk, the clock gates and the SRAMs' clock taps.
+# Setup and hold repair follow in a session of their own (cts_repair.tcl).
 
 source flow/corners.tcl
+source flow/clock_report.tcl
 read_stage_db 4_1_scan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,12 +43,13 @@ foreach inst $open_gates {
 }
 
 # Clock gates split by location
-# A gate with a large tree below it must be clocked early, by the depth of
-# that tree, and its enable, launched from registers at the end of the
-# tree, loses as much. Gates of more than 40 registers are split in halves
-# across the longer side of their registers' spread until each part has 40
-# or fewer, and each part gets a gate of its own beside it.
-set gate_size 40
+# A gate drives its registers directly, with no tree below it, so that it
+# is clocked only its own delay ahead of them, and its enable, launched
+# from registers at the end of the tree, loses no more than that. Gates of
+# more than 16 registers are split in halves across the longer side of
+# their registers' spread until each part has 16 or fewer, and each part
+# gets a gate of its own beside it.
+set gate_size 16
 proc split_by_location { iterms size } {
   if { [llength $iterms] <= $size } {
     return [list $iterms]
@@ -127,7 +129,26 @@ foreach gate $clock_gates {
     incr index
   }
 }
+
+# Gate sizes by load, then buffers on the enables, which now reach
+# several gates
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set loads [expr { [llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1 }]
+  if { $loads <= 8 } {
+    set gate_master ICGx2_ASAP7_75t_R
+  } elseif { $loads <= 12 } {
+    set gate_master ICGx3_ASAP7_75t_R
+  } else {
+    set gate_master ICGx4_ASAP7_75t_R
+  }
+  $inst swapMaster [[ord::get_db] findMaster $gate_master]
+}
 global_connect
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # SRAM clock pins
@@ -143,8 +164,14 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
+# Only the two clock ports are roots, so the gated nets get no tree. The
+# builder puts the gates on a tree of their own beside the registers', and
+# clusters them like macros, by default four to a buffer over up to 84 um,
+# which put gates of one path up to 55 ps apart (run r07). Smaller
+# clusters keep them closer.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -clk_nets {clk rclk} \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 20
 
 # The trees are matched on the latency inside the block. The parent's
 # divider lag of rclk is left out until the constraints are read again.
@@ -159,17 +186,6 @@ proc place_at { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
-# rclk matched to clk
-# A chain of buffers at the rclk pin delays the whole rclk tree. Buffers go
-# in while the gap in mean latency at the slow corner is over half a
-# buffer's delay.
-proc mean_latency { clock_pins } {
-  set sum 0.0
-  foreach pin $clock_pins {
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-  }
-  return [expr { $sum / [llength $clock_pins] }]
-}
 set clock_pins [dict create clk {} rclk {}]
 foreach pin [sta::all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
@@ -177,6 +193,139 @@ foreach pin [sta::all_registers -clock_pins] {
     dict lappend clock_pins [get_full_name $clocks] $pin
   }
 }
+
+# Centre of a box in um
+proc centre { box } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+
+# Gate tree matched to the register tree
+# The builder balances the gates' tree on its own, and it comes out early.
+# A chain of buffers ahead of its root delays it until the gated registers
+# are clocked with the ungated ones, on the mean at the slow corner.
+proc gate_tree_root { clock } {
+  set block [ord::get_db_block]
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set inst [$iterm getInst]
+    set queue [list [[$inst findITerm Y] getNet]]
+    while { [llength $queue] > 0 } {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      # The builder's dummy loads drive nothing
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set master [[[$load getInst] getMaster] getName]
+        if { [string match ICG* $master] && [[$load getMTerm] getName] == "CLK" } {
+          return $iterm
+        }
+        if { [string match BUF* $master] && [$load isInputSignal] } {
+          lappend queue [[[$load getInst] findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return ""
+}
+set gate_stages [dict create]
+foreach clock {clk rclk} {
+  set root [gate_tree_root $clock]
+  dict set gate_stages $clock 0
+  if { $root == "" } {
+    continue
+  }
+  set root_pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
+  set ungated [clock_registers $clock 0]
+  set gated [clock_registers $clock 1]
+  set stage_delay 15.0
+  set gap [expr { [mean_latency $ungated] - [mean_latency $gated] }]
+  lassign [centre [[$root getInst] getBBox]] chain_x chain_y
+  while { $gap > $stage_delay / 2 && [dict get $gate_stages $clock] < 30 } {
+    set stage [dict get $gate_stages $clock]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root_pin \
+      -location [list $chain_x $chain_y] -buffer_name ${clock}_gate_delay_$stage \
+      -net_name ${clock}_gate_delayed_$stage
+    dict incr gate_stages $clock
+    estimate_parasitics -placement
+    set new_gap [expr { [mean_latency $ungated] - [mean_latency $gated] }]
+    set stage_delay [expr { max($gap - $new_gap, 5.0) }]
+    set gap $new_gap
+  }
+  puts "$clock gate tree: [dict get $gate_stages $clock] delay buffers, gap [format %.1f $gap] ps"
+}
+
+# Gate groups matched to their clock's registers
+# The builder balances the gates' tree coarsely, and a gate's registers
+# came out up to 85 ps ahead of the other registers (run r08), which cost
+# the gate's enable as much. Buffers ahead of such a gate's clock pin delay
+# the gate and its registers to the clock's mean. Two rounds: the first
+# takes 18 ps a buffer, the second the delay that the first measured.
+proc iterm_pin { iterm } {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc gated_mean { gate } {
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set sum [expr { $sum + [get_property [iterm_pin $iterm] arrival_max_rise] }]
+      incr count
+    }
+  }
+  return [expr { $sum / $count }]
+}
+set gate_insts {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gate_insts $inst
+  }
+}
+set stage_delay 18.0
+set gate_buffers 0
+for { set round 0 } { $round < 2 } { incr round } {
+  set clock_means [dict create]
+  foreach clock {clk rclk} {
+    dict set clock_means $clock [mean_latency [concat [clock_registers $clock 0] [clock_registers $clock 1]]]
+  }
+  set delayed {}
+  foreach gate $gate_insts {
+    set clock [get_full_name [get_property [iterm_pin [$gate findITerm CLK]] clocks]]
+    set before [gated_mean $gate]
+    set stages [expr { int(round(([dict get $clock_means $clock] - $before) / $stage_delay)) }]
+    if { $stages < 1 } {
+      continue
+    }
+    lassign [centre [$gate getBBox]] gate_x gate_y
+    set clock_pin [iterm_pin [$gate findITerm CLK]]
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin \
+        -location [list $gate_x $gate_y] -buffer_name [$gate getName]_clock_delay_${round}_$stage \
+        -net_name [$gate getName]_clock_delayed_${round}_$stage
+      incr gate_buffers
+    }
+    lappend delayed [list $gate $before $stages]
+  }
+  estimate_parasitics -placement
+  set added 0.0
+  set count 0
+  foreach entry $delayed {
+    lassign $entry gate before stages
+    set added [expr { $added + ([gated_mean $gate] - $before) / $stages }]
+    incr count
+  }
+  if { $count > 0 } {
+    set stage_delay [expr { max($added / $count, 5.0) }]
+  }
+  puts "gate groups, round $round: [llength $delayed] delayed, [format %.1f $stage_delay] ps a buffer"
+}
+
+# rclk matched to clk
+# A chain of buffers at the rclk pin delays the whole rclk tree. Buffers go
+# in while the gap in mean latency at the slow corner is over half a
+# buffer's delay.
 set clk_latency [mean_latency [dict get $clock_pins clk]]
 set pin_box [[$block findBTerm rclk] getBBox]
 set chain_x [expr { double([$pin_box xMax]) / $dbu + 2.0 }]
@@ -222,28 +371,6 @@ while { [llength $queue] > 0 } {
       }
     }
   }
-}
-
-proc pin_arrival { inst pin } {
-  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
-}
-
-proc centre { box } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
-}
-
-# Mean clock arrival at the slow corner over a collar's registers
-proc collar_arrival { collar } {
-  set sum 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string first "$collar." [$inst getName]] == 0 && [string match SDFH* [[$inst getMaster] getName]] } {
-      set sum [expr { $sum + [pin_arrival $inst CLK] }]
-      incr count
-    }
-  }
-  return [expr { $sum / $count }]
 }
 
 # The mean arrival at each collar's registers, and a buffer beside each
@@ -303,63 +430,16 @@ for { set round 0 } { $round < 2 } { incr round } {
   }
 }
 
-# Timing with the built trees
-# The port budgets now count from the registers' mean clock arrival, so the
-# constraints are read again, with scan_en free as before.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Worst slack of one corner, in ps
-proc corner_slack { corner min_max } {
-  return [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]]
-}
-set before "after the trees: setup [corner_slack slow max] (slow), hold [corner_slack slow min] (slow), [corner_slack fast min] (fast)"
-puts $before
-
-# Setup, then hold, at both corners. Setup repair takes the worst fifth of
-# the failing endpoints: all of them took over 15 minutes here, and the
-# repair at global routing goes on from there. The hold margin covers the
-# gap between this estimate and extracted parasitics.
-repair_timing -setup -setup_margin 10 -repair_tns 20
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Report
-set report [open $reports/cts.txt w]
-puts $report "Clock trees (ps, mean over the registers' clock pins with the SDC's source latency)"
-foreach clock {clk rclk} {
-  foreach corner {slow fast} {
-    puts $report [format "  %-4s %-4s mean arrival %6.1f" $clock $corner [mean_clock_arrival $clock $corner]]
-  }
-}
+# Tree report
+# The structure that this stage built, read by the repair stage's report
+set report [open $reports/cts_tree.txt w]
 puts $report "open clock gates removed   [llength $open_gates]"
-puts $report "clock gates split         $gates_before gates, $gates_added added"
-puts $report "rclk delay buffers         $rclk_stages"
-puts $report ""
-puts $report "SRAM clock taps (slow corner, ps): collar mean, SRAM clock pin, lead"
-foreach sram $srams {
-  regexp {^(.*)\.u_sram\.u_macro$} [$sram getName] -> collar
-  set collar_mean [collar_arrival $collar]
-  set arrival [pin_arrival $sram clk]
-  puts $report [format "  %-24s %6.1f %6.1f %6.1f" $collar $collar_mean $arrival [expr { $collar_mean - $arrival }]]
+puts $report "clock gates split          $gates_before gates, $gates_added added"
+dict for { clock stages } $gate_stages {
+  puts $report "$clock gate tree delay      $stages buffers"
 }
-puts $report ""
-puts $report $before
-puts $report "after repair:    setup [corner_slack slow max] (slow), hold [corner_slack slow min] (slow), [corner_slack fast min] (fast)"
+puts $report "gate group delay buffers   $gate_buffers"
+puts $report "rclk delay buffers         $rclk_stages"
 close $report
 
-sta::redirect_file_append $reports/cts.txt
-report_clock_skew -setup
-report_clock_skew -hold
-report_clock_latency
-report_tns -max
-report_checks -path_delay max -group_path_count 10 -format end
-sta::redirect_file_end
-puts [exec cat $reports/cts.txt]
-
-write_db $flow_build/4_2_cts.odb
+write_db $flow_build/4_2_cts_tree.odb

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_db $flow_build/6_final.odb
 read_spef $flow_build/6_final.spef
 read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 
 set report $reports/6_final_timing_${mode}_$corner.txt
 sta::redirect_file_begin $report

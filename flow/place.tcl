@@ -13,6 +13,12 @@ remove_buffers
 set_signal_layers
 global_placement -timing_driven -routability_driven -density 0.60
 
+# Port buffers
+# Every port that switches gets a buffer beside its pin, so that the parent
+# sees one small load and a known drive. The clock ports are left to the
+# trees, and the scan ports get theirs when the chains are stitched.
+buffer_ports -inputs -outputs
+
 # Synthesis ties constants to one cell each. Give every load its own tie
 # cell beside it, then repair slew, capacitance and fanout.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L

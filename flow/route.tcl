@@ -24,12 +24,17 @@ estimate_parasitics -global_routing
 set timing_lines [list [timing_line "global route"]]
 puts [lindex $timing_lines end]
 
-# Repair with the global routes' parasitics, on the worst fifth of the
-# failing endpoints as after the trees. Moved cells and new buffers are
-# routed again incrementally.
+# Repair with the global routes' parasitics. Moved cells and new buffers
+# are routed again incrementally. Setup repair runs without clock
+# reconvergence pessimism removal, which makes each move about fifty times
+# slower to time, as after the trees.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 20
+set sta_crpr_enabled 0
+report_worst_slack -max
+repair_timing -setup -setup_margin 10 -verbose
+set sta_crpr_enabled 1
+report_worst_slack -max
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
@@ -45,13 +50,13 @@ check_antennas
 set antenna_violations [ant::antenna_violation_count]
 
 # Detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 set router_violations [detailed_route_num_drvs]
 
-# Fill every gap in the rows. The fillers have no metal above the rails.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
-  DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill every gap in the rows. The fillers have no metal but the rails; the
+# decap cells have first-metal shapes, which after routing could come too
+# close to the wires' pin access, so they are left out.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 

@@ -28,6 +28,12 @@ opt -purge
 # Clock gates
 # One gate for each group of flops that shares a clock and an enable. The
 # test enable stays tied low until the scan stage connects it to scan_en.
+# Registers whose enable comes from a port's ready keep their enable as a
+# multiplexer: a gate needs its enable about 140 ps before the registers'
+# clock edge, which the port's input budget leaves no room for.
+foreach pattern $::env(CLOCK_GATE_EXCLUDE) {
+  dffunmap -ce-only c:$pattern
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
