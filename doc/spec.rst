@@ -266,6 +266,18 @@ The macro clock pins are tapped about 50 ps ahead of their collars' registers.
 The macro inputs need 50 ps of hold, and the early tap gives it to them and
 adds the same to the read path. The clock tree report states this skew.
 
+Each clock has two trees from its pin. One reaches the registers without a
+clock gate, the other reaches the clock gates, and each gate drives its own
+registers (16 at most) directly, with no buffer below it. A gate is then
+clocked only its own delay, about 50 ps at SS, ahead of its registers, and its
+enable, which comes from registers at the end of the tree, loses no more than
+that. Synthesis gives a large register group one gate, so the clock tree stage
+splits such a gate by location and puts each part beside its registers. The
+gate tree is delayed at its root where needed so that gated and ungated
+registers have the same mean insertion delay. The clock tree stage writes the
+insertion delay and spread of each kind of sink, registers, gates and macros,
+for each clock at both corners.
+
 Resets
 ------
 
@@ -336,7 +348,11 @@ Clock gating and scan
 The RTL has no clock gates. Data registers are written as groups with a common
 enable, and synthesis turns each group into an integrated clock gate from the
 library whose test enable is ``scan_en``, so clock gating covers the back-end
-stages, the engines, the collars, the queue and the register file.
+stages, the engines, the collars, the queue and the register file. The one
+exception is the L2 spill port register, whose enable comes from
+``l2_spill_ready``. A gate needs its enable about 140 ps before the edge at
+its registers (its setup and its own delay), which the port's 500 ps input
+budget does not leave, so these 256 flops keep their enable as a multiplexer.
 
 Every flop except the six reset synchronizer flops is a scan flop. The flops
 are stitched into 16 chains after placement, with lengths within one flop of
@@ -371,6 +387,12 @@ scan replacement and before timing repair, fill 52% of the L's area
 and 3,796 um\ :sup:`2` of macros) S is about 166 um. We plan for S between 160
 and 195 um. The notch holds nothing of the block on any layer: no cell, wire,
 via, pin or supply. The abstract shows the L.
+
+The RTL freeze candidate (run r09) has 8,523 um\ :sup:`2` of cells with flops
+at their scan size and 3,796 um\ :sup:`2` of macros. On the 2.16 um grid of
+the floorplan this gives S = 177.12 um, with 52.4% over the L (23,528.6
+um\ :sup:`2`) and a bounding box of 31,371.5 um\ :sup:`2`. ``OUTLINE_SIDE``
+holds S at that value for every later run.
 
 Pins
 ----
@@ -610,24 +632,25 @@ Size
 ====
 
 The plan estimated about 9,500 flops and 40,000 to 45,000 cells at ``P`` = 16
-from a count of the flops. The syntheses of the whole design (runs r03, r05
-and r06 in runs/runs.rst) counted more, so the estimate is corrected to the
-counts of run r06. Nothing was added or removed to reach a size.
+from a count of the flops. The syntheses of the whole design (runs r03 to r09
+in runs/runs.rst) counted more, so the estimate is corrected to the counts of
+run r09, the RTL freeze candidate. Nothing was added or removed to reach a
+size.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (synthesis, ``P`` = 16, run r06)
+   * - Figure (synthesis, ``P`` = 16, run r09)
      - Count
    * - Cells, with synthesis buffers
-     - 58,395
+     - 58,597
    * - Buffers among them
-     - 5,259
+     - 5,312
    * - Flops and clock gates
-     - 11,073 (164 clock gates)
+     - 11,072 (163 clock gates)
    * - Cell area
-     - about 7,545 um\ :sup:`2` (8,482 with flops at their scan size)
+     - about 7,586 um\ :sup:`2` (8,523 with flops at their scan size)
    * - Macro area
      - 3,796 um\ :sup:`2`
 

@@ -79,6 +79,46 @@ Hold, overflow and DRC counts exist only from the stages that produce them.
      - not run
      - 7,898
      - 58,395 (synthesis)
+   * - r07
+     - 92a8391, r06's placement
+     - scan and clock trees; stopped in setup repair
+     - -121.3 (propagated clocks, placement parasitics)
+     - -11,763
+     - -106.5 SS, -97.0 FF (before repair)
+     - not run
+     - not run
+     - 7,898 (placed)
+     - 59,520 (before repair)
+   * - r08
+     - 062c466
+     - placement, clock trees, global route; detailed route stopped on a deprecated option
+     - -21.0 placed; -77.6 after the trees; -96.1 at global route
+     - -399 placed; -7,112 after the trees
+     - +6.4 SS, +4.4 FF after the trees
+     - not read
+     - not run
+     - 7,931 (placed)
+     - 58,506 (synthesis)
+   * - r09
+     - 062c466 with the L2 port register ungated and port buffers
+     - global route; detailed route not finished at landing
+     - -0.2 placed; -42.7 after the trees; -60.7 at global route
+     - -0.2; -10,117 at global route
+     - +10.8 SS, +5.2 FF at global route
+     - 0
+     - about 234 (router, unfinished)
+     - 8,020 (placed)
+     - 58,597 (synthesis)
+   * - r10
+     - 062c466 with the spare register of branch spill-timing (old gather)
+     - global route
+     - +22.2 placed; -60.2 after the trees; -92.2 at global route
+     - 0 placed; -5,645 at global route
+     - +11.7 SS, -2.1 FF at global route
+     - 0
+     - not run
+     - 8,210 (placed)
+     - 59,641 (synthesis)
 
 r01: first placement of the real design
 =======================================
@@ -210,3 +250,96 @@ placed cells.
 
 r06 ran in a scratch copy of the tree with this gather; its clock trees and
 routing are still to be run, and r04's clock-gate problem applies to it too.
+
+r07: clock gates at the leaves
+==============================
+
+Two trial trees on r06's placement, without repair, set the structure. Gates
+of up to 16 registers placed beside them, with the stock tree below each
+gate, gave -294.5 ps; the same gates driving their registers directly, with
+only the clock ports as tree roots, gave -249.0 ps. In both the worst
+endpoints were gate enables whose nets now reached many gates without
+buffers. The stage then split the gates, sized them by load (ICGx2 to ICGx4),
+buffered the enables and built the trees from the two ports only. That gave
+-121.3 ps after the trees, with the worst paths in the expander (cursor to
+the half-group gates) and the gather. The builder puts the gates on a tree of
+their own, apart from the ungated registers, and clustered them four to a
+buffer over up to 84 um; a gather path was launched 55 ps after its capture
+register.
+
+.. code-block:: text
+
+   gates split          split to 16 registers, sized by load
+   gate tree vs ungated registers: gap -18.2 ps (clk), -9.9 ps (rclk), no delay needed
+   after the trees: setup -121.3 (slow), hold -106.5 (slow), -97.0 (fast)
+   _100275__part5/ENA  required 1129.9  arrival 1251.2  slack -121.3
+     (u_spill.u_expand.cursor[1] -> 23 levels -> younger half-group gate)
+
+Setup repair with propagated clocks took about 10 s for each move, as in r04.
+With clock reconvergence pessimism removal switched off for the repair, a
+move took 0.2 s and the repair reached -57 ps in two minutes on the same
+database; sign-off keeps it on. The expander's shift decision was then moved
+onto the older half's registers (commit 062c466).
+
+r08: the expander fix, and the L2 ready path
+============================================
+
+The expander change removed its paths from the worst list. Placement came out
+at -21 ps with ideal clocks, all in the gather (r06 had +6.9 ps on nearly the
+same netlist). After the trees the worst endpoints were the clock gates of
+``l2_spill_data``: ``l2_spill_ready`` arrives 500 ps into the cycle, and the
+port register's gate needs its enable about 140 ps before the clock edge at
+its registers (78.6 ps of setup and its own delay). The gate tree also put
+some gates up to 110 ps ahead of the registers' mean, so the stage now delays
+each gate whose registers are early with buffers at its clock pin (106
+buffers in r08).
+
+.. code-block:: text
+
+   l2_spill_ready (in)            arrival  924.3
+   4 levels, then 4 buffers over the south edge      1346.4
+   _100472__part15/ENA   required 1136.5   slack -209.9
+
+Setup repair reached -77.6 ps after the trees and -96.1 ps at global route,
+with the gather's ``col_addr`` worst. Detailed routing stopped at once:
+``detailed_route -bottom_routing_layer`` is deprecated in this OpenROAD
+(DRT-0509), and the layers now come from ``set_routing_layers`` only.
+
+r09: ungated L2 port register and port buffers
+==============================================
+
+Synthesis leaves the 256 flops of the L2 spill port register ungated
+(``CLOCK_GATE_EXCLUDE``, by ``dffunmap -ce-only`` ahead of ``clockgate``),
+and placement buffers every port. Placement met setup with ideal clocks
+(-0.2 ps, one endpoint); after the trees and repair setup was -42.7 ps, now
+on ``l2_spill_ready`` through the beat assembly's pop into the beat counter
+and the gather's open flags. That led to the spare register of r10.
+
+Global route had no overflow (30.4% of the resources, M3 44.7% at most).
+Repair with its parasitics reached -60.7 ps (TNS -10.1 ns) at SS, with hold
+at +10.8 ps (SS) and +5.2 ps (FF). Detailed routing then ran on 8 threads
+with up to 26 GB. Its first pass took 35 minutes, and the count of violations
+fell slowly after the fourth pass:
+
+.. code-block:: text
+
+   pass       0      1      2     3     4     5     6    ...
+   violations 25909  5034   4209  605   340   314   255, 242, 236, 234 ...
+
+This landed while the router was still at about 234 violations, so there is
+no final database, GDS, hand-off view or sign-off run of the layout from this
+run. Its slow first passes are the next thing to read in the router's report:
+the global route is light, so the violations are local (pin access or
+spacing near the SRAM pins and the power straps is the first suspect).
+
+r10: spare register at the L2 port
+==================================
+
+A trial of the spare register behind the L2 port register (branch
+``spill-timing``), with the old gather. The 256 extra flops moved the computed
+side to 179.28 um. Placement met setup with ideal clocks (+22.2 ps), and the
+ready paths left the worst list, but after the trees and at global route the
+gather's ``col_addr`` paths were worst (-60.2 and -92.2 ps), which the gather
+rewrite on the same branch addresses. The run stopped at global route, because
+detailed routing of r09 held the machine's memory, and it is not the frozen
+outline.

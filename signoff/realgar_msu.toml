@@ -93,3 +93,39 @@ reason = "scan flops and the 16 chains are stitched after synthesis, and scan_ou
 # Power at the workload; the macros' own power comes from the limits
 [power]
 mode = "func"
+
+# Own checks, each shown to fail on a fault planted in a copy of the final database or views
+[[fault]]
+name = "scan_enable_tied_low"
+build = "env ODB=build/flow/6_final.odb FAULT=enable FAULT_ODB=build/flow/6_final.odb openroad -no_init -exit -threads 2 checks/faults/broken_chain.tcl"
+command = "env ODB=build/flow/6_final.odb FLOW_BUILD=build/flow openroad -no_init -exit -threads 2 checks/scan_flush.tcl"
+says = "unknown bits"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "ir_source_on_other_rail"
+build = "env ODB=build/flow/6_final.odb OUT=signoff/realgar_msu.bumps.toml openroad -no_init -exit -threads 2 checks/faults/ir_source_off_strap.tcl"
+command = "env ODB=build/flow/6_final.odb openroad -no_init -exit -threads 2 checks/ir_sources.tcl"
+says = "lies on no M9 wire of VDD"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "abstract_notch_obstruction"
+build = "env FAULT=obstruction LEF=build/views/realgar_msu.lef OUT=build/views/realgar_msu.lef openroad -no_init -exit -threads 2 checks/faults/lef_notch_obstruction.tcl"
+command = "env ODB=build/flow/6_final.odb LEF=build/views/realgar_msu.lef openroad -no_init -exit -threads 2 checks/lef_abstract.tcl"
+says = "over the notch"
+needs = ["build/flow/6_final.odb", "build/views/realgar_msu.lef"]
+
+[[fault]]
+name = "pin_on_south_edge"
+build = "env ODB=build/flow/6_final.odb openroad -no_init -exit -threads 2 checks/faults/pin_on_south_edge.tcl"
+command = "env ODB=build/flow/6_final.odb UTIL_MAX=100 openroad -no_init -exit -threads 2 checks/floorplan.tcl"
+says = "CHECK floorplan FAIL"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "all_slvt"
+build = "env ODB=build/flow/6_final.odb openroad -no_init -exit -threads 2 checks/faults/all_slvt.tcl"
+command = "env ODB=build/flow/6_final.odb openroad -no_init -exit -threads 2 checks/vt_share.tcl"
+says = "CHECK vt_share FAIL"
+needs = ["build/flow/6_final.odb"]
