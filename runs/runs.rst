@@ -106,7 +106,7 @@ Hold, overflow and DRC counts exist only from the stages that produce them.
      - -0.2; -10,117 at global route
      - +10.8 SS, +5.2 FF at global route
      - 0
-     - about 234 (router, unfinished)
+     - 193 after 17 router passes, unfinished
      - 8,020 (placed)
      - 58,597 (synthesis)
    * - r10
@@ -323,10 +323,11 @@ fell slowly after the fourth pass:
 
 .. code-block:: text
 
-   pass       0      1      2     3     4     5     6    ...
-   violations 25909  5034   4209  605   340   314   255, 242, 236, 234 ...
+   pass       0      1      2     3     4     5     6 ... 16
+   violations 25909  5034   4209  605   340   314   255 ... 193
 
-This landed while the router was still at about 234 violations, so there is
+This landed while the router was still at 193 violations after 17 passes, each
+of the later ones taking two to ten minutes, so there is
 no final database, GDS, hand-off view or sign-off run of the layout from this
 run. Its slow first passes are the next thing to read in the router's report:
 the global route is light, so the violations are local (pin access or
@@ -343,3 +344,7 @@ gather's ``col_addr`` paths were worst (-60.2 and -92.2 ps), which the gather
 rewrite on the same branch addresses. The run stopped at global route, because
 detailed routing of r09 held the machine's memory, and it is not the frozen
 outline.
+
+The CI run of commit 2030b04 in a fresh clone rebuilt the flow through
+placement in 23 minutes and gave r09's placement again (-0.2 ps in func and
+bist), with the early sign-off passing.

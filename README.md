@@ -36,7 +36,7 @@ The design is **not signed off**. The figures come from run r09 (see [runs/runs.
 | hold, SS / FF, after the clock trees and repair | >= 0 | +10.4 / +4.1 ps | r09 clock tree stage |
 | setup, func, SS, at global route after repair | >= 0 | -60.7 ps, TNS -10.1 ns | r09 global route |
 | global route overflow | 0 | 0 (30% usage) | r09 global route |
-| detailed route, router violations | 0 | about 234, not finished at landing | r09 |
+| detailed route, router violations | 0 | 193 after 17 passes, not finished at landing | r09 |
 | setup and hold, all modes, SS and FF, extracted | >= 0 | not run (no final database) | |
 | static IR drop per rail | <= 3% | not run | |
 
@@ -51,7 +51,7 @@ floorplan and pins, the SLVT share, the IR feed points and the scan flush pass
 on run r09's databases, and each is shown to fail on a planted fault.
 
 What is open, each listed in [signoff/pending](signoff/pending): detailed routing of r09 had not converged when
-this landed (about 234 violations), so there is no GDS, no final database, no
+this landed (193 violations after 17 passes), so there is no GDS, no final database, no
 hand-off view from it and no sign-off run of the layout; setup misses 1 ns by
 60.7 ps at global route, in the spill gather and on the L2 ready path, for
 which branch `spill-timing` holds RTL changes not yet run at the frozen
