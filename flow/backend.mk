@@ -1,9 +1,10 @@
 # Stages after placement: scan, clock trees, routing and the final views.
 # Included by the Makefile, whose openroad_stage rule and stamps they use.
 
-.PHONY: scan cts route final
+.PHONY: scan cts global_route route final
 scan: $(FLOW_BUILD)/4_1_scan.odb
 cts: $(FLOW_BUILD)/4_2_cts.odb
+global_route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 
@@ -17,6 +18,7 @@ final_timing = for sdc in $(MODE_SDCS); do for corner in slow fast; do \
 $(eval $(call openroad_stage,4_1_scan,$(FLOW_BUILD)/4_place.odb,scan))
 $(eval $(call openroad_stage,4_2_cts_tree,$(FLOW_BUILD)/4_1_scan.odb,cts,flow/corners.tcl flow/clock_report.tcl))
 $(eval $(call openroad_stage,4_2_cts,$(FLOW_BUILD)/4_2_cts_tree.odb,cts_repair,flow/corners.tcl flow/clock_report.tcl))
-$(eval $(call openroad_stage,5_route,$(FLOW_BUILD)/4_2_cts.odb,route,flow/corners.tcl))
+$(eval $(call openroad_stage,5_1_global_route,$(FLOW_BUILD)/4_2_cts.odb,global_route,flow/corners.tcl))
+$(eval $(call openroad_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,route,flow/corners.tcl))
 $(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_route.odb,finish,\
   flow/corners.tcl flow/final_timing.tcl,$(call final_timing)))

@@ -65,6 +65,15 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 
 # Macros
+# The kit SRAMs' pins lie on M4 at 0.060 um plus a multiple of 0.048 um from
+# the macro's origin, and the M4 tracks at 0.012 um plus a multiple of
+# 0.048 um from the die's: a macro's y must be a multiple of 0.048 um for
+# its pins to sit on tracks. A y that is also a multiple of the row height
+# is a multiple of 2.16 um. Run r09 stacked pointer banks 11.34 um apart,
+# which put 9 of the 16 off the tracks; the router then never cleared the
+# last 200 or so violations.
+set track_step 0.048
+set row_track_step 2.16
 proc place_macro_at { inst x y orient } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
@@ -101,7 +110,7 @@ lassign [macro_size [lindex $color_banks 0]] color_width color_height
 lassign [macro_size [lindex $pointer_banks 0]] pointer_width pointer_height
 set color_step [round_up $color_width $site_width]
 set pointer_step [round_up $pointer_width $site_width]
-set pointer_rise [round_up $pointer_height $row_height]
+set pointer_rise [round_up [round_up $pointer_height $row_height] $track_step]
 
 # The fakeram pins all lie on the west edge (N). A pair of color banks
 # faces a shared collar channel: the west bank is mirrored (FN, pins east),
@@ -112,7 +121,7 @@ set pointer_rise [round_up $pointer_height $row_height]
 # on each of their 42 macro inputs, at about half the density of its rows.
 set color_channel 10.8
 set pair_step [expr { 2 * $color_step + $color_channel }]
-set color_y [round_down [expr { $inner - $color_height }] $row_height]
+set color_y [round_down [expr { $inner - $color_height }] $row_track_step]
 set pair_count [expr { [llength $color_banks] / 2 }]
 set last_east_x [round_down [expr { $high - $color_width }] $site_width]
 for { set pair 0 } { $pair < $pair_count } { incr pair } {
@@ -149,8 +158,8 @@ set column_x [list $column_a_x $column_b_x $column_c_x]
 set column_orient {R0 MY R0}
 set stack_height [expr { [lindex $column_sizes 0] * $pointer_rise }]
 set hang_from_top [expr { $high - $stack_height - $inner >= 14.0 }]
-set top_y [round_down [expr { $high - $pointer_height }] $row_height]
-set bottom_y [round_up [expr { $color_y + $color_height }] $row_height]
+set top_y [round_down [expr { $high - $pointer_height }] $track_step]
+set bottom_y [round_up [expr { $color_y + $color_height }] $track_step]
 set bank 0
 foreach size $column_sizes x $column_x orient $column_orient {
   for { set row 0 } { $row < $size } { incr row } {
@@ -162,6 +171,59 @@ foreach size $column_sizes x $column_x orient $column_orient {
     place_macro_at [lindex $pointer_banks $bank] $x $y $orient
     incr bank
   }
+}
+
+# Every macro signal pin's center on a track of its layer. A pin on a horizontal
+# layer must lie on one of its y tracks, on a vertical layer on an x track.
+# The placed pin's box is read from the instance terminal, which holds one
+# shape for each of the kit SRAMs' pins; a pin of several shapes stops the
+# check, since its box would not be one shape's.
+proc off_track_pins { } {
+  set block [ord::get_db_block]
+  set off {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] == "POWER" || [$iterm getSigType] == "GROUND" } {
+        continue
+      }
+      set shapes {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if { $layer != "NULL" && [$layer getType] == "ROUTING" } {
+            lappend shapes $layer
+          }
+        }
+      }
+      if { [llength $shapes] == 0 } {
+        continue
+      }
+      if { [llength $shapes] > 1 } {
+        error "[$inst getName]/[[$iterm getMTerm] getName] has [llength $shapes] shapes"
+      }
+      set layer [lindex $shapes 0]
+      set rect [$iterm getBBox]
+      set grid [$block findTrackGrid $layer]
+      if { [$layer getDirection] == "HORIZONTAL" } {
+        set center [expr { ([$rect yMin] + [$rect yMax]) / 2 }]
+        set tracks [$grid getGridY]
+      } else {
+        set center [expr { ([$rect xMin] + [$rect xMax]) / 2 }]
+        set tracks [$grid getGridX]
+      }
+      if { [lsearch -sorted -integer $tracks $center] < 0 } {
+        lappend off "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $off
+}
+set off_track [off_track_pins]
+if { [llength $off_track] > 0 } {
+  error "[llength $off_track] macro pins off their layer's tracks, first [lindex $off_track 0]"
 }
 
 # Taps and endcaps. Every row segment ends in a tap, so the short rows
@@ -311,6 +373,7 @@ puts $report [format "utilization            %8.1f %%" [expr { 100 * ($cell_area
 puts $report [format "color row west end     %8.2f um (inside corner at %.2f)" $color_row_west $inner]
 puts $report [format "rows without a tap     %8d" $rows_without_tap]
 puts $report [format "farthest site from tap %8.2f um, in its row" [expr { $farthest_from_tap / double($dbu) }]]
+puts $report [format "macro pins off track   %8d" [llength $off_track]]
 puts $report [format "pointer columns        %s" [expr { $hang_from_top ? "hang from the north edge" : "stand on the color row" }]]
 close $report
 puts [exec cat $reports/floorplan.txt]
