@@ -1,11 +1,12 @@
 # Stages after placement: scan, clock trees, routing and the final views.
 # Included by the Makefile, whose openroad_stage rule and stamps they use.
 
-.PHONY: scan cts global_route route final
+.PHONY: scan cts global_route route eco final
 scan: $(FLOW_BUILD)/4_1_scan.odb
 cts: $(FLOW_BUILD)/4_2_cts.odb
 global_route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_2_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 # Worst paths of the final layout in every mode at both corners, one
@@ -20,5 +21,6 @@ $(eval $(call openroad_stage,4_2_cts_tree,$(FLOW_BUILD)/4_1_scan.odb,cts,flow/co
 $(eval $(call openroad_stage,4_2_cts,$(FLOW_BUILD)/4_2_cts_tree.odb,cts_repair,flow/corners.tcl flow/clock_report.tcl))
 $(eval $(call openroad_stage,5_1_global_route,$(FLOW_BUILD)/4_2_cts.odb,global_route,flow/corners.tcl))
 $(eval $(call openroad_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,route,flow/corners.tcl))
-$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_route.odb,finish,\
+$(eval $(call openroad_stage,5_2_eco,$(FLOW_BUILD)/5_route.odb,eco,flow/corners.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_2_eco.odb,finish,\
   flow/corners.tcl flow/final_timing.tcl,$(call final_timing)))

@@ -3,7 +3,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_stage_db 5_route
+read_stage_db 5_2_eco
 set block [ord::get_db_block]
 
 # The router's patches are lost by extraction, so the database and the
@@ -74,8 +74,8 @@ foreach inst [$block getInsts] {
 set side [expr { double([[$block getDieArea] dx]) / $dbu }]
 set outline_area [expr { 0.75 * $side * $side }]
 set drc_markers 0
-if { [file exists $reports/route_drc.rpt] } {
-  set drc_file [open $reports/route_drc.rpt]
+if { [file exists $reports/eco_drc.rpt] } {
+  set drc_file [open $reports/eco_drc.rpt]
   foreach line [split [read $drc_file] "\n"] {
     if { [string match "violation type:*" [string trim $line]] } {
       incr drc_markers

@@ -1,0 +1,107 @@
+# ECO on the routed database: timing repair with extracted parasitics,
+# then the changed nets routed again. Where setup and hold are met at
+# both corners, the routed database passes through unchanged. The final
+# stage extracts the result and reports its timing in every mode.
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_stage_db 5_route
+set_signal_layers
+set_clock_wire_rc
+set block [ord::get_db_block]
+
+# Worst slack of one corner, in ps
+proc corner_slack { corner min_max } {
+  return [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]]
+}
+proc timing_line { label } {
+  return [format "%-22s setup %s, tns %.0f (slow), hold %s (slow), %s (fast)" $label \
+    [corner_slack slow max] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] \
+    [corner_slack slow min] [corner_slack fast min]]
+}
+
+# Place and master of every cell, to find what the repair changed
+proc cell_states { } {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Parasitics from the kit's extraction rules, as the final stage has them,
+# extracted in a session of their own (flow/extract.tcl)
+proc extract_in_own_session { db spef } {
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -exit -threads 4 \
+    flow/extract.tcl >& $::flow_build/logs/5_2_eco_extract.log
+}
+extract_in_own_session $flow_build/5_route.odb $flow_build/5_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $flow_build/5_route.spef
+}
+set timing_lines [list [timing_line "routed, extracted"]]
+puts [lindex $timing_lines end]
+
+set needs_setup [expr { [corner_slack slow max] < 0 }]
+set needs_hold [expr { [corner_slack slow min] < 0 || [corner_slack fast min] < 0 }]
+set changed_nets 0
+if { $needs_setup || $needs_hold } {
+  set before [cell_states]
+  remove_fillers
+  global_route -start_incremental
+  if { $needs_setup } {
+    set sta_crpr_enabled 0
+    repair_timing -setup -setup_margin 5 -verbose
+    set sta_crpr_enabled 1
+  }
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+
+  # Nets of every new, moved or resized cell lose their wires, so that the
+  # router connects them again
+  set after [cell_states]
+  set touched {}
+  dict for { name state } $after {
+    if { ![dict exists $before $name] || [dict get $before $name] != $state } {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for { name net } $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set changed_nets [dict size $touched]
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 30
+  set router_violations [detailed_route_num_drvs]
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  lappend timing_lines [timing_line "after ECO, estimated"]
+  puts [lindex $timing_lines end]
+} else {
+  # The routing stage's list of violations stands for this database
+  file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
+  set router_violations "unchanged"
+}
+
+set report [open $reports/eco.txt w]
+foreach line $timing_lines {
+  puts $report $line
+}
+puts $report "nets routed again      $changed_nets"
+puts $report "router violations      $router_violations"
+close $report
+puts [exec cat $reports/eco.txt]
+
+write_db $flow_build/5_2_eco.odb
