@@ -296,7 +296,27 @@ module realgar_msu_tb;
   end
 
   // Test selection
+  task automatic run_test(input string name);
+    case (name)
+      "workload": bench::test_workload();
+      "spill_cases": bench::test_spill_cases();
+      "refill_cases": bench::test_refill_cases();
+      "backpressure": bench::test_backpressure();
+      "conflicts": bench::test_conflicts();
+      "bist": bench::test_bist();
+      "bist_fault": bench::test_bist_fault();
+      "bist_busy": bench::test_bist_busy();
+      "reset_core": bench::test_reset_core();
+      "reset_regs": bench::test_reset_regs();
+      "axi_map": bench::test_axi_map();
+      default: bench::report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string remaining;
+    int comma;
+    bit first_test;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -327,20 +347,23 @@ module realgar_msu_tb;
     scan_in = 0;
     bench::initialize_inputs();
     #(period_ns * 0.1);
-    case (test_name)
-      "workload": bench::test_workload();
-      "spill_cases": bench::test_spill_cases();
-      "refill_cases": bench::test_refill_cases();
-      "backpressure": bench::test_backpressure();
-      "conflicts": bench::test_conflicts();
-      "bist": bench::test_bist();
-      "bist_fault": bench::test_bist_fault();
-      "bist_busy": bench::test_bist_busy();
-      "reset_core": bench::test_reset_core();
-      "reset_regs": bench::test_reset_regs();
-      "axi_map": bench::test_axi_map();
-      default: bench::report_error($sformatf("unknown test %s", test_name));
-    endcase
+    // +test names one test, or several separated by commas. These run one
+    // after the other, and each later one starts from the bench state of a
+    // new run and a reset of both domains.
+    remaining = test_name;
+    first_test = 1;
+    while (remaining.len() > 0) begin
+      comma = 0;
+      while (comma < remaining.len() && remaining.getc(comma) != ",") begin
+        comma++;
+      end
+      if (!first_test) begin
+        bench::start_next_test();
+      end
+      run_test(remaining.substr(0, comma - 1));
+      first_test = 0;
+      remaining = comma + 1 < remaining.len() ? remaining.substr(comma + 1, remaining.len() - 1) : "";
+    end
     bench::finish_bench();
   end
 

@@ -605,6 +605,21 @@ static task automatic initial_reset();
   end
 endtask
 
+// Between two tests of one run: once everything is idle, the bench state of
+// a new run (the error count kept) and both resets low with the ports'
+// closed windows; the next test's initial_reset releases them
+static task automatic start_next_test();
+  int errors;
+  wait_all_idle();
+  @(posedge rclk);
+  errors = error_count;
+  initialize_inputs();
+  error_count = errors;
+  core_closed_first = cycle + 3;
+  regs_closed_first = rcycle + 3;
+  #(drive_delay);
+endtask
+
 // AXI write, with the address and data channels each opened after a delay
 // and bready raised a delay after both handshakes
 static task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
