@@ -699,7 +699,9 @@ checks the model and that the committed cases equal a fresh generation.
      - Descriptors adding up to 40 more and 80 fewer than the command's F
 
 The testbench is written from the interface document. Its runs are selected
-with ``+test``:
+with ``+test``. A run may name several tests separated by commas, which then
+run one after the other, each from a reset of both domains, since the sign-off
+command allows twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -732,5 +734,9 @@ with ``+test``:
      - Each reset alone in mid-traffic with the crossing toggles at 1, a BIST
        start during core reset, a core reset during BIST, and an access in
        the first cycle after the reset ends
+   * - ``reset_spill`` (in the run of ``reset_core``)
+     - ``rst_n`` low for its minimum of 4 cycles at each of the cycles 0 to
+       47 after a spill's command handshake. No ``l2_spill_valid`` until the
+       next spill, which then matches the tile, and the tile reads back.
    * - ``axi_map``
      - Every register, unmapped addresses, read-only writes and strobes

@@ -307,6 +307,7 @@ module realgar_msu_tb;
       "bist_fault": bench::test_bist_fault();
       "bist_busy": bench::test_bist_busy();
       "reset_core": bench::test_reset_core();
+      "reset_spill": bench::test_reset_spill();
       "reset_regs": bench::test_reset_regs();
       "axi_map": bench::test_axi_map();
       default: bench::report_error($sformatf("unknown test %s", name));

@@ -1370,6 +1370,50 @@ endtask
 
 // ---------------------------------------------------------------------------
 
+// rst_n low for exactly its minimum of 4 clk cycles: it goes low after edge
+// N, and edges N + 1 to N + 4 sample it low
+static task automatic core_reset_minimum();
+  @(posedge clk);
+  rst_n_drive = 0;
+  core_closed_first = cycle + 3;
+  core_closed_last = NEVER;
+  repeat (3) @(posedge clk);
+  flush_core_state();
+  model_reset_counters();
+  @(posedge clk);
+  rst_n_drive = 1;
+  core_closed_last = cycle + 3;
+  #(drive_delay);
+endtask
+
+// Spills cut by a core reset of the minimum length, one for each cycle from
+// 0 to 47 after the spill command's handshake. The interface requires
+// l2_spill_valid to be low while no spill runs: the clk port monitor reports
+// any beat offered between a reset and the next spill. A whole spill and a
+// read of the tile follow the last reset, since a reset keeps the entries and
+// slots of a spill.
+static task automatic test_reset_spill();
+  int id;
+  initial_reset();
+  establish_full_tile(16'hC001);
+  for (int offset = 0; offset < 48; offset++) begin
+    /*verilator unroll_disable*/
+    id = issue_spill(16'(16'hC100 + offset));
+    wait_accepted(1);
+    wait_cycles(offset);
+    core_reset_minimum();
+    wait_cycles(40);
+    if (command_completed[id]) begin
+      report_error($sformatf("spill tag %h completed though a reset cut it", command_word[id][31:16]));
+    end
+  end
+  id = issue_spill(16'hC200);
+  wait_command(id, 5000);
+  read_back_tile();
+endtask
+
+// ---------------------------------------------------------------------------
+
 static task automatic test_reset_regs();
   logic [31:0] status;
   logic [31:0] march;
