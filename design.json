@@ -68,7 +68,7 @@
       "+test=bist_fault +ram_fault=g_col[5] +ram_fault_ns=20000",
       "+test=bist_fault +ram_fault=u_macro",
       "+test=bist_busy",
-      "+test=reset_core,reset_spill",
+      "+test=reset_core,reset_spill,reset_bist",
       "+test=reset_regs",
       "+test=axi_map"
     ]

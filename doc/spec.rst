@@ -738,5 +738,8 @@ command allows twelve runs:
      - ``rst_n`` low for its minimum of 4 cycles at each of the cycles 0 to
        47 after a spill's command handshake. No ``l2_spill_valid`` until the
        next spill, which then matches the tile, and the tile reads back.
+   * - ``reset_bist`` (in the run of ``reset_core``)
+     - A March cut by a core reset in its second element, twice at adjacent
+       cycles, then a refill of a whole tile and a March that must pass
    * - ``axi_map``
      - Every register, unmapped addresses, read-only writes and strobes

@@ -308,6 +308,7 @@ module realgar_msu_tb;
       "bist_busy": bench::test_bist_busy();
       "reset_core": bench::test_reset_core();
       "reset_spill": bench::test_reset_spill();
+      "reset_bist": bench::test_reset_bist();
       "reset_regs": bench::test_reset_regs();
       "axi_map": bench::test_axi_map();
       default: bench::report_error($sformatf("unknown test %s", name));

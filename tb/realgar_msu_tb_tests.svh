@@ -1412,6 +1412,37 @@ static task automatic test_reset_spill();
   read_back_tile();
 endtask
 
+// Marches cut by a core reset in their second element (r0, w1) at two
+// adjacent cycles, so that the last operation is the read of address 32 in
+// one and its write in the other. After each, a refill writes a whole tile
+// and a March must pass: the interface says that a March clears BIST_FAIL at
+// its start and that only an SRAM with a fault sets its bit.
+static task automatic test_reset_bist();
+  logic [31:0] status;
+  initial_reset();
+  for (int attempt = 0; attempt < 2; attempt++) begin
+    /*verilator unroll_disable*/
+    establish_full_tile(16'(16'hC300 + attempt));
+    start_bist();
+    model_forget_all();
+    wait_cycles(320 + attempt);
+    core_reset_assert();
+    wait_cycles(8);
+    core_reset_release();
+    wait_cycles(10);
+    axi_read(REG_STATUS, status);
+    if (status != 32'h10) begin
+      report_error($sformatf("STATUS %h after the aborted March", status));
+    end
+    establish_full_tile(16'(16'hC310 + attempt));
+    run_bist(status);
+    if (status != 32'h6) begin
+      report_error($sformatf("STATUS %h after a March that followed an aborted one and a refill", status));
+    end
+    check_register(REG_BIST_FAIL, 0);
+  end
+endtask
+
 // ---------------------------------------------------------------------------
 
 static task automatic test_reset_regs();
