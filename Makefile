@@ -15,8 +15,10 @@ OPENROAD_THREADS ?= 8
 FLOW_BUILD ?= build/flow
 
 # The outline side in um, fixed at RTL freeze from the freeze candidate's
-# netlist (run r09). Without it the floorplan computes the side for 52%.
-export OUTLINE_SIDE ?= 177.12
+# netlist (run r12, which computed it: 51.9% over the L; the next step of
+# 2.16 um down would give 53.2%). Without it the floorplan computes the
+# side for 52%.
+export OUTLINE_SIDE ?= 179.28
 
 # Sources as design.json lists them, else every file in rtl/
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))

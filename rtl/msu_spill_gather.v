@@ -1,10 +1,9 @@
 // Gather of the spill engine: a window over four octets of the color stream and one read per
-// color bank a cycle. A color is eligible when its beat has a place in the assembly buffer; these
-// flags are registered from the next head beat so that the decision starts from flops. Each word
-// position has two write ports, one for even and one for odd beat rows, and offers its oldest
-// eligible color of each row parity, from a younger row only if the oldest row does not want that
-// bank. Each bank takes the oldest offer. Winners load the bank request registers and a tag
-// pipeline that meets the read data four edges later.
+// color bank a cycle. The window keeps its rows in age order with the oldest in row 0, so that
+// the decision starts from flops; when row 0 retires it moves to row 3 and the others move down.
+// Each word position offers its oldest eligible color of each row parity, from a younger row only
+// if row 0 does not want that bank, and each bank takes the oldest offer. Winners load the bank
+// request registers and a tag pipeline that meets the read data four edges later.
 module msu_spill_gather (
   input  wire            clk,
   input  wire            reset,
@@ -29,7 +28,7 @@ module msu_spill_gather (
   output wire [16*2-1:0] arrive_row
 );
 
-  // window rows, a ring with the oldest at head
+  // window rows, oldest first
   reg  [8*3-1:0] window_bank [0:3];
   reg  [8*8-1:0] window_address [0:3];
   reg  [3:0]     window_beat [0:3];
@@ -37,151 +36,181 @@ module msu_spill_gather (
   reg  [7:0]     window_pending [0:3];
   reg  [3:0]     window_first_open;
   reg  [3:0]     window_second_open;
-  reg  [1:0]     head;
-  reg  [1:0]     tail;
   reg  [2:0]     rows;
 
-  // colors with a place in the buffer
+  // The banks and beats of rows past the count still reach arrive_bank and arrive_row through
+  // offers that are not valid. A reset or start puts them back in the order of a ring of four
+  // slots that starts again at slot 0; ring_head is the ring slot of row 0.
+  reg  [1:0]     ring_head;
+
+  // Colors with a place in the buffer. The places are registered from the next head beat.
   reg  [7:0] eligible [0:3];
   reg  [7:0] parity [0:3];
 
   always @(*) begin : eligibility
-    integer k;
-    for (k = 0; k < 4; k = k + 1) begin
-      eligible[k] = window_pending[k] & ((window_step[k] & {8{window_second_open[k]}}) | (~window_step[k] & {8{window_first_open[k]}}));
-      parity[k] = window_step[k] ^ {8{window_beat[k][0]}};
-    end
-  end
-
-  // ages of the rows
-  wire [1:0] row_1 = head + 2'd1;
-  wire [1:0] row_2 = head + 2'd2;
-  wire [1:0] row_3 = head + 2'd3;
-
-  // rows in age order, selected from registers only
-  reg  [8*3-1:0] bank_by_age [0:3];
-  reg  [8*8-1:0] address_by_age [0:3];
-  reg  [7:0]     parity_by_age [0:3];
-  reg  [7:0]     second_by_age [0:3];
-  reg  [3:0]     beat_by_age [0:3];
-
-  always @(*) begin : age_order
     integer a;
-    reg [1:0] index;
     for (a = 0; a < 4; a = a + 1) begin
-      index = head + a;
-      bank_by_age[a] = window_bank[index];
-      address_by_age[a] = window_address[index];
-      parity_by_age[a] = parity[index];
-      second_by_age[a] = window_step[index];
-      beat_by_age[a] = window_beat[index];
+      eligible[a] = window_pending[a] & ((window_step[a] & {8{window_second_open[a]}}) | (~window_step[a] & {8{window_first_open[a]}}));
+      parity[a] = window_step[a] ^ {8{window_beat[a][0]}};
     end
   end
 
-  // banks wanted by the oldest row; younger rows offer only colors of other banks
+  // bank of each color, decoded
+  reg  [8*8-1:0] bank_decoded [0:3];
+
+  always @(*) begin : decode
+    integer a;
+    integer p;
+    integer k;
+    for (a = 0; a < 4; a = a + 1) begin
+      for (p = 0; p < 8; p = p + 1) begin
+        for (k = 0; k < 8; k = k + 1) begin
+          bank_decoded[a][8*p+k] = (window_bank[a][3*p +: 3] == k);
+        end
+      end
+    end
+  end
+
+  // banks wanted by row 0; younger rows offer only colors of other banks
   reg  [7:0] claimed;
-  reg  [7:0] open_0;
-  reg  [7:0] open_1;
-  reg  [7:0] open_2;
-  reg  [7:0] open_3;
+  reg  [7:0] open [0:3];
 
   always @(*) begin : claim
+    integer a;
     integer p;
     claimed = 8'd0;
     for (p = 0; p < 8; p = p + 1) begin
-      if (eligible[head][p]) begin
-        claimed[window_bank[head][3*p +: 3]] = 1'b1;
-      end
+      claimed = claimed | (bank_decoded[0][8*p +: 8] & {8{eligible[0][p]}});
     end
-    open_0 = eligible[head];
-    for (p = 0; p < 8; p = p + 1) begin
-      open_1[p] = eligible[row_1][p] && !claimed[window_bank[row_1][3*p +: 3]];
-      open_2[p] = eligible[row_2][p] && !claimed[window_bank[row_2][3*p +: 3]];
-      open_3[p] = eligible[row_3][p] && !claimed[window_bank[row_3][3*p +: 3]];
+    open[0] = eligible[0];
+    for (a = 1; a < 4; a = a + 1) begin
+      for (p = 0; p < 8; p = p + 1) begin
+        open[a][p] = eligible[a][p] && ((claimed & bank_decoded[a][8*p +: 8]) == 8'd0);
+      end
     end
   end
 
-  // oldest color of each word position and row parity; offer o = 8 * parity + position
-  reg  [15:0]     offer_valid;
-  reg  [16*2-1:0] offer_age;
+  // offers: the oldest open color of each word position and row parity
+  reg  [7:0] offered [0:3];
+
+  always @(*) begin : offer
+    integer a;
+    integer b;
+    integer p;
+    reg older;
+    for (a = 0; a < 4; a = a + 1) begin
+      for (p = 0; p < 8; p = p + 1) begin
+        older = 1'b0;
+        for (b = 0; b < a; b = b + 1) begin
+          older = older | (open[b][p] && parity[b][p] == parity[a][p]);
+        end
+        offered[a][p] = open[a][p] && !older;
+      end
+    end
+  end
+
+  // banks offered by each younger row
+  reg  [7:0] offered_banks [1:3];
+
+  always @(*) begin : offer_banks
+    integer a;
+    integer p;
+    for (a = 1; a < 4; a = a + 1) begin
+      offered_banks[a] = 8'd0;
+      for (p = 0; p < 8; p = p + 1) begin
+        offered_banks[a] = offered_banks[a] | (bank_decoded[a][8*p +: 8] & {8{offered[a][p]}});
+      end
+    end
+  end
+
+  // One winner per bank: the oldest offer, then the even row parity, then the lowest word
+  // position. Offers of row 0 and of younger rows never share a bank.
+  reg  [7:0] win [0:3];
+
+  always @(*) begin : arbitrate
+    integer a;
+    integer b;
+    integer p;
+    integer q;
+    reg [7:0] older_banks;
+    reg beaten;
+    reg earlier;
+    for (a = 0; a < 4; a = a + 1) begin
+      older_banks = 8'd0;
+      for (b = 1; b < a; b = b + 1) begin
+        older_banks = older_banks | offered_banks[b];
+      end
+      for (p = 0; p < 8; p = p + 1) begin
+        beaten = ((older_banks & bank_decoded[a][8*p +: 8]) != 8'd0);
+        for (q = 0; q < 8; q = q + 1) begin
+          earlier = (parity[a][q] < parity[a][p]) || (parity[a][q] == parity[a][p] && q < p);
+          beaten = beaten | (offered[a][q] && earlier && window_bank[a][3*q +: 3] == window_bank[a][3*p +: 3]);
+        end
+        win[a][p] = offered[a][p] && !beaten;
+      end
+    end
+  end
+
+  // offers by index o = 8 * parity + position; without an offer, the color of row 3
+  reg  [15:0]     offer_win;
   reg  [16*3-1:0] offer_bank;
   reg  [16*8-1:0] offer_address;
   reg  [16*2-1:0] offer_row;
 
-  always @(*) begin : offer
-    integer p;
+  always @(*) begin : offer_index
     integer e;
-    reg [3:0] take;
+    integer p;
+    integer a;
     reg [1:0] age;
     reg [3:0] beat;
     for (e = 0; e < 2; e = e + 1) begin
       for (p = 0; p < 8; p = p + 1) begin
-        take[0] = open_0[p] && (parity_by_age[0][p] == e);
-        take[1] = open_1[p] && (parity_by_age[1][p] == e);
-        take[2] = open_2[p] && (parity_by_age[2][p] == e);
-        take[3] = open_3[p] && (parity_by_age[3][p] == e);
-        if (take[0]) begin
-          age = 2'd0;
-        end else if (take[1]) begin
-          age = 2'd1;
-        end else if (take[2]) begin
-          age = 2'd2;
-        end else begin
-          age = 2'd3;
+        age = 2'd3;
+        for (a = 2; a >= 0; a = a - 1) begin
+          if (open[a][p] && parity[a][p] == e) begin
+            age = a;
+          end
         end
-        beat = beat_by_age[age] + {3'd0, second_by_age[age][p]};
-        offer_valid[8*e+p] = |take;
-        offer_age[2*(8*e+p) +: 2] = age;
-        offer_bank[3*(8*e+p) +: 3] = bank_by_age[age][3*p +: 3];
-        offer_address[8*(8*e+p) +: 8] = address_by_age[age][8*p +: 8];
+        offer_win[8*e+p] = 1'b0;
+        for (a = 0; a < 4; a = a + 1) begin
+          offer_win[8*e+p] = offer_win[8*e+p] | (win[a][p] && parity[a][p] == e);
+        end
+        beat = window_beat[age] + {3'd0, window_step[age][p]};
+        offer_bank[3*(8*e+p) +: 3] = window_bank[age][3*p +: 3];
+        offer_address[8*(8*e+p) +: 8] = window_address[age][8*p +: 8];
         offer_row[2*(8*e+p) +: 2] = beat[2:1];
       end
     end
   end
-
-  // one winner per bank, the oldest offer, then the lowest word position
-  reg  [15:0] lose;
-
-  always @(*) begin : arbitrate
-    integer o;
-    integer q;
-    lose = 16'd0;
-    for (o = 0; o < 16; o = o + 1) begin
-      for (q = o + 1; q < 16; q = q + 1) begin
-        if (offer_valid[o] && offer_valid[q] && offer_bank[3*o +: 3] == offer_bank[3*q +: 3]) begin
-          if (offer_age[2*o +: 2] <= offer_age[2*q +: 2]) begin
-            lose[q] = 1'b1;
-          end else begin
-            lose[o] = 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  wire [15:0] win = offer_valid & ~lose;
 
   // bank requests
   reg  [7:0]     request_valid;
   reg  [8*8-1:0] request_address;
 
   always @(*) begin : request
-    integer b;
+    integer k;
     integer o;
     reg match;
-    for (b = 0; b < 8; b = b + 1) begin
-      request_valid[b] = 1'b0;
-      request_address[8*b +: 8] = 8'd0;
+    for (k = 0; k < 8; k = k + 1) begin
+      request_valid[k] = claimed[k] || offered_banks[1][k] || offered_banks[2][k] || offered_banks[3][k];
+      request_address[8*k +: 8] = 8'd0;
       for (o = 0; o < 16; o = o + 1) begin
-        match = win[o] && (offer_bank[3*o +: 3] == b);
-        request_valid[b] = request_valid[b] | match;
-        request_address[8*b +: 8] = request_address[8*b +: 8] | (offer_address[8*o +: 8] & {8{match}});
+        match = offer_win[o] && (offer_bank[3*o +: 3] == k);
+        request_address[8*k +: 8] = request_address[8*k +: 8] | (offer_address[8*o +: 8] & {8{match}});
       end
     end
   end
 
-  // the oldest offer always wins its bank, so any offer means a read
-  wire any_offer = |offer_valid;
+  // an eligible color is offered or yields to row 0, which then offers
+  reg any_offer;
+
+  always @(*) begin : offer_any
+    integer a;
+    any_offer = 1'b0;
+    for (a = 0; a < 4; a = a + 1) begin
+      any_offer = any_offer | (|eligible[a]);
+    end
+  end
 
   always @(posedge clk) begin
     if (reset || start) begin
@@ -194,51 +223,74 @@ module msu_spill_gather (
     end
   end
 
-  // pending colors and rows
-  reg  [7:0] issued [0:3];
+  // Row 0 retires once all its colors win their banks, which is when all are eligible and no
+  // two share a bank; this needs no arbitration result.
+  reg head_conflict;
 
-  always @(*) begin : issue
-    integer k;
+  always @(*) begin : conflict
     integer p;
-    reg [1:0] age;
-    for (k = 0; k < 4; k = k + 1) begin
-      age = k - head;
-      for (p = 0; p < 8; p = p + 1) begin
-        issued[k][p] = (win[p] && (offer_age[2*p +: 2] == age)) || (win[8+p] && (offer_age[2*(8+p) +: 2] == age));
+    integer q;
+    head_conflict = 1'b0;
+    for (p = 0; p < 8; p = p + 1) begin
+      for (q = p + 1; q < 8; q = q + 1) begin
+        head_conflict = head_conflict | (window_pending[0][p] && window_pending[0][q] && window_bank[0][3*p +: 3] == window_bank[0][3*q +: 3]);
       end
     end
   end
 
-  // the oldest row retires once all its colors are issued
-  reg  [7:0] head_issued;
-
-  always @(*) begin : head_issue
-    integer p;
-    for (p = 0; p < 8; p = p + 1) begin
-      head_issued[p] = (win[p] && (offer_age[2*p +: 2] == 2'd0)) || (win[8+p] && (offer_age[2*(8+p) +: 2] == 2'd0));
-    end
-  end
-
-  wire retire = (rows != 3'd0) && ((open_0 & ~head_issued) == 8'd0) && (window_pending[head] == open_0);
+  wire retire = (rows != 3'd0) && ((window_pending[0] & ~eligible[0]) == 8'd0) && !head_conflict;
   assign row_ready = (rows != 3'd4);
   wire append = row_valid && row_ready;
 
-  always @(posedge clk) begin : rows_update
-    integer k;
-    for (k = 0; k < 4; k = k + 1) begin
-      if (reset || start) begin
-        window_pending[k] <= 8'd0;
-      end else if (append && tail == k) begin
-        window_pending[k] <= row_pending;
+  // rows after the append and this cycle's reads, before they move down
+  reg  [8*3-1:0] updated_bank [0:3];
+  reg  [8*8-1:0] updated_address [0:3];
+  reg  [3:0]     updated_beat [0:3];
+  reg  [7:0]     updated_step [0:3];
+  reg  [7:0]     updated_pending [0:3];
+
+  always @(*) begin : update
+    integer a;
+    for (a = 0; a < 4; a = a + 1) begin
+      if (append && rows == a) begin
+        updated_bank[a] = row_bank;
+        updated_address[a] = row_address;
+        updated_beat[a] = row_beat;
+        updated_step[a] = row_step;
+        updated_pending[a] = row_pending;
       end else begin
-        window_pending[k] <= window_pending[k] & ~issued[k];
+        updated_bank[a] = window_bank[a];
+        updated_address[a] = window_address[a];
+        updated_beat[a] = window_beat[a];
+        updated_step[a] = window_step[a];
+        updated_pending[a] = window_pending[a] & ~win[a];
       end
-      if (append && tail == k) begin
-        window_bank[k] <= row_bank;
-        window_address[k] <= row_address;
-        window_beat[k] <= row_beat;
-        window_step[k] <= row_step;
-      end
+    end
+  end
+
+  // next cycle's buffer places, for the head beat as it is and as it will be after a pop;
+  // the pop only selects, as it settles late
+  reg [3:0] first_open;
+  reg [3:0] second_open;
+
+  always @(*) begin : places
+    integer a;
+    reg [3:0] distance;
+    reg stay_first;
+    reg stay_second;
+    reg move_first;
+    reg move_second;
+    for (a = 0; a < 4; a = a + 1) begin
+      distance = updated_beat[a] - head_beat;
+      stay_first = !distance[3];
+      distance = updated_beat[a] + 4'd1 - head_beat;
+      stay_second = !distance[3];
+      distance = updated_beat[a] - head_beat - 4'd1;
+      move_first = !distance[3];
+      distance = updated_beat[a] - head_beat;
+      move_second = !distance[3];
+      first_open[a] = head_pop ? move_first : stay_first;
+      second_open[a] = head_pop ? move_second : stay_second;
     end
   end
 
@@ -246,49 +298,52 @@ module msu_spill_gather (
   wire [2:0] rows_same = rows + {2'd0, append};
   wire [2:0] rows_fewer = rows_same - 3'd1;
 
+  always @(posedge clk) begin : rows_update
+    integer a;
+    reg [1:0] younger;
+    reg [1:0] ring;
+    for (a = 0; a < 4; a = a + 1) begin
+      younger = a + 1;
+      ring = a - ring_head;
+      if (reset || start) begin
+        window_pending[a] <= 8'd0;
+        window_bank[a] <= updated_bank[ring];
+        window_beat[a] <= updated_beat[ring];
+        window_step[a] <= updated_step[ring];
+      end else if (retire) begin
+        window_pending[a] <= updated_pending[younger];
+        window_bank[a] <= updated_bank[younger];
+        window_beat[a] <= updated_beat[younger];
+        window_step[a] <= updated_step[younger];
+      end else begin
+        window_pending[a] <= updated_pending[a];
+        window_bank[a] <= updated_bank[a];
+        window_beat[a] <= updated_beat[a];
+        window_step[a] <= updated_step[a];
+      end
+      // addresses and places of rows past the count are never read
+      if (retire) begin
+        window_address[a] <= updated_address[younger];
+        window_first_open[a] <= first_open[younger];
+        window_second_open[a] <= second_open[younger];
+      end else begin
+        window_address[a] <= updated_address[a];
+        window_first_open[a] <= first_open[a];
+        window_second_open[a] <= second_open[a];
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (reset || start) begin
-      head <= 2'd0;
-      tail <= 2'd0;
+      ring_head <= 2'd0;
       rows <= 3'd0;
     end else begin
-      if (append) begin
-        tail <= tail + 2'd1;
-      end
       if (retire) begin
-        head <= row_1;
+        ring_head <= ring_head + 2'd1;
       end
       rows <= retire ? rows_fewer : rows_same;
     end
-  end
-
-  // next cycle's buffer places, for the head beat as it is and as it will be after a pop;
-  // the pop only selects, as it settles late
-  reg [3:0] stay_first;
-  reg [3:0] stay_second;
-  reg [3:0] move_first;
-  reg [3:0] move_second;
-
-  always @(*) begin : places
-    integer k;
-    reg [3:0] beat;
-    reg [3:0] distance;
-    for (k = 0; k < 4; k = k + 1) begin
-      beat = (append && tail == k) ? row_beat : window_beat[k];
-      distance = beat - head_beat;
-      stay_first[k] = !distance[3];
-      distance = beat + 4'd1 - head_beat;
-      stay_second[k] = !distance[3];
-      distance = beat - head_beat - 4'd1;
-      move_first[k] = !distance[3];
-      distance = beat - head_beat;
-      move_second[k] = !distance[3];
-    end
-  end
-
-  always @(posedge clk) begin
-    window_first_open <= head_pop ? move_first : stay_first;
-    window_second_open <= head_pop ? move_second : stay_second;
   end
 
   // tags to the read data, stages 1 to 4
@@ -300,7 +355,7 @@ module msu_spill_gather (
     if (reset || start) begin
       tag_valid <= 64'd0;
     end else begin
-      tag_valid <= {tag_valid[47:0], win};
+      tag_valid <= {tag_valid[47:0], offer_win};
     end
     tag_bank <= {tag_bank[143:0], offer_bank};
     tag_row <= {tag_row[95:0], offer_row};

@@ -1,8 +1,9 @@
 // Beat assembly of the spill engine. Color read data comes straight from the collars' read-data
 // registers and is routed by two crossbars, one for the even and one for the odd beat rows, to its
-// word position in one of eight beat rows. A beat leaves for the output register once its color
-// words, descriptor words and zero fill are all in place; words arriving for the head beat in that
-// cycle pass straight to the output register.
+// word position in one of eight beat rows. A beat leaves for the output once its color words,
+// descriptor words and zero fill are all in place; words arriving for the head beat in that cycle
+// pass straight on. The output is the port register and a spare register behind it, so that a
+// beat leaves the assembly whenever the spare is free and l2_spill_ready reaches only the port side.
 module msu_spill_pack (
   input  wire           clk,
   input  wire           reset,
@@ -37,6 +38,8 @@ module msu_spill_pack (
   reg  [9:0]    sent;
   reg           out_valid;
   reg  [255:0]  out_data;
+  reg           spare_valid;
+  reg  [255:0]  spare_data;
 
 
   // one crossbar per row parity
@@ -78,7 +81,7 @@ module msu_spill_pack (
   end
 
   wire complete = &(head_written | incoming | describe_position | zero_position);
-  wire pop = complete && (!out_valid || fire);
+  wire pop = complete && !spare_valid;
   assign describe_advance = pop && (second_describe || (first_describe && describe_offset == 3'd0));
   assign head_beat = beat[3:0];
   assign head_pop = pop;
@@ -133,20 +136,35 @@ module msu_spill_pack (
     end
   end
 
+  // port register, from the spare first
+  wire out_load = !out_valid || fire;
+
   always @(posedge clk) begin
-    if (pop) begin
+    if (out_load && spare_valid) begin
+      out_data <= spare_data;
+    end else if (out_load && pop) begin
       out_data <= merged;
+    end
+  end
+
+  // spare register, written on every pop behind a full port register; valid
+  // only when the port register keeps its beat
+  always @(posedge clk) begin
+    if (pop && out_valid) begin
+      spare_data <= merged;
     end
   end
 
   always @(posedge clk) begin
     if (reset || start) begin
       out_valid <= 1'b0;
+      spare_valid <= 1'b0;
       beat <= 10'd0;
       sent <= 10'd0;
       done <= 1'b0;
     end else begin
-      out_valid <= pop || (out_valid && !fire);
+      out_valid <= spare_valid || pop || (out_valid && !fire);
+      spare_valid <= (spare_valid && !fire) || (pop && out_valid && !fire);
       if (pop) begin
         beat <= beat + 10'd1;
       end
