@@ -14,7 +14,7 @@ base slot and a 2-bit color index per sample. The colors themselves are unique
 RGBA8 values in a pool of 2,048 slots that all pixels share. The entries live
 in 16 SRAMs of 64x21 (the pointer plane) and the colors in 8 SRAMs of 256x32
 (the color pool). The block is implemented flat in ASAP7 at 1.0 GHz, with
-these 24 macros and about 58,000 cells (counted at synthesis, see `Size`_).
+these 24 macros and about 60,000 cells (counted at synthesis, see `Size`_).
 
 The top module is ``realgar_msu``. Its parameter ``P`` is the number of pixels
 the engines walk per cycle. Only 8 and 16 keep a walk cycle inside one
@@ -162,7 +162,11 @@ oldest first, and only for beats for which it holds a credit. The crossbar
 puts each bank's read data at the word position of its color. Beats are
 assembled in an 8-beat buffer that also serves as the output queue, so the
 credits cover the read latency and a stop of ``l2_spill_ready`` without losing
-a beat or a cycle. The engine sends 64 + ceil(F / 8) beats and reports
+a beat or a cycle. A beat leaves the buffer into the L2 port register, or into
+a spare register behind it while the port register waits for
+``l2_spill_ready``, so that the ready input reaches only the port side and not
+the buffer's pop. The gather keeps its window's rows in age order, the oldest
+in row 0, so that its choice of reads starts from registers. The engine sends 64 + ceil(F / 8) beats and reports
 the fragment count it found.
 
 Refill
@@ -388,11 +392,14 @@ and 3,796 um\ :sup:`2` of macros) S is about 166 um. We plan for S between 160
 and 195 um. The notch holds nothing of the block on any layer: no cell, wire,
 via, pin or supply. The abstract shows the L.
 
-The RTL freeze candidate (run r09) has 8,523 um\ :sup:`2` of cells with flops
-at their scan size and 3,796 um\ :sup:`2` of macros. On the 2.16 um grid of
-the floorplan this gives S = 177.12 um, with 52.4% over the L (23,528.6
-um\ :sup:`2`) and a bounding box of 31,371.5 um\ :sup:`2`. ``OUTLINE_SIDE``
-holds S at that value for every later run.
+The RTL freeze candidate (commit 6ce3e3b, run r12) has 8,711 um\ :sup:`2` of
+cells with flops at their scan size and 3,796 um\ :sup:`2` of macros. On the
+2.16 um grid of the floorplan this gives S = 179.28 um, with 51.9% over the L
+(24,106.0 um\ :sup:`2`; 177.12 um would give 53.2%) and a bounding box of
+32,141.3 um\ :sup:`2`. ``OUTLINE_SIDE`` holds S at that value for every later
+run. The earlier candidate (RTL of 062c466, runs r09 and r11) had S = 177.12
+um; the spill port's spare register and the gather's rows in age order, which
+the worst paths of r09 and r11 at global route called for, added 257 flops.
 
 Pins
 ----
@@ -632,29 +639,29 @@ Size
 ====
 
 The plan estimated about 9,500 flops and 40,000 to 45,000 cells at ``P`` = 16
-from a count of the flops. The syntheses of the whole design (runs r03 to r09
+from a count of the flops. The syntheses of the whole design (runs r03 to r12
 in runs/runs.rst) counted more, so the estimate is corrected to the counts of
-run r09, the RTL freeze candidate. Nothing was added or removed to reach a
+run r12, the RTL freeze candidate. Nothing was added or removed to reach a
 size.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (synthesis, ``P`` = 16, run r09)
+   * - Figure (synthesis, ``P`` = 16, run r12)
      - Count
    * - Cells, with synthesis buffers
-     - 58,597
+     - 60,060
    * - Buffers among them
-     - 5,312
+     - 5,450
    * - Flops and clock gates
-     - 11,072 (163 clock gates)
+     - 11,324 (158 clock gates)
    * - Cell area
-     - about 7,586 um\ :sup:`2` (8,523 with flops at their scan size)
+     - about 7,755 um\ :sup:`2` (8,711 with flops at their scan size)
    * - Macro area
      - 3,796 um\ :sup:`2`
 
-The flops are about 1,400 more than planned, most of them in the spill engine,
+The flops are about 1,700 more than planned, most of them in the spill engine,
 whose gather keeps two write ports per word position of the assembly buffer
 (one for each beat-row parity) to meet the spill bound on quad-rewritten
 tiles. The crossbars and the back-end response queue are the other large parts.
@@ -662,7 +669,7 @@ tiles. The crossbars and the back-end response queue are the other large parts.
 ``P`` stays at 16. Measured alone, the spill engine is no smaller at ``P`` = 8
 and the refill engine about 200 cells smaller, so both values give about the
 same count, above 50,000, and 16 keeps the most margin on the spill bound. The
-planned size of about 50,000 cells is therefore corrected to about 58,000.
+planned size of about 50,000 cells is therefore corrected to about 60,000.
 
 Verification
 ============
