@@ -693,6 +693,10 @@ checks the model and that the committed cases equal a fresh generation.
    * - spill_quad_order
      - Two colors per pixel, quads allocated in raster order (the gather case
        of the address map)
+   * - spill_random_order
+     - Random counts filling the pool (F = 2,048), slots from a bump allocator
+       that takes the pixels in random order, so that the gather's window
+       often holds several colors of one bank
    * - refill_f1024, refill_f2048
      - Smallest tile and a full pool
    * - refill_alternating

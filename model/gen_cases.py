@@ -94,6 +94,22 @@ def spill_quad_order(rng):
     return allocated_tile(rng, counts, quad_order(), 0)
 
 
+def spill_random_order(rng):
+    """Counts of 1 to 4 colors at random, cut to fill the pool, slots from a bump allocator
+    that takes the pixels in random order.
+
+    Colors that follow each other in the stream then sit in unrelated banks, so the gather's
+    window often holds several colors of one bank.
+    """
+    counts = [rng.randrange(4) for _ in range(m.PIXELS)]
+    while sum(counts) + m.PIXELS > m.SLOTS:
+        pixel = rng.randrange(m.PIXELS)
+        counts[pixel] = max(0, counts[pixel] - 1)
+    order = raster_order()
+    rng.shuffle(order)
+    return allocated_tile(rng, counts, order, 0)
+
+
 # Refill cases
 
 def refill_source(rng, counts, reserved=None):
@@ -163,6 +179,7 @@ SPILL_CASES = {
     "spill_dense_f1024": spill_dense_f1024,
     "spill_mixed": spill_mixed,
     "spill_quad_order": spill_quad_order,
+    "spill_random_order": spill_random_order,
 }
 
 

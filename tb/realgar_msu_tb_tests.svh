@@ -479,7 +479,7 @@ endtask
 // ---------------------------------------------------------------------------
 
 static task automatic test_spill_cases();
-  string names [3] = '{"spill_dense_f1024", "spill_mixed", "spill_quad_order"};
+  string names [4] = '{"spill_dense_f1024", "spill_mixed", "spill_quad_order", "spill_random_order"};
   bit found;
   int id;
   int fragments;
