@@ -27,7 +27,7 @@ The design is **not signed off**. The figures come from run r09 (see [runs/runs.
 | back-end read latency | <= 5 cycles | 5 | bench `test=workload` |
 | March C- over all 24 macros | <= 6,000 cycles | 2,565 | bench `test=bist` |
 | RTL line / branch coverage | >= 90% | 99.3% / 99.2% | signoff coverage |
-| mutants caught | 85% of 30 | 26 of 30, 86.7% (control logic 20 of 20) | signoff mutants on commit 3b321c8 |
+| mutants caught | 85% of 30 | 26 of 30, 86.7% (control logic 19 of 20) | signoff mutants on commit 1f21ac5 |
 | cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 58,000) | 58,597 | r09 synthesis |
 | utilization over the L, scan flops, before repair | 52% | 52.4% (S = 177.12 um, bounding box 31,371.5 um2) | r09 floorplan |
 | SLVT share of cells | <= 35% | 8.9% | r09 placement |
