@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 read_stage_db 5_route
 set_signal_layers
 set_clock_wire_rc
+
+# Row fillers of the three threshold flavours
+set filler_cells {}
+foreach flavour {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 set block [ord::get_db_block]
 
 # Worst slack of one corner, in ps
@@ -82,7 +88,7 @@ if { $needs_setup || $needs_hold } {
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 30
   set router_violations [detailed_route_num_drvs]
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement $filler_cells
   global_connect
   check_placement -verbose
 
