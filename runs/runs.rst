@@ -119,6 +119,26 @@ Hold, overflow and DRC counts exist only from the stages that produce them.
      - not run
      - 8,210 (placed)
      - 59,641 (synthesis)
+   * - r11
+     - 062c466, SRAM pins on the M4 tracks
+     - global route; stopped in its repair
+     - +3.5 placed; -60.7 after the trees; -121.8 at global route
+     - 0 placed; -25,677 at global route
+     - +8.6 SS, +5.8 FF after the trees
+     - 0
+     - not run
+     - 8,014 (placed, with taps)
+     - 58,597 (synthesis)
+   * - r12
+     - 6ce3e3b (spare register, gather rows in age order), S = 179.28 um
+     - detailed route, clean; the ECO stage was routing at landing
+     - +40.7 placed; -4.0 after the trees; +8.0 at global route
+     - 0 placed; 0 at global route
+     - +6.8 SS, +2.7 FF at global route
+     - 0
+     - 0 after 8 router passes
+     - 8,060.7 (placed, with taps)
+     - 60,060 (synthesis)
 
 r01: first placement of the real design
 =======================================
@@ -348,3 +368,74 @@ outline.
 The CI run of commit 2030b04 in a fresh clone rebuilt the flow through
 placement in 23 minutes and gave r09's placement again (-0.2 ps in func and
 bist), with the early sign-off passing.
+
+r11: SRAM pins on the tracks
+============================
+
+The cause of r09's slow detailed routing was in its log: the router warned
+(DRT-0419) that no track passed through the center of 459 pins of nine
+pointer banks. The kit SRAMs' pins lie on M4 at 0.060 um plus a multiple of
+0.048 um from the macro's origin, and the M4 tracks at 0.012 um plus a
+multiple of 0.048 um from the die's, so a macro's y must be a multiple of
+0.048 um. The pointer banks stood 11.34 um apart, which put every second one
+between tracks. The floorplan now puts every macro origin on that grid and
+stops if any macro signal pin is off its layer's tracks; on r09's floorplan
+that check counts 612 such pins (12 banks: it wants the pin's center on a
+track, where the router accepts a track anywhere across the pin).
+
+r11 ran the same RTL as r09 on that floorplan. Placement met setup with
+ideal clocks (+3.5 ps); after the trees and repair setup was -60.7 ps, and
+-121.8 ps at global route (no overflow, 30.5% of the resources), all in the
+spill gather's ``col_addr``. Repair at global route was at -94 ps when the run
+was stopped in favour of r12.
+
+r12: the freeze candidate
+=========================
+
+The RTL of commit 6ce3e3b: the spill port's spare register and the gather's
+rows in age order from branch ``spill-timing``. The floorplan computed the side
+for 52% (``OUTLINE_SIDE`` unset in this run's copy of the Makefile; the
+committed Makefile holds the same 179.28 um): 51.9% over the L of 24,106.0
+um\ :sup:`2`, bounding box 32,141.3 um\ :sup:`2`, no macro pin off its
+tracks. Synthesis counted 60,060 cells (5,450 buffers, 11,166 flops, 158 clock
+gates).
+
+Placement met setup with ideal clocks (+40.7 ps). After the trees and repair
+setup was -4.0 ps with hold +5.3 / +5.9 ps (SS / FF). Global route had no
+overflow (29.7% of the resources, M3 43.9% at most) and read -78.7 ps before
+repair; repair with its parasitics reached +8.0 ps with hold +6.8 / +2.7 ps.
+
+.. code-block:: text
+
+   global route           setup -78.7, tns -6171 (slow), hold -14.4 (slow), -16.9 (fast)
+   after repair           setup 8.0, tns 0 (slow), hold 6.8 (slow), 2.7 (fast)
+
+Detailed routing, with the SRAM pins on their tracks, converged in 8 passes
+and 1 h 40 min on 8 threads (peak 26 GB):
+
+.. code-block:: text
+
+   pass       0      1     2     3    4   5   6   7
+   violations 24780  4154  3274  130  6   2   2   0
+
+Its first attempt ended on the filler placer (DPL-0050: with LVT fillers
+alone it found none for the RVT implant) before the database was written;
+the stage now fills with all three flavours and keeps the routed database
+before fill. The second attempt gave the same passes.
+
+With parasitics extracted from the routed database, setup at SS was -9.0 ps
+(24 endpoints, TNS -39 ps), hold 0.0 ps at SS and -2.0 ps at FF. The ECO
+stage resized 12 cells (9 of them to another threshold flavour), swapped the
+pins of one and added 2 hold buffers, stripped the wires of the touched nets
+and routed again; its first router pass left 1,467 violations, and the
+router was still working on them when this landed.
+
+The mutant check on the same RTL (commit df19d98) catches 26 of 30. The four
+survivors cost cycles or nothing that the ports show: an inverted address bit
+of pointer bank 15 on functional accesses only (writes and reads move
+together), a refill group closed one beat later on a beat of descriptors
+only, the packer's same-cycle pass lost for one word position (3 cycles more
+on the dense case), and a gather priority and a row-0 conflict check that
+change no cycle count on the cases or the workload. A test could catch the
+slower ones only by holding one spill to a cycle count, which the interface
+does not state.

@@ -10,7 +10,7 @@ all 24 macros at once, and an AXI4-Lite register file on the 500 MHz register
 clock reads its results. The block is built flat in ASAP7 at 1.0 GHz on an L
 outline whose northeast quarter is left to the texture unit.
 
-![Placed design, run r09](runs/r09_place.png)
+![Placed design, run r12](runs/r12_place.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), and the design review in
@@ -18,7 +18,10 @@ in [doc/interface.rst](doc/interface.rst), and the design review in
 
 ## Status
 
-The design is **not signed off**. The figures come from run r09 (see [runs/runs.rst](runs/runs.rst)), made from the files of commit 7ff0d8c, whose RTL is that of 062c466; the bench, coverage and mutant figures are the sign-off command's on that commit.
+The design is **not signed off**. The layout figures come from run r12 (see
+[runs/runs.rst](runs/runs.rst)): RTL of commit 6ce3e3b, the RTL freeze
+candidate, with the flow of commit ff4feef. The bench, coverage and mutant
+figures are the sign-off command's on commit df19d98 (same RTL).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -27,36 +30,41 @@ The design is **not signed off**. The figures come from run r09 (see [runs/runs.
 | back-end read latency | <= 5 cycles | 5 | bench `test=workload` |
 | March C- over all 24 macros | <= 6,000 cycles | 2,565 | bench `test=bist` |
 | RTL line / branch coverage | >= 90% | 99.3% / 99.2% | signoff coverage |
-| mutants caught | 85% of 30 | 26 of 30, 86.7% (control logic 19 of 20) | signoff mutants on commit 1f21ac5 |
-| cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 58,000) | 58,597 | r09 synthesis |
-| utilization over the L, scan flops, before repair | 52% | 52.4% (S = 177.12 um, bounding box 31,371.5 um2) | r09 floorplan |
-| SLVT share of cells | <= 35% | 8.9% | r09 placement |
-| setup, func, SS, placed (ideal clocks) | >= 0 | -0.2 ps (one endpoint) | r09 placement |
-| setup, func, SS, after the clock trees and repair | >= 0 | -42.7 ps | r09 clock tree stage |
-| hold, SS / FF, after the clock trees and repair | >= 0 | +10.4 / +4.1 ps | r09 clock tree stage |
-| setup, func, SS, at global route after repair | >= 0 | -60.7 ps, TNS -10.1 ns | r09 global route |
-| global route overflow | 0 | 0 (30% usage) | r09 global route |
-| detailed route, router violations | 0 | 193 after 17 passes, not finished at landing | r09 |
-| setup and hold, all modes, SS and FF, extracted | >= 0 | not run (no final database) | |
-| static IR drop per rail | <= 3% | not run | |
+| mutants caught | 85% of 30 | 26 of 30, 86.7% (control logic 19 of 20) | signoff mutants on commit df19d98 |
+| cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000) | 60,060 | r12 synthesis |
+| utilization over the L, scan flops, before repair | 52% | 51.9% (S = 179.28 um, bounding box 32,141.3 um2) | r12 floorplan |
+| macro pins off their tracks | 0 | 0 | r12 floorplan |
+| SLVT share of cells | <= 35% | 7.4% | r12 placement |
+| setup, func, SS, placed (ideal clocks) | >= 0 | +40.7 ps | r12 placement, and the CI run of df19d98 |
+| setup, func, SS, after the clock trees and repair | >= 0 | -4.0 ps | r12 clock tree stage |
+| hold, SS / FF, after the clock trees and repair | >= 0 | +5.3 / +5.9 ps | r12 clock tree stage |
+| setup, func, SS, at global route after repair | >= 0 | +8.0 ps | r12 global route |
+| global route overflow | 0 | 0 (29.7% usage) | r12 global route |
+| detailed route, router violations | 0 | 0 after 8 passes | r12 detailed route |
+| setup / hold, func, routed, extracted, before the ECO | >= 0 | -9.0 ps (TNS -39 ps) / 0.0 ps SS, -2.0 ps FF | r12 ECO stage |
+| setup and hold, all modes, SS and FF, final layout | >= 0 | not yet read: the ECO stage's routing was running at this commit | |
+| static IR drop per rail | <= 3% | not yet run | |
 
-What is closed: the RTL at full size with every unit and the testbench (twelve runs, all
-passing, throughput, latency and March figures inside their limits) with
-coverage; the constraints of the three modes; the flow through synthesis,
-floorplan, power grid, placement, scan (16 chains of 681 or 682 flops, checked
-by a shift flush through every chain), clock trees with repair, and global
-route without overflow, on the outline of the RTL freeze candidate (S = 177.12
-um, 52.4%, bounding box 31,371.5 um2, RTL of 062c466). The own checks of the
-floorplan and pins, the SLVT share, the IR feed points and the scan flush pass
-on run r09's databases, and each is shown to fail on a planted fault.
+What is closed: the RTL at full size with every unit and the testbench
+(twelve runs, all passing, throughput, latency and March figures inside their
+limits) with coverage and the mutant check; the constraints of the three modes;
+the flow through synthesis, floorplan, power grid, placement, scan (16 chains
+of 697 or 698 flops), clock trees with repair, global route without overflow
+and detailed route with no router violation, on the outline of the RTL freeze
+candidate (S = 179.28 um, 51.9%, bounding box 32,141.3 um2, RTL of 6ce3e3b).
+The cause of the earlier runs' unfinished routing was the SRAMs' pins between
+M4 tracks; the floorplan now places the macros on the track grid and stops if
+a pin is off it.
 
-What is open, each listed in [signoff/pending](signoff/pending): detailed routing of r09 had not converged when
-this landed (193 violations after 17 passes), so there is no GDS, no final database, no
-hand-off view from it and no sign-off run of the layout; setup misses 1 ns by
-60.7 ps at global route, in the spill gather and on the L2 ready path, for
-which branch `spill-timing` holds RTL changes not yet run at the frozen
-outline; the clock arrivals at the port registers spread far beyond the 30 ps
-that sign-off allows.
+What is open, each listed in [signoff/pending](signoff/pending): the routed
+design misses setup by 9.0 ps (24 endpoints) and fast-corner hold by 2.0 ps
+with extracted parasitics; the ECO stage (flow/eco.tcl) repairs them on the
+routed database and routes the changed nets again, and was running when this
+landed, so the final database, GDS, hand-off views and the full sign-off run
+of the layout come from it next. Four mutants survive that the bench cannot
+see at the ports (listed in runs/runs.rst), and one spill case exceeds the
+single-command bound, which the interface holds only summed over the
+workload.
 
 ## Tools
 
@@ -71,6 +79,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
                      # flow through placement with the early sign-off and own checks
     make place       # synthesis, floorplan, power grid, placement in build/flow/
     make route       # scan, clock trees and repair, global and detailed route
+    make final       # the ECO on the routed database, then the final database,
+                     # GDS, parasitics, layout picture and timing of every mode
     make signoff     # every stage to GDS, the views (build/views/), our own
                      # checks with their planted faults, then the full sign-off run
 
