@@ -131,10 +131,10 @@ Hold, overflow and DRC counts exist only from the stages that produce them.
      - 58,597 (synthesis)
    * - r12
      - 6ce3e3b (spare register, gather rows in age order), S = 179.28 um
-     - detailed route, clean; the ECO stage was routing at landing
-     - +40.7 placed; -4.0 after the trees; +8.0 at global route
-     - 0 placed; 0 at global route
-     - +6.8 SS, +2.7 FF at global route
+     - GDS: ECO, final database and GDS
+     - +40.7 placed; -4.0 after the trees; +8.0 at global route; -9.0 routed; +0.6 final
+     - 0 placed; 0 at global route; 0 final
+     - +6.8 SS, +2.7 FF at global route; final FF func 0.0, bist -25.4, shift -26.8
      - 0
      - 0 after 8 router passes
      - 8,060.7 (placed, with taps)
@@ -427,8 +427,31 @@ With parasitics extracted from the routed database, setup at SS was -9.0 ps
 (24 endpoints, TNS -39 ps), hold 0.0 ps at SS and -2.0 ps at FF. The ECO
 stage resized 12 cells (9 of them to another threshold flavour), swapped the
 pins of one and added 2 hold buffers, stripped the wires of the touched nets
-and routed again; its first router pass left 1,467 violations, and the
-router was still working on them when this landed.
+and routed again (788 nets); the router went from 1,467 violations after its
+first pass to 0 after six.
+
+The final stage (flow/finish.tcl) wrote the database, DEF, netlist, SPEF
+and GDS (the SRAMs stay empty cells, as the kit ships no layout for them)
+and the layout picture (runs/r12_final.png). With 69,665 cells of 9,804
+um\ :sup:`2` after repair the L is 56.4% full. The project's own timing of
+each mode and corner, one session each with the extracted parasitics
+(runs/r12_timing.txt):
+
+.. code-block:: text
+
+   mode   corner  setup WNS  hold WNS   hold TNS
+   func   SS          +0.6      +9.0
+   func   FF        +125.6       0.0
+   bist   SS          +0.6      +9.0
+   bist   FF        +125.6     -25.4     -442.5
+   shift  SS       +6313.4     +14.8
+   shift  FF       +6471.8     -26.8     -839.0
+
+The hold misses are at the SRAM inputs (addr_in, we_in, ce_in, wd_in) in
+bist and shift at FF: the flow repairs hold in the func view, where the
+collars' BIST select is held to functional access by case analysis, so the
+paths from the BIST sequencer and the shift paths into the macros were
+never repaired.
 
 The mutant check on the same RTL (commit df19d98) catches 26 of 30. The four
 survivors cost cycles or nothing that the ports show: an inverted address bit

@@ -10,7 +10,7 @@ all 24 macros at once, and an AXI4-Lite register file on the 500 MHz register
 clock reads its results. The block is built flat in ASAP7 at 1.0 GHz on an L
 outline whose northeast quarter is left to the texture unit.
 
-![Placed design, run r12](runs/r12_place.png)
+![Routed design, run r12](runs/r12_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), and the design review in
@@ -42,7 +42,11 @@ figures are the sign-off command's on commit df19d98 (same RTL).
 | global route overflow | 0 | 0 (29.7% usage) | r12 global route |
 | detailed route, router violations | 0 | 0 after 8 passes | r12 detailed route |
 | setup / hold, func, routed, extracted, before the ECO | >= 0 | -9.0 ps (TNS -39 ps) / 0.0 ps SS, -2.0 ps FF | r12 ECO stage |
-| setup and hold, all modes, SS and FF, final layout | >= 0 | not yet read: the ECO stage's routing was running at this commit | |
+| ECO on the routed database | | 12 cells resized, 2 hold buffers, 788 nets routed again, 0 router violations | r12 ECO stage |
+| utilization over the L, final (after repair, without taps and fill) | | 56.4% (69,665 cells, 9,804 um2) | r12 final |
+| setup, SS, final layout, func / bist / shift | >= 0 | +0.6 / +0.6 / +6,313 ps | r12 final timing (project's report) |
+| hold, FF, final layout, func / bist / shift | >= 0 | 0.0 / -25.4 / -26.8 ps (SRAM inputs) | r12 final timing (project's report) |
+| hold, SS, final layout, all modes | >= 0 | +9.0 ps at least | r12 final timing (project's report) |
 | static IR drop per rail | <= 3% | not yet run | |
 
 What is closed: the RTL at full size with every unit and the testbench
@@ -56,12 +60,15 @@ The cause of the earlier runs' unfinished routing was the SRAMs' pins between
 M4 tracks; the floorplan now places the macros on the track grid and stops if
 a pin is off it.
 
-What is open, each listed in [signoff/pending](signoff/pending): the routed
-design misses setup by 9.0 ps (24 endpoints) and fast-corner hold by 2.0 ps
-with extracted parasitics; the ECO stage (flow/eco.tcl) repairs them on the
-routed database and routes the changed nets again, and was running when this
-landed, so the final database, GDS, hand-off views and the full sign-off run
-of the layout come from it next. Four mutants survive that the bench cannot
+The ECO stage (flow/eco.tcl) repaired the routed design's setup (-9.0 ps)
+and func hold on the routed database, and the final stage wrote the database,
+DEF, netlist, SPEF and GDS of r12.
+
+What is open, each listed in [signoff/pending](signoff/pending): hold at the
+fast corner in the bist and shift modes misses by up to 26.8 ps at the SRAM
+inputs (the flow repairs hold in the func view only, where scan_en is free
+but the BIST select is not); the hand-off views and the full sign-off run of
+this layout were running when this landed. Four mutants survive that the bench cannot
 see at the ports (listed in runs/runs.rst), and one spill case exceeds the
 single-command bound, which the interface holds only summed over the
 workload.
