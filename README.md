@@ -47,7 +47,8 @@ figures are the sign-off command's on commit df19d98 (same RTL).
 | setup, SS, final layout, func / bist / shift | >= 0 | +0.6 / +0.6 / +6,313 ps | r12 final timing (project's report) |
 | hold, FF, final layout, func / bist / shift | >= 0 | 0.0 / -25.4 / -26.8 ps (SRAM inputs) | r12 final timing (project's report) |
 | hold, SS, final layout, all modes | >= 0 | +9.0 ps at least | r12 final timing (project's report) |
-| static IR drop per rail | <= 3% | not yet run | |
+| static IR drop per rail | <= 3% | 6.2% VDD, 9.9% VSS | signoff ir, whole run of r12 |
+| whole sign-off run, r12 layout | SIGNOFF PASS | FAIL: 5 pass; open structure, rtl, ir, slack, clocks, electrical; the other failures were pending rows that no longer fail (removed after the run) | `signoff run --record` on r12 (runs/signoff.csv) |
 
 What is closed: the RTL at full size with every unit and the testbench
 (twelve runs, all passing, throughput, latency and March figures inside their
@@ -68,7 +69,11 @@ What is open, each listed in [signoff/pending](signoff/pending): hold at the
 fast corner in the bist and shift modes misses by up to 26.8 ps at the SRAM
 inputs (the flow repairs hold in the func view only, where scan_en is free
 but the BIST select is not); the hand-off views and the full sign-off run of
-this layout were running when this landed. Four mutants survive that the bench cannot
+this layout then ran (runs/signoff.csv). Its open checks, each in signoff/pending with
+its reason: hold in bist and shift, IR drop 6.2% / 9.9%, clock-pin slew at TT,
+84 pins over the slew limit, the RTL-to-netlist register comparison (769
+registers, not yet read), and [[allow]] entries for the lockup latch and the
+constant and unread AXI bits. Four mutants survive that the bench cannot
 see at the ports (listed in runs/runs.rst), and one spill case exceeds the
 single-command bound, which the interface holds only summed over the
 workload.
