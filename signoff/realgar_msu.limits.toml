@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # a ceiling: twice the planned 50,000 cells
+cells = 100000                 # twice the estimated 50,000 cells; signoff allows 1.5 times this at synthesis
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -47,28 +47,28 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Input and output delays, counted from the mean clock arrival at the registers.
+# Input and output delays in every mode, counted from the mean clock arrival at the registers.
 [[timing.port]]
 name = "be_*"
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "l2_*"
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = "cmd_*"
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "axi_*"
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 input_ns = [0.0, 0.90]
 output_ns = [0.0, 0.90]
 
@@ -88,3 +88,8 @@ max = 6000
 [[goal]]
 figure = "bench_read_latency_cycles"       # back-end read, handshake to response
 max = 5
+
+# Outline at RTL freeze: S = 179.28 um gives 52% utilization over the L; the bounding box is S x S.
+[[goal]]
+figure = "die_area_um2"
+max = 32142

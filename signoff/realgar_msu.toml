@@ -23,32 +23,6 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Port budgets in scan shift
-# The specification's budgets hold in every mode, and the limits give them for func and bist.
-[[timing.port]]
-name = "be_*"
-modes = ["shift"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
-
-[[timing.port]]
-name = "l2_*"
-modes = ["shift"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = "cmd_*"
-modes = ["shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "axi_*"
-modes = ["shift"]
-input_ns = [0.0, 0.90]
-output_ns = [0.0, 0.90]
-
 # Scan data: the tester's side takes 30% of the clk period in every mode
 [[timing.port]]
 name = "scan_*"
