@@ -135,15 +135,16 @@ signoff-ci:
 # chain, the IR feed points, the abstract, the floorplan rules and the
 # SLVT share, each also shown to fail on a planted fault
 include checks/scan_flush.mk
+include checks/reset_x.mk
 FINAL_DB = $(FLOW_BUILD)/6_final.odb
 
 .PHONY: check-final check-faults
-check-final: final views
+check-final: final views check-reset-x
 	ODB=$(FINAL_DB) UTIL_MAX=100 $(CHECK) checks/floorplan.tcl
 	ODB=$(FINAL_DB) $(CHECK) checks/vt_share.tcl
 	$(MAKE) --no-print-directory check-scan-flush check-ir-sources check-lef-abstract
 
-check-faults: final views
+check-faults: final views check-reset-x-fault
 	$(MAKE) --no-print-directory check-scan-flush-faults check-ir-sources-fault check-lef-abstract-fault
 
 # Every stage to GDS, the views and our own checks, then the full sign-off
