@@ -754,3 +754,17 @@ command allows twelve runs:
        cycles, then a refill of a whole tile and a March that must pass
    * - ``axi_map``
      - Every register, unmapped addresses, read-only writes and strobes
+
+``make check-reset-x`` simulates the block in Icarus Verilog with every
+register unknown at the start (``tb/reset_x_tb.sv``). It applies both resets
+together from power-up, each reset alone from power-up, and each reset alone
+after both, and requires every valid, ready and response output of ``be_``,
+``l2_``, ``cmd_`` and ``axi_`` and ``scan_out`` to be 0 or 1 in the 16 cycles
+after the synchronizer depth and the 8 edges in which the readies rise again.
+After one reset alone from power-up only the outputs of that reset's domain
+are checked, since the other domain was never reset.
+``make check-reset-x-fault`` removes the reset of the completion valid
+register in a copy of the RTL and must see the check fail on
+``cmd_done_valid``. On the present RTL the check fails: ``axi_bresp`` and
+``axi_rresp`` have no reset and are unknown until the first write and read
+response.
