@@ -292,7 +292,7 @@ the first flop's input, so assertion and release both pass through flops and
 every path from the reset pins is timed. The second flop gives ``port_close``
 and the third the logic reset. All resets inside the units are synchronous and
 active high, because the ASAP7 scan flops have no asynchronous reset, and only
-control state, valids and counters have one.
+control state, valids, counters and the AXI response codes have one.
 
 Every ready and valid output is the AND of its register with the inverse of its
 domain's ``port_close``. The port therefore closes one cycle before the logic
@@ -765,6 +765,6 @@ After one reset alone from power-up only the outputs of that reset's domain
 are checked, since the other domain was never reset.
 ``make check-reset-x-fault`` removes the reset of the completion valid
 register in a copy of the RTL and must see the check fail on
-``cmd_done_valid``. On the present RTL the check fails: ``axi_bresp`` and
-``axi_rresp`` have no reset and are unknown until the first write and read
-response.
+``cmd_done_valid``. The check found that ``axi_bresp`` and ``axi_rresp``
+had no reset and stayed unknown until the first write and read response;
+both response registers are now reset to OKAY, and the check passes.

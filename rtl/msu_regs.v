@@ -131,8 +131,11 @@ module msu_regs (
     end
   end
 
+  // The response code is reset, so that axi_bresp is defined from reset on
   always @(posedge rclk) begin
-    if (write_perform) begin
+    if (reset) begin
+      b_response <= RESPONSE_OKAY;
+    end else if (write_perform) begin
       b_response <= aw_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;
     end
   end
@@ -284,6 +287,14 @@ module msu_regs (
   always @(posedge rclk) begin
     if (read_perform) begin
       r_data <= ar_mapped ? read_value : 32'd0;
+    end
+  end
+
+  // The response code is reset, so that axi_rresp is defined from reset on
+  always @(posedge rclk) begin
+    if (reset) begin
+      r_response <= RESPONSE_OKAY;
+    end else if (read_perform) begin
       r_response <= ar_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;
     end
   end

@@ -47,13 +47,10 @@
 // is dropped by such an "if". The check therefore shows the unknowns that
 // the RTL spreads, not every one that a netlist simulation would.
 //
-// Finding (RTL of this commit): axi_bresp and axi_rresp are unknown after
-// every reset that includes the rclk domain's (cases 1, 3, 4 and 5; in case
-// 4 because no write or read has been answered since power-up). msu_regs
-// loads b_response and r_response only when it answers a write or a read and
-// does not reset them, so the response codes stay X until the first answer.
-// They are response outputs under the rule above, so they stay in the check
-// and check-reset-x fails until they have a reset value.
+// Finding: on the RTL before the fix, axi_bresp and axi_rresp were unknown
+// after every reset that includes the rclk domain's, since msu_regs loaded
+// b_response and r_response only when it answered a write or a read. Both
+// registers now reset to OKAY, and the check passes.
 //
 // Output lines start with "reset_x_tb: ". A checked output found unknown is
 // reported once per case as "case N: NAME is unknown (value) at T", and the
