@@ -81,8 +81,8 @@ CONSTRAINTS = $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc constraints/*.tcl)
 MODE_SDCS ?= $(wildcard constraints/*.sdc)
 
 define openroad_stage
-$(FLOW_BUILD)/$(1).stamp: $(2) flow/setup.tcl flow/$(3).tcl $(4) $(CONSTRAINTS) FORCE
-	$$(call stamp,$(2) flow/setup.tcl flow/$(3).tcl $(4) $(CONSTRAINTS),$(OUTLINE_SIDE))
+$(FLOW_BUILD)/$(1).stamp: $(2) flow/setup.tcl flow/view.tcl flow/$(3).tcl $(4) $(CONSTRAINTS) FORCE
+	$$(call stamp,$(2) flow/setup.tcl flow/view.tcl flow/$(3).tcl $(4) $(CONSTRAINTS),$(OUTLINE_SIDE))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

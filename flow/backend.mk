@@ -23,4 +23,4 @@ $(eval $(call openroad_stage,5_1_global_route,$(FLOW_BUILD)/4_2_cts.odb,global_r
 $(eval $(call openroad_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,route,flow/corners.tcl))
 $(eval $(call openroad_stage,5_2_eco,$(FLOW_BUILD)/5_route.odb,eco,flow/corners.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_2_eco.odb,finish,\
-  flow/corners.tcl flow/final_timing.tcl,$(call final_timing)))
+  flow/corners.tcl flow/clock_report.tcl flow/final_timing.tcl,$(call final_timing)))

@@ -59,3 +59,34 @@ proc collar_arrival { collar } {
   }
   return [expr { $sum / $count }]
 }
+
+# Worst slew at the clock pins of a clock (registers, clock gates and SRAMs)
+# in the loaded corner, with the pin and the number of pins over a limit
+proc clock_pin_slew { clock limit } {
+  set pins [get_pins -of_objects [all_registers] -filter "is_clock == 1"]
+  lappend pins {*}[get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"]
+  lappend pins {*}[get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7*" *] -filter "lib_pin_name == clk"]
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set count 0
+  foreach pin $pins {
+    if { [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0 } {
+      continue
+    }
+    incr count
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew > $limit } {
+      incr over
+    }
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if { $count == 0 } {
+    error "clock report: no clock pin of $clock"
+  }
+  return [format "%-4s %5d clock pins, worst slew %6.1f ps at %s, %d over %.0f ps" \
+    $clock $count $worst $worst_pin $over $limit]
+}

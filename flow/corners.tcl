@@ -31,19 +31,7 @@ foreach corner $corners {
   }
 }
 
-# A stage's database with the func constraints and scan_en left free, as
-# placement had it, or with the constraints of one mode
-proc read_stage_db { name { sdc "" } } {
-  read_db $::flow_build/$name.odb
-  if { $sdc == "" } {
-    read_sdc $::env(FUNC_SDC)
-    unset_case_analysis [get_ports scan_en]
-  } else {
-    read_sdc $sdc
-  }
-  source $::platform/setRC.tcl
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-}
+source flow/view.tcl
 
 # Clock wires run on M5 (19 ohm/um), where the platform's estimate takes
 # 51 ohm/um

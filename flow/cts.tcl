@@ -46,14 +46,16 @@ foreach inst $open_gates {
 # A gate drives its registers directly, with no tree below it, so that it
 # is clocked only its own delay ahead of them, and its enable, launched
 # from registers at the end of the tree, loses no more than that. Gates of
-# more than 16 registers are split in halves across the longer side of
-# their registers' spread until each part has 16 or fewer, and each part
-# gets a gate of its own beside it.
+# more than 16 registers, or whose registers spread over more than 20 um
+# on either side, are split in halves across the longer side of the spread
+# until each part fits both, and each part gets a gate of its own beside
+# it. The spread bounds the gate's wire: on run r12 a gate of 12 registers
+# over 67 by 88 um gave 146 ps of clock slew at the typical corner, and
+# even the largest gate left 100 ps, against 60.
 set gate_size 16
-proc split_by_location { iterms size } {
-  if { [llength $iterms] <= $size } {
-    return [list $iterms]
-  }
+set gate_span 20.0
+proc split_by_location { iterms size span } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set keyed {}
   foreach iterm $iterms {
     set box [[$iterm getInst] getBBox]
@@ -63,6 +65,9 @@ proc split_by_location { iterms size } {
   set ys [lsort -integer -index 1 $keyed]
   set width [expr { [lindex $xs end 0] - [lindex $xs 0 0] }]
   set height [expr { [lindex $ys end 1] - [lindex $ys 0 1] }]
+  if { [llength $iterms] <= $size && max($width, $height) <= $span * $dbu } {
+    return [list $iterms]
+  }
   set ordered [expr { $width >= $height ? $xs : $ys }]
   set half [expr { [llength $ordered] / 2 }]
   set parts {}
@@ -71,7 +76,7 @@ proc split_by_location { iterms size } {
     foreach entry $part {
       lappend members [lindex $entry 2]
     }
-    lappend parts {*}[split_by_location $members $size]
+    lappend parts {*}[split_by_location $members $size $span]
   }
   return $parts
 }
@@ -93,7 +98,7 @@ foreach gate $clock_gates {
       lappend sinks $iterm
     }
   }
-  set parts [split_by_location $sinks $gate_size]
+  set parts [split_by_location $sinks $gate_size $gate_span]
   if { [llength $parts] == 1 } {
     continue
   }
@@ -148,7 +153,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 detailed_placement
 
 # SRAM clock pins
@@ -169,14 +174,71 @@ foreach inst [$block getInsts] {
 # clusters them like macros, by default four to a buffer over up to 84 um,
 # which put gates of one path up to 55 ps apart (run r07). Smaller
 # clusters keep them closer.
+# Register clusters of at most 16 sinks within 25 um: with the builder's
+# 50 um, 51 leaf buffers of run r12 left their registers' clock pins over
+# 60 ps of slew at the typical corner, on wire alone (BUFx12 at 3 to 11
+# sinks).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -clk_nets {clk rclk} \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
+  -repair_clock_nets -clk_nets {clk rclk} \
   -macro_clustering_size 8 -macro_clustering_max_diameter 20
 
 # The trees are matched on the latency inside the block. The parent's
 # divider lag of rclk is left out until the constraints are read again.
 set_clock_latency -source 0 [get_clocks rclk]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock gates sized for the slew at their registers
+# Sign-off holds clock pins to 60 ps at the typical corner, which is about
+# 85 ps at the slow corner of this flow (ratio 0.7, read on run r12's
+# gates). Each gate whose worst register clock pin is over the target at
+# the slow corner, with the placement's wire estimate, steps up one size,
+# until all meet it or have the largest gate.
+set gate_slew_target 70.0
+set gate_masters {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R \
+  ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+proc gate_sink_slew { gate } {
+  set worst 0.0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    set worst [expr { max($worst, $slew) }]
+  }
+  return $worst
+}
+set gates_resized 0
+for { set round 0 } { $round < [llength $gate_masters] } { incr round } {
+  set stepped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match ICG* $master] || [gate_sink_slew $inst] <= $gate_slew_target } {
+      continue
+    }
+    set size [lsearch -exact $gate_masters $master]
+    if { $size < 0 || $size == [llength $gate_masters] - 1 } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_masters [expr { $size + 1 }]]]
+    incr stepped
+  }
+  if { $stepped == 0 } {
+    break
+  }
+  incr gates_resized $stepped
+  estimate_parasitics -placement
+}
+set gates_over {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [gate_sink_slew $inst] > $gate_slew_target } {
+    lappend gates_over [$inst getName]
+  }
+}
+puts "clock gates: $gates_resized size steps, [llength $gates_over] still over $gate_slew_target ps"
+detailed_placement
 estimate_parasitics -placement
 
 # A new cell stands at a point and is legalized with the rest
@@ -301,7 +363,7 @@ for { set round 0 } { $round < 2 } { incr round } {
     lassign [centre [$gate getBBox]] gate_x gate_y
     set clock_pin [iterm_pin [$gate findITerm CLK]]
     for { set stage 0 } { $stage < $stages } { incr stage } {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
         -location [list $gate_x $gate_y] -buffer_name [$gate getName]_clock_delay_${round}_$stage \
         -net_name [$gate getName]_clock_delayed_${round}_$stage
       incr gate_buffers
@@ -439,6 +501,7 @@ dict for { clock stages } $gate_stages {
   puts $report "$clock gate tree delay      $stages buffers"
 }
 puts $report "gate group delay buffers   $gate_buffers"
+puts $report "clock gate size steps      $gates_resized, [llength $gates_over] gates over $gate_slew_target ps at their registers"
 puts $report "rclk delay buffers         $rclk_stages"
 close $report
 

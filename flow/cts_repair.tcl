@@ -6,7 +6,8 @@ source flow/clock_report.tcl
 
 # Timing with the built trees
 # The port budgets now count from the registers' mean clock arrival, so the
-# constraints are read with the trees in place, with scan_en free as before.
+# constraints are read with the trees in place, in the flow's own view with
+# the paths of every mode (view.tcl).
 set ::clock_tree_built 1
 read_stage_db 4_2_cts_tree
 set block [ord::get_db_block]
@@ -15,7 +16,7 @@ set_clock_wire_rc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
+free_mode_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -38,6 +39,7 @@ repair_timing -setup -setup_margin 10 -verbose
 set sta_crpr_enabled 1
 report_worst_slack -max
 repair_timing -hold -hold_margin 10
+repair_design_all_nets
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -84,6 +86,11 @@ foreach sram [$block getInsts] {
   set collar_mean [collar_arrival $collar]
   set arrival [pin_arrival $sram clk]
   puts $report [format "  %-24s %6.1f %6.1f %6.1f" $collar $collar_mean $arrival [expr { $collar_mean - $arrival }]]
+}
+puts $report ""
+puts $report "Clock pin slew (slow corner, placement estimate; sign-off holds 60 ps at typical, about 85 here)"
+foreach clock {clk rclk} {
+  puts $report "  [clock_pin_slew $clock 85.0]"
 }
 puts $report ""
 puts $report $before

@@ -48,13 +48,20 @@ foreach corner $corners {
 set timing_lines [list [timing_line "routed, extracted"]]
 puts [lindex $timing_lines end]
 
+# The flow's view holds the paths of every mode (view.tcl), so the hold
+# repair below serves func, bist and shift at both corners.
 set needs_setup [expr { [corner_slack slow max] < 0 }]
 set needs_hold [expr { [corner_slack slow min] < 0 || [corner_slack fast min] < 0 }]
+set design_violations [design_rule_violations]
+lappend timing_lines [format "%-22s %d pins over slew, capacitance or fanout limits" "" $design_violations]
+puts [lindex $timing_lines end]
+set needs_design [expr { $design_violations > 0 }]
 set changed_nets 0
-if { $needs_setup || $needs_hold } {
+if { $needs_setup || $needs_hold || $needs_design } {
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
+  repair_design_all_nets
   if { $needs_setup } {
     set sta_crpr_enabled 0
     repair_timing -setup -setup_margin 5 -verbose
@@ -94,6 +101,8 @@ if { $needs_setup || $needs_hold } {
 
   estimate_parasitics -global_routing
   lappend timing_lines [timing_line "after ECO, estimated"]
+  puts [lindex $timing_lines end]
+  lappend timing_lines [format "%-22s %d pins over slew, capacitance or fanout limits" "" [design_rule_violations]]
   puts [lindex $timing_lines end]
 } else {
   # The routing stage's list of violations stands for this database

@@ -4,6 +4,7 @@
 # corner's.
 
 source flow/corners.tcl
+source flow/clock_report.tcl
 set corner [lindex $corners 0]
 set mode [file rootname [file tail $::env(MODE_SDC)]]
 set ::env(SIGNOFF_ROLE) $corner
@@ -21,6 +22,10 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_clock_skew -setup -digits 1
+puts "Clock pin slew, this corner (sign-off: 60 ps at typical)"
+foreach clock {clk rclk} {
+  puts "  [clock_pin_slew $clock 60.0]"
+}
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -fields {capacitance slew fanout} -digits 1

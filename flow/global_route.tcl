@@ -29,7 +29,7 @@ puts [lindex $timing_lines end]
 # reconvergence pessimism removal, which makes each move about fifty times
 # slower to time, as after the trees.
 global_route -start_incremental
-repair_design
+repair_design_all_nets
 set sta_crpr_enabled 0
 report_worst_slack -max
 repair_timing -setup -setup_margin 10 -verbose

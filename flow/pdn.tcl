@@ -21,14 +21,17 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M8 and M9 straps may be at most 2 um wide. One M7 strap pair lies under
-# every fourth M9 pair.
+# every second M9 pair. Under every fourth (run r12) the current of the
+# SRAMs ran along M6 for up to 9.6 um to reach M7, and the pointer banks
+# dropped 6.2% on VDD; every second pair halves that run for 6.8% more of
+# the M7 tracks (13.6% in all).
 set mesh_width 1.6
 set mesh_pitch [expr { 3 * $mesh_width }]
 set mesh_spacing [expr { $mesh_pitch / 2 - $mesh_width }]
 set landing_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $landing_width \
   -spacing [expr { $mesh_pitch / 2 - $landing_width }] \
-  -pitch [expr { 4 * $mesh_pitch }] -offset [expr { ($mesh_width - $landing_width) / 2 }]
+  -pitch [expr { 2 * $mesh_pitch }] -offset [expr { ($mesh_width - $landing_width) / 2 }]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset 0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \

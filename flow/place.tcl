@@ -15,16 +15,18 @@ global_placement -timing_driven -routability_driven -density 0.60
 
 # Port buffers
 # Every port that switches gets a buffer beside its pin, so that the parent
-# sees one small load and a known drive. The clock ports are left to the
-# trees, and the scan ports get theirs when the chains are stitched.
-buffer_ports -inputs -outputs
+# sees one small load and a known drive, scan_mode too, which is constant
+# in every mode but reaches the SRAM enables and the reset bypasses across
+# the block. The clock ports are left to the trees, and the scan data ports
+# get theirs when the chains are stitched.
+buffer_all_ports
 
 # Synthesis ties constants to one cell each. Give every load its own tie
 # cell beside it, then repair slew, capacitance and fanout.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 detailed_placement
 check_placement -verbose
 

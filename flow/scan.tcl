@@ -334,7 +334,7 @@ close $order_file
 # Legalization, and buffers on scan_en and on the new long nets
 set_signal_layers
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -20,24 +20,7 @@ foreach ram {fakeram7_64x21 fakeram7_256x32} {
   read_liberty $nldm/$ram.lib
 }
 
-# A stage's database with the constraints of one mode. Without a mode, the
-# flow's own view: func, with scan_en left free, so that the shift paths
-# get hold repair once scan is stitched. Sign-off's modes hold it by case
-# analysis.
-proc read_stage_db { name { sdc "" } } {
-  read_db $::flow_build/$name.odb
-  if { $sdc == "" } {
-    read_sdc $::env(FUNC_SDC)
-    unset_case_analysis [get_ports scan_en]
-  } else {
-    read_sdc $sdc
-  }
-  source $::platform/setRC.tcl
-
-  # The platform's restrictions, and DFFHQx4, which has no scan twin.
-  # Clock gates are placed by synthesis only.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-}
+source flow/view.tcl
 
 # Signals route on M2 to M7, clocks from M4; M8 and M9 carry power only.
 # The block needs its tracks first.
