@@ -1,9 +1,10 @@
 # IR feed points against the power grid. Every source in the bumps file lies
 # on the centre line of an M9 strap of its own net and on no other net's M9
-# wire, on the L and off the notch, within one strap pitch of its point of the
-# 50 um bump pattern (VDD at 25 + 50k um, VSS at 50k um, from the die's lower
-# left corner). Every pattern point on the L has one source, or a
-# "# Dropped:" line whose reason holds for the database.
+# wire, on the L and off the notch, under the 16 um pad of a point of its
+# rail's 50 um bump pattern (VDD at x = 12.5 + 50i, y = 37.5 + 50j um, VSS
+# at x = 37.5 + 50i, y = 12.5 + 50j um, from the die's lower left corner).
+# Every pattern point on the L has a source, or a "# Dropped:" line whose
+# reason holds for the database.
 # Usage: openroad -no_init -exit checks/ir_sources.tcl
 #   env ODB, default build/flow/3_pdn.odb
 #   env BUMPS, default signoff/realgar_msu.bumps.toml
@@ -19,8 +20,8 @@ if {[info exists ::env(BUMPS)]} {
 
 set bump_layer M9
 set bump_pitch_um 50.0
-set bump_reach_um 25.0
-set rail_offset_um {VDD 25.0 VSS 0.0}
+set pad_um 16.0
+set rail_offset_um {VDD {12.5 37.5} VSS {37.5 12.5}}
 set failures {}
 
 proc fail {text} {
@@ -212,7 +213,7 @@ foreach net [$block getNets] {
 }
 
 set bump_pitch [expr {round($bump_pitch_um * $dbu)}]
-set bump_reach [expr {$bump_reach_um * $dbu}]
+set half_pad [expr {$pad_um / 2.0 * $dbu}]
 foreach {rail offset_um} $rail_offset_um {
   if {![dict exists $sources $rail] || [llength [dict get $sources $rail]] == 0} {
     fail "$bumps_file has no sources for $rail"
@@ -228,7 +229,8 @@ foreach {rail offset_um} $rail_offset_um {
     fail "net $rail has fewer than two $bump_layer straps, so no strap pitch"
     continue
   }
-  set offset [expr {round($offset_um * $dbu)}]
+  set offset_x [expr {round([lindex $offset_um 0] * $dbu)}]
+  set offset_y [expr {round([lindex $offset_um 1] * $dbu)}]
   set rail_failures [llength $failures]
 
   # Each source
@@ -286,23 +288,19 @@ foreach {rail offset_um} $rail_offset_um {
         fail "$name is [um $across_best] um off the centre line of its strap"
       }
     }
-    # Its pattern point
-    set px [expr {$x0 + $offset + round(($x - $x0 - $offset) / double($bump_pitch)) * $bump_pitch}]
-    set py [expr {$y0 + $offset + round(($y - $y0 - $offset) / double($bump_pitch)) * $bump_pitch}]
-    set shift [expr {hypot($x - $px, $y - $py)}]
-    if {$shift > $pitch} {
-      fail "$name is [um $shift] um from its pattern point [um $px], [um $py] um, more than the strap pitch [um $pitch] um"
+    # Its pattern point, whose pad must hold it
+    set px [expr {$x0 + $offset_x + round(($x - $x0 - $offset_x) / double($bump_pitch)) * $bump_pitch}]
+    set py [expr {$y0 + $offset_y + round(($y - $y0 - $offset_y) / double($bump_pitch)) * $bump_pitch}]
+    set shift [expr {max(abs($x - $px), abs($y - $py))}]
+    if {$shift > $half_pad} {
+      fail "$name lies [um $shift] um from its pattern point [um $px], [um $py] um, outside its [format %g $pad_um] um pad"
       continue
     }
     if {![on_l $px $py]} {
       fail "$name stands for the pattern point [um $px], [um $py] um, which is off the L"
       continue
     }
-    if {[dict exists $claimed "$px $py"]} {
-      fail "$name stands for the pattern point [um $px], [um $py] um, which line [dict get $claimed "$px $py"] has fed"
-      continue
-    }
-    dict set claimed "$px $py" $line_number
+    dict lappend claimed "$px $py" $line_number
     set largest_shift [expr {max($largest_shift, $shift)}]
   }
 
@@ -316,7 +314,7 @@ foreach {rail offset_um} $rail_offset_um {
     set x [expr {round($x_um * $dbu)}]
     set y [expr {round($y_um * $dbu)}]
     set name "$rail bump dropped at $x_um, $y_um um (line $line_number)"
-    if {($x - $x0 - $offset) % $bump_pitch != 0 || ($y - $y0 - $offset) % $bump_pitch != 0 || ![on_l $x $y]} {
+    if {($x - $x0 - $offset_x) % $bump_pitch != 0 || ($y - $y0 - $offset_y) % $bump_pitch != 0 || ![on_l $x $y]} {
       fail "$name is not a pattern point on the L"
       continue
     }
@@ -324,15 +322,15 @@ foreach {rail offset_um} $rail_offset_um {
       fail "$name has a source on line [dict get $claimed "$x $y"]"
       continue
     }
-    set nearest ""
+    set under_pad 0
     foreach box $straps {
-      set distance [lindex [centre_line_distance $x $y $box] 0]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
+      lassign $box xl yl xh yh
+      if {$xl <= $x + $half_pad && $xh >= $x - $half_pad && $yl <= $y + $half_pad && $yh >= $y - $half_pad} {
+        incr under_pad
       }
     }
-    if {$reason ne "no $bump_layer strap of $rail within [format %g $bump_reach_um] um" || $nearest <= $bump_reach} {
-      fail "$name for a reason that does not hold: $reason (nearest $rail strap [um $nearest] um away)"
+    if {$reason ne "no $bump_layer strap of $rail under the pad" || $under_pad > 0} {
+      fail "$name for a reason that does not hold: $reason ($under_pad $rail straps under the pad)"
       continue
     }
     dict set excused "$x $y" $line_number
@@ -340,8 +338,8 @@ foreach {rail offset_um} $rail_offset_um {
 
   # Every pattern point on the L
   set pattern_count 0
-  for {set y [expr {$y0 + $offset}]} {$y <= $y1} {incr y $bump_pitch} {
-    for {set x [expr {$x0 + $offset}]} {$x <= $x1} {incr x $bump_pitch} {
+  for {set y [expr {$y0 + $offset_y}]} {$y <= $y1} {incr y $bump_pitch} {
+    for {set x [expr {$x0 + $offset_x}]} {$x <= $x1} {incr x $bump_pitch} {
       if {![on_l $x $y]} {
         continue
       }
@@ -352,7 +350,7 @@ foreach {rail offset_um} $rail_offset_um {
     }
   }
   set verdict [expr {[llength $failures] == $rail_failures ? "ok" : "FAIL"}]
-  puts "  $rail: [llength [dict get $sources $rail]] sources, $pattern_count pattern points on the L, [dict size $claimed] fed, [dict size $excused] dropped with reason, largest shift [um $largest_shift] um (strap pitch [um $pitch] um): $verdict"
+  puts "  $rail: [llength [dict get $sources $rail]] sources, $pattern_count pattern points on the L, [dict size $claimed] fed, [dict size $excused] dropped with reason, largest distance from the pad centre [um $largest_shift] um: $verdict"
 }
 
 if {[llength $failures] > 0} {

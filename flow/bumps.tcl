@@ -1,13 +1,16 @@
 # IR feed points for sign-off, taken from the power grid. They stand for the
-# shader core's bumps on M9: one per rail every 50 um in each axis, VDD at
-# 25 + 50k um and VSS at 50k um in x and y from the die's lower left corner.
-# Each bump over the L moves to the nearest point on the centre line of an
-# M9 strap of its own net; one with no such strap within 25 um is dropped
-# and listed in the output. Bumps over the notch have no source.
+# shader core's bumps on M9: one per rail every 50 um in each axis, none
+# over the notch. VDD sits at x = 12.5 + 50i, y = 37.5 + 50j um and VSS at
+# x = 37.5 + 50i, y = 12.5 + 50j um from the die's lower left corner, so
+# that each rail has the same pattern mirrored across the diagonal, and no
+# bump lies on the die's edge. (Run r12 had VSS at 50k um in both axes:
+# a row and a column of its bumps sat on the edges with half a pad off the
+# die, and VSS dropped 9.9% against 6.2% on VDD.) A bump is a pad of 16 um
+# square: it feeds every M9 strap of its own net that crosses the pad, at
+# the pad's centre line and 6 um to either side along the strap.
 # Usage: openroad -no_init -exit flow/bumps.tcl
 #   env ODB, default build/flow/3_pdn.odb
 #   env BUMPS, default signoff/realgar_msu.bumps.toml
-
 set odb_file build/flow/3_pdn.odb
 if {[info exists ::env(ODB)]} {
   set odb_file $::env(ODB)
@@ -19,8 +22,9 @@ if {[info exists ::env(BUMPS)]} {
 
 set bump_layer M9
 set bump_pitch_um 50.0
-set bump_reach_um 25.0
-set rail_offset_um {VDD 25.0 VSS 0.0}
+set pad_um 16.0
+set pad_points_um {-6.0 0.0 6.0}
+set rail_offset_um {VDD {12.5 37.5} VSS {37.5 12.5}}
 
 proc stop {text} {
   puts "bumps: FAIL: $text"
@@ -88,20 +92,30 @@ proc clamp {value low high} {
   return [expr {min(max($value, $low), $high)}]
 }
 
-# Nearest point to (x, y) on any of the lines, as {x y distance}; the first
-# line wins a tie
-proc nearest_point {lines x y} {
-  set best {}
+# Points where the lines cross a pad of the given half side centred at
+# (x, y): on each line through the pad, at the pad's centre line and at the
+# given offsets along the line
+proc pad_points {lines x y half offsets} {
+  set points {}
   foreach line $lines {
     lassign $line xl yl xh yh
-    set px [clamp $x $xl $xh]
-    set py [clamp $y $yl $yh]
-    set distance [expr {hypot($px - $x, $py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 2]} {
-      set best [list $px $py $distance]
+    if {$xl == $xh} {
+      if {abs($xl - $x) > $half || $yh < $y - $half || $yl > $y + $half} {
+        continue
+      }
+      foreach offset $offsets {
+        lappend points [list $xl [clamp [expr {$y + $offset}] [expr {max($yl, $y - $half)}] [expr {min($yh, $y + $half)}]]]
+      }
+    } else {
+      if {abs($yl - $y) > $half || $xh < $x - $half || $xl > $x + $half} {
+        continue
+      }
+      foreach offset $offsets {
+        lappend points [list [clamp [expr {$x + $offset}] [expr {max($xl, $x - $half)}] [expr {min($xh, $x + $half)}]] $yl]
+      }
     }
   }
-  return $best
+  return [lsort -unique $points]
 }
 
 # Micrometres with no trailing zeros
@@ -116,7 +130,11 @@ proc um {value} {
 }
 
 set bump_pitch [expr {round($bump_pitch_um * $dbu)}]
-set bump_reach [expr {$bump_reach_um * $dbu}]
+set half_pad [expr {$pad_um / 2.0 * $dbu}]
+set offsets {}
+foreach offset_um $pad_points_um {
+  lappend offsets [expr {$offset_um * $dbu}]
+}
 set sources {}
 set dropped {}
 foreach {rail offset_um} $rail_offset_um {
@@ -124,32 +142,33 @@ foreach {rail offset_um} $rail_offset_um {
   if {[llength $lines] == 0} {
     stop "net $rail has no $bump_layer strap"
   }
-  set offset [expr {round($offset_um * $dbu)}]
+  lassign $offset_um offset_x_um offset_y_um
   set points {}
-  set largest_shift 0.0
-  for {set y [expr {$y0 + $offset}]} {$y <= $y1} {incr y $bump_pitch} {
-    for {set x [expr {$x0 + $offset}]} {$x <= $x1} {incr x $bump_pitch} {
+  set bumps 0
+  for {set y [expr {$y0 + round($offset_y_um * $dbu)}]} {$y <= $y1} {incr y $bump_pitch} {
+    for {set x [expr {$x0 + round($offset_x_um * $dbu)}]} {$x <= $x1} {incr x $bump_pitch} {
       if {![on_l $x $y]} {
         continue
       }
-      lassign [nearest_point $lines $x $y] px py distance
-      if {$distance > $bump_reach} {
-        lappend dropped "$rail at [um $x], [um $y] um: no $bump_layer strap of $rail within [format %g $bump_reach_um] um"
+      set bump_points {}
+      foreach point [pad_points $lines $x $y $half_pad $offsets] {
+        if {[on_l {*}$point]} {
+          lappend bump_points $point
+        }
+      }
+      if {[llength $bump_points] == 0} {
+        lappend dropped "$rail at [um $x], [um $y] um: no $bump_layer strap of $rail under the pad"
         continue
       }
-      # Only a grid wire off the outline can do this
-      if {![on_l $px $py]} {
-        stop "$rail bump at [um $x], [um $y] um moves to [um $px], [um $py] um, off the L"
-      }
-      lappend points [list $px $py]
-      set largest_shift [expr {max($largest_shift, $distance)}]
+      lappend points {*}$bump_points
+      incr bumps
     }
   }
   if {[llength $points] == 0} {
     stop "no source for $rail"
   }
   dict set sources $rail $points
-  puts "  $rail: [llength $points] sources, largest shift [um $largest_shift] um"
+  puts "  $rail: $bumps bumps, [llength $points] source points"
 }
 foreach reason $dropped {
   puts "  dropped: $reason"
@@ -160,7 +179,8 @@ set side_um [um [expr {$x1 - $x0}]]
 set out [open $bumps_file.new w]
 puts $out "# Generated by flow/bumps.tcl from the power grid in $odb_file; do not edit."
 puts $out "# IR feed points: the shader core's bumps on $bump_layer, one per rail every 50 um in each axis, none over the notch."
-puts $out "# VDD sits at 25 + 50k um and VSS at 50k um in x and y, each moved onto the centre line of its own net's nearest $bump_layer strap."
+puts $out "# VDD at x = 12.5 + 50i, y = 37.5 + 50j um, VSS at x = 37.5 + 50i, y = 12.5 + 50j um; each bump a 16 um pad that feeds"
+puts $out "# every $bump_layer strap of its net under it, at the pad's centre line and 6 um to either side."
 puts $out "# Outline side S = $side_um um; run `make bumps` when the outline or the grid changes."
 foreach reason $dropped {
   puts $out "# Dropped: $reason"
