@@ -68,6 +68,37 @@ reason = "scan flops and the 16 chains are stitched after synthesis, and scan_ou
 [power]
 mode = "func"
 
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, inserted where a chain changes between clk and rclk registers (one, in chain 15); each is clocked with the launching register and open on its low phase, so the next register takes the shift data half a period later"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register block answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[25]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "only the ID register (0x4D535501) drives read data bits 24 to 31, and these four of its bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot"]
+reason = "registers are 32-bit words, so address bits 1 and 0 are ignored, and the block gives every access the same response whatever its protection bits"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "CONTROL is the only writable register and has two bits (bist_start, clear_errors); the other write data bits have no function"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
+reason = "reserved command bits [15:4] and [63:45], which the command interface ignores"
+
 # Own checks, each shown to fail on a fault planted in a copy of the final database or views
 [[fault]]
 name = "scan_enable_tied_low"
