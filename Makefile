@@ -106,6 +106,9 @@ clean-flow:
 # Stages after placement, the hand-off views and the IR feed points
 include flow/backend.mk flow/views.mk flow/bumps.mk
 
+# Worst path of each path group in every mode and corner
+include flow/paths.mk
+
 # Checks of our own: the floorplan rules on the floorplan (utilization is
 # judged there, before timing repair), placement rules and the SLVT share on
 # the placed database.

@@ -93,6 +93,10 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make route       # scan, clock trees and repair, global and detailed route
     make final       # the ECO on the routed database, then the final database,
                      # GDS, parasitics, layout picture and timing of every mode
+    make worst-paths # worst setup and hold path of each path group, every mode
+                     # and corner (build/reports/worst_paths_*.txt); PATHS_DB and
+                     # PATHS_SPEF name another run's final database and SPEF
+    make paths-excerpt PATHS_RUN=rNN  # runs/rNN_paths.txt from those reports
     make signoff     # every stage to GDS, the views (build/views/), our own
                      # checks with their planted faults, then the full sign-off run
 
