@@ -453,6 +453,17 @@ collars' BIST select is held to functional access by case analysis, so the
 paths from the BIST sequencer and the shift paths into the macros were
 never repaired.
 
+The worst setup and hold path of each path group in every mode and corner
+(``make worst-paths`` on this run's database, then ``make paths-excerpt
+PATHS_RUN=r12``) are in runs/r12_paths.txt. At SS the worst setup path is
+the input ``l2_spill_ready`` into ``u_spill.u_pack.l2_spill_data[7]``
+(+0.6 ps); register to register within clk it is +4.7 ps, into the gather's
+``col_addr``. Both hold misses are in the group of paths into the SRAM input
+pins: in bist from ``g_ptr[7]``'s ``bist_valid_q`` to ``ce_in`` (-25.4 ps),
+in shift from ``g_ptr[0]``'s ``bist_select_q`` to ``addr_in[2]`` (-26.8 ps).
+In shift no path starts at an SRAM output, and the only input to output
+path is ``rrst_n`` to ``axi_awready``.
+
 The mutant check on the same RTL (commit df19d98) catches 26 of 30. The four
 survivors cost cycles or nothing that the ports show: an inverted address bit
 of pointer bank 15 on functional accesses only (writes and reads move
