@@ -1,5 +1,9 @@
-# Floorplan and pin rules of the L outline, read from a database.
-# Usage: openroad -exit -no_init checks/floorplan.tcl  (env ODB, and optionally UTIL_MIN, UTIL_MAX)
+# Floorplan and pin rules of the L outline, read from a database; from
+# the scan stage on also the scan chains.
+# Usage: openroad -exit -no_init checks/floorplan.tcl
+#   env ODB; optionally UTIL_MIN, UTIL_MAX,
+#   STAGE (the flow stage that wrote the database, default its file name),
+#   SCAN_CHAINS (the scan stage's chain list, default scan_chains.txt beside the database)
 
 set odb_file $::env(ODB)
 if {![file exists $odb_file]} {
@@ -166,6 +170,322 @@ foreach bterm [$block getBTerms] {
   dict incr edge_of $edge
 }
 puts "  pins by edge: $edge_of"
+
+# Flow stage
+# The scan chains exist from the scan stage on. The stage is the database's file name, as the flow
+# writes it, or STAGE for a copy under another name.
+set stages {2_floorplan 3_pdn 4_place 4_1_scan 4_2_cts_tree 4_2_cts 5_1_global_route
+  5_route_unfilled 5_route 5_2_eco 6_final}
+set stage [file rootname [file tail $odb_file]]
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+set stage_index [lsearch -exact $stages $stage]
+if {$stage_index < 0} {
+  fail "no flow stage named '$stage', so it is not known which rules apply; set STAGE to one of: [join $stages {, }]"
+}
+proc stage_reached {name} {
+  global stages stage_index
+  return [expr {$stage_index >= [lsearch -exact $stages $name]}]
+}
+puts "  stage: $stage"
+
+# Scan chains
+# The scan stage (flow/scan.tcl) swaps the flops for scan flops, which have
+# SI and SE pins, and stitches 16 chains: scan_in[i], a buffer, the flops
+# from SI to QN, a lockup latch where the clock changes, a buffer and
+# scan_out[i]. Later repair can add buffers and inverters on the way.
+set chain_count 16
+
+# Scan flops: cells with both a scan input and a scan enable
+set scan_flops {}
+set stitched_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL"} {
+    continue
+  }
+  dict set scan_flops $inst 0
+  if {[[$inst findITerm SI] getNet] ne "NULL"} {
+    incr stitched_flops
+  }
+}
+
+# Scan ports by name, by index
+proc scan_ports {pattern} {
+  global block
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${pattern}\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> index]} {
+      dict set ports $index $bterm
+    }
+  }
+  return $ports
+}
+
+proc is_buffer_or_inverter {master_name} {
+  return [regexp {^(BUF|HB|INV|CKINV)} $master_name]
+}
+
+# What a net reaches on the scan path: SI pins of scan flops and scan_out
+# ports, through buffers, inverters and lockup latches (DLL cells, from D to
+# Q). Other loads are the flops' functional logic. The result is a list of
+# {flop instance} and {port name}, and the latches passed.
+proc scan_successors {start} {
+  set reached {}
+  set latches {}
+  set queue [list $start]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]} {
+        lappend reached [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master_name [[$inst getMaster] getName]
+      if {$pin eq "SI"} {
+        lappend reached [list flop $inst]
+      } elseif {[regexp {^DLL} $master_name] && $pin eq "D"} {
+        lappend latches $inst
+        lappend queue [[$inst findITerm Q] getNet]
+      } elseif {[is_buffer_or_inverter $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $reached $latches]
+}
+
+# One chain from its scan_in port forwards: the flops in order, the latches,
+# the scan_out port it ends at, or why it ends elsewhere
+proc trace_chain {port} {
+  global scan_flops
+  set flops {}
+  set latches {}
+  set net [$port getNet]
+  while {1} {
+    if {$net eq "NULL"} {
+      return [list $flops $latches "" "an unconnected pin after [llength $flops] flops"]
+    }
+    lassign [scan_successors $net] reached passed
+    set latches [concat $latches $passed]
+    if {[llength $reached] == 0} {
+      return [list $flops $latches "" "ends after [llength $flops] flops at net [$net getName],\
+        which reaches neither a scan input nor a scan_out port"]
+    }
+    if {[llength $reached] > 1} {
+      set names {}
+      foreach item $reached {
+        lassign $item kind object
+        lappend names [expr {$kind eq "flop" ? "[$object getName]/SI" : $object}]
+      }
+      return [list $flops $latches "" "forks after [llength $flops] flops at net [$net getName] into [join $names {, }]"]
+    }
+    lassign [lindex $reached 0] kind object
+    if {$kind eq "port"} {
+      return [list $flops $latches $object ""]
+    }
+    if {[lsearch -exact $flops $object] >= 0} {
+      return [list $flops $latches "" "loops back to [$object getName] after [llength $flops] flops"]
+    }
+    lappend flops $object
+    dict incr scan_flops $object
+    set net ""
+    foreach output [$object getITerms] {
+      if {[$output isOutputSignal]} {
+        set net [$output getNet]
+      }
+    }
+  }
+}
+
+# The scan stage's chain list: "chain position flop" a line
+proc read_chain_lengths {file_name} {
+  set lengths {}
+  set handle [open $file_name]
+  set number 0
+  foreach line [split [read $handle] "\n"] {
+    incr number
+    if {[regexp {^([0-9]+) ([0-9]+) (\S+)$} $line -> chain position name]} {
+      dict incr lengths $chain
+    } elseif {$line ne ""} {
+      close $handle
+      error "unparsed line $number of $file_name: $line"
+    }
+  }
+  close $handle
+  return $lengths
+}
+
+# Scan enables: every SE pin, of the scan flops and of the clock gates,
+# reaches the scan_en port through buffers and an even number of inverters
+proc enable_source {net} {
+  global enable_memo
+  if {[dict exists $enable_memo $net]} {
+    return [dict get $enable_memo $net]
+  }
+  set result ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set result [list [$bterm getName] 0]
+    }
+  }
+  if {$result eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set result [list "no driver on net [$net getName]" 0]
+    } else {
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[is_buffer_or_inverter $master_name] && [llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+        lassign [enable_source [[lindex $inputs 0] getNet]] source inversions
+        set result [list $source [expr {$inversions + [string match *INV* $master_name]}]]
+      } else {
+        set result [list "[$inst getName] ($master_name)" 0]
+      }
+    }
+  }
+  dict set enable_memo $net $result
+  return $result
+}
+
+if {$stage_index < 0} {
+  puts "  scan: not checked, since the stage is unknown"
+} elseif {![stage_reached 4_1_scan]} {
+  puts "  scan: skipped, $stage comes before the scan stage (4_1_scan), which stitches the chains;\
+    [dict size $scan_flops] scan flops"
+  if {$stitched_flops > 0} {
+    fail "$stitched_flops scan flops have their SI connected in a database of stage $stage, before the scan stage"
+  }
+} else {
+  set scan_inputs [scan_ports scan_in]
+  set scan_outputs [scan_ports scan_out]
+  if {[dict size $scan_inputs] != $chain_count || [dict size $scan_outputs] != $chain_count} {
+    fail "[dict size $scan_inputs] scan_in and [dict size $scan_outputs] scan_out ports, $chain_count of each expected"
+  }
+
+  # Trace every chain
+  set traced {}
+  set complete 0
+  set ends_at {}
+  set latch_count 0
+  foreach index [lsort -integer [dict keys $scan_inputs]] {
+    lassign [trace_chain [dict get $scan_inputs $index]] flops latches end problem
+    dict set traced $index [llength $flops]
+    incr latch_count [llength $latches]
+    if {$problem ne ""} {
+      fail "chain $index from scan_in\[$index\] $problem"
+      continue
+    }
+    incr complete
+    dict lappend ends_at $end $index
+    if {$end ne "scan_out\[$index\]"} {
+      fail "chain $index from scan_in\[$index\] ends at $end"
+    }
+  }
+  dict for {end chains} $ends_at {
+    if {[llength $chains] > 1} {
+      fail "$end ends chains [join $chains {, }]"
+    }
+  }
+  if {$complete != $chain_count} {
+    fail "$complete chains traced from scan_in to scan_out, expected $chain_count"
+  }
+
+  # Every scan flop on exactly one chain
+  set off_chain {}
+  set on_several {}
+  dict for {inst count} $scan_flops {
+    if {$count == 0} {
+      lappend off_chain [$inst getName]
+    } elseif {$count > 1} {
+      lappend on_several [$inst getName]
+    }
+  }
+  if {[llength $off_chain] > 0} {
+    fail "[llength $off_chain] of [dict size $scan_flops] scan flops on no chain, such as [lrange $off_chain 0 2]"
+  }
+  if {[llength $on_several] > 0} {
+    fail "[llength $on_several] scan flops on more than one chain, such as [lrange $on_several 0 2]"
+  }
+  set lengths [dict values $traced]
+  if {[llength $lengths] == 0} {
+    set lengths 0
+  }
+  puts "  scan: $complete of [dict size $scan_inputs] chains from scan_in to scan_out,\
+    [tcl::mathop::+ {*}$lengths] of [dict size $scan_flops] scan flops on them,\
+    [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops a chain, lockup latches: $latch_count"
+
+  # Lengths against the scan stage's list
+  set chain_file [file join [file dirname $odb_file] scan_chains.txt]
+  if {[info exists ::env(SCAN_CHAINS)]} {
+    set chain_file $::env(SCAN_CHAINS)
+  }
+  if {![file exists $chain_file]} {
+    fail "no chain list $chain_file from the scan stage, so the chain lengths cannot be compared"
+  } elseif {[catch {read_chain_lengths $chain_file} listed]} {
+    fail $listed
+  } else {
+    if {[dict size $listed] != $chain_count} {
+      fail "$chain_file lists [dict size $listed] chains, expected $chain_count"
+    }
+    dict for {index length} $traced {
+      if {![dict exists $listed $index]} {
+        fail "chain $index is not in $chain_file"
+      } elseif {[dict get $listed $index] != $length} {
+        fail "chain $index: $length flops traced, $chain_file has [dict get $listed $index]"
+      }
+    }
+    puts "  scan: chain lengths compared with $chain_file"
+  }
+
+  # Scan enables
+  set enable_memo {}
+  set enables 0
+  set wrong_enables {}
+  foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL"} {
+      continue
+    }
+    incr enables
+    set net [$enable getNet]
+    if {$net eq "NULL"} {
+      lappend wrong_enables "[$inst getName] (unconnected)"
+      continue
+    }
+    lassign [enable_source $net] source inversions
+    if {$source ne "scan_en" || $inversions % 2 != 0} {
+      lappend wrong_enables "[$inst getName] (from $source, $inversions inversions)"
+    }
+  }
+  if {[llength $wrong_enables] > 0} {
+    fail "[llength $wrong_enables] of $enables SE pins not on scan_en, such as [lrange $wrong_enables 0 2]"
+  }
+  puts "  scan: $enables SE pins of scan flops and clock gates, [expr {$enables - [llength $wrong_enables]}] on scan_en"
+}
 
 if {[llength $failures] > 0} {
   puts "CHECK floorplan FAIL: [llength $failures] problems"
