@@ -1,10 +1,13 @@
 # Floorplan and pin rules of the L outline, read from a database; from
-# the scan stage on also the scan chains.
+# the scan stage on also the scan chains, and the routing layers and, once
+# routed, the signal wires' layers and the notch.
 # Usage: openroad -exit -no_init checks/floorplan.tcl
 #   env ODB; optionally UTIL_MIN, UTIL_MAX,
 #   STAGE (the flow stage that wrote the database, default its file name),
-#   SCAN_CHAINS (the scan stage's chain list, default scan_chains.txt beside the database)
+#   SCAN_CHAINS (the scan stage's chain list, default scan_chains.txt beside the database),
+#   FLOW_SCRIPTS (the folder of the flow scripts that set the routing layers, default flow/)
 
+set root [file normalize [file join [file dirname [info script]] ..]]
 set odb_file $::env(ODB)
 if {![file exists $odb_file]} {
   puts "CHECK floorplan FAIL: no database $odb_file"
@@ -172,7 +175,8 @@ foreach bterm [$block getBTerms] {
 puts "  pins by edge: $edge_of"
 
 # Flow stage
-# The scan chains exist from the scan stage on. The stage is the database's file name, as the flow
+# The scan chains exist from the scan stage on and the signal wires from
+# detailed routing on. The stage is the database's file name, as the flow
 # writes it, or STAGE for a copy under another name.
 set stages {2_floorplan 3_pdn 4_place 4_1_scan 4_2_cts_tree 4_2_cts 5_1_global_route
   5_route_unfilled 5_route 5_2_eco 6_final}
@@ -485,6 +489,253 @@ if {$stage_index < 0} {
     fail "[llength $wrong_enables] of $enables SE pins not on scan_en, such as [lrange $wrong_enables 0 2]"
   }
   puts "  scan: $enables SE pins of scan flops and clock gates, [expr {$enables - [llength $wrong_enables]}] on scan_en"
+}
+
+# Routing layers
+# The flow routes signals on M2 to M7 and clocks from M4 (set_routing_layers
+# in flow/setup.tcl and flow/corners.tcl); M8 and M9 carry power only.
+set signal_layers {M2 M7}
+set tech [ord::get_db_tech]
+set flow_scripts [file join $root flow]
+if {[info exists ::env(FLOW_SCRIPTS)]} {
+  set flow_scripts $::env(FLOW_SCRIPTS)
+}
+set settings {}
+set clock_settings {}
+foreach script [lsort [glob -nocomplain -directory $flow_scripts *.tcl]] {
+  set handle [open $script]
+  set number 0
+  foreach line [split [read $handle] "\n"] {
+    incr number
+    if {![regexp {^\s*set_routing_layers\s} $line]} {
+      continue
+    }
+    set place "[file tail $script] line $number"
+    lappend settings $place
+    if {![regexp {\s-signal\s+(\S+)-(\S+)} $line -> low high]} {
+      fail "$place sets no signal layers: [string trim $line]"
+    } elseif {[list $low $high] ne $signal_layers} {
+      fail "$place routes signals on $low to $high, expected [join $signal_layers { to }]"
+    }
+    if {[regexp {\s-clock\s+(\S+)-(\S+)} $line -> low high]} {
+      dict set clock_settings [list $low $high] $place
+    }
+  }
+  close $handle
+}
+if {[file exists [file join $flow_scripts config.mk]]} {
+  set handle [open [file join $flow_scripts config.mk]]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*export\s+(MIN|MAX)_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> end layer]} {
+      lappend settings "config.mk ${end}_ROUTING_LAYER"
+      set wanted [lindex $signal_layers [expr {$end eq "MIN" ? 0 : 1}]]
+      if {$layer ne $wanted} {
+        fail "config.mk sets ${end}_ROUTING_LAYER $layer, expected $wanted"
+      }
+    }
+  }
+  close $handle
+}
+if {[llength $settings] == 0} {
+  fail "no set_routing_layers in $flow_scripts/*.tcl, so the flow's signal layers are unknown"
+}
+if {[dict size $clock_settings] > 1} {
+  fail "the flow scripts set different clock layers: $clock_settings"
+}
+puts "  routing layers: signals on [join $signal_layers { to }] in the flow scripts ([join $settings {, }])"
+
+# The database holds the range once placement has set it
+proc layer_name {level} {
+  global tech
+  set layer [$tech findRoutingLayer $level]
+  return [expr {$layer eq "NULL" ? "level $level" : [$layer getName]}]
+}
+set low [$block getMinRoutingLayer]
+set high [$block getMaxRoutingLayer]
+if {$low >= 1 && $high >= $low} {
+  set database_layers [list [layer_name $low] [layer_name $high]]
+  if {$database_layers ne $signal_layers} {
+    fail "the database routes signals on [join $database_layers { to }], expected [join $signal_layers { to }]"
+  }
+  set clock_layers [list [layer_name [$block getMinLayerForClock]] [layer_name [$block getMaxLayerForClock]]]
+  if {[dict size $clock_settings] == 1 && $clock_layers ne [lindex [dict keys $clock_settings] 0]} {
+    fail "the database routes clocks on [join $clock_layers { to }], the flow scripts on\
+      [join [lindex [dict keys $clock_settings] 0] { to }]"
+  }
+  puts "  routing layers: the database has signals on [join $database_layers { to }], clocks on [join $clock_layers { to }]"
+} elseif {$stage_index >= 0 && [stage_reached 4_place]} {
+  fail "the database holds no routing layer range (levels $low to $high), which placement sets"
+} else {
+  puts "  routing layers: the database holds none yet (levels $low to $high), since placement sets them"
+}
+
+# Wires
+# Signal wires stay on M2 to M7: on M1 only at the pins they connect, and
+# nothing above M7. No wire of any net enters the notch.
+set min_level [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set max_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set wire_problems {}
+proc wire_problem {kind text} {
+  global wire_problems
+  dict lappend wire_problems $kind $text
+}
+proc um {x y} {
+  global dbu
+  return "([format %.3f [expr {$x / double($dbu)}]], [format %.3f [expr {$y / double($dbu)}]]) um"
+}
+
+# A shape below the signal layers is pin access when it touches a pin of
+# its own net. The pins' boxes are looked up once for each net.
+set pin_boxes_of {}
+proc on_own_pin {net xl yl xh yh} {
+  global pin_boxes_of
+  if {![dict exists $pin_boxes_of $net]} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set pin_boxes_of [dict create $net $boxes]
+  }
+  foreach box [dict get $pin_boxes_of $net] {
+    lassign $box pin_xl pin_yl pin_xh pin_yh
+    if {$xl <= $pin_xh && $xh >= $pin_xl && $yl <= $pin_yh && $yh >= $pin_yl} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Routing level of a layer, looked up once
+set level_of {}
+proc level {layer} {
+  global level_of
+  if {![dict exists $level_of $layer]} {
+    dict set level_of $layer [$layer getRoutingLevel]
+  }
+  return [dict get $level_of $layer]
+}
+
+# One shape of a net's wire: the layers it spans and its box
+proc check_wire_shape {net signal what low_layer high_layer xl yl xh yh} {
+  global min_level max_level
+  if {$signal && [level $high_layer] > $max_level} {
+    wire_problem above "signal net [$net getName] has a $what on [$high_layer getName] at\
+      [um [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}]], above [layer_name $max_level]"
+  }
+  if {$signal && [level $low_layer] < $min_level && ![on_own_pin $net $xl $yl $xh $yh]} {
+    wire_problem below "signal net [$net getName] has a $what on [$low_layer getName] at\
+      [um [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}]], off its pins"
+  }
+  if {[in_notch $xl $yl $xh $yh]} {
+    wire_problem notch "wire of net [$net getName] enters the notch: $what on [$high_layer getName] at\
+      [um [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}]]"
+  }
+}
+
+set wired_nets 0
+set wire_shapes 0
+set patches 0
+set start [clock milliseconds]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr wired_nets
+  set signal [expr {[$net getSigType] ni {POWER GROUND}}]
+
+  # Segments and vias
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      incr wire_shapes
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getType] == $odb::dbShape_TECH_VIA ? [$shape getTechVia] : [$shape getVia]}]
+        check_wire_shape $net $signal "via [$via getName]" [$via getBottomLayer] [$via getTopLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      } else {
+        set layer [$shape getTechLayer]
+        check_wire_shape $net $signal segment $layer $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+
+  # Patches, which the path iterator leaves out. The decoder gives their
+  # layer and the point they are drawn from; their four offsets from it are
+  # the data of the wire's RECT entry (opcode 14) and the three after it.
+  $decoder begin $wire
+  set patch_entries {}
+  set patch_number 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $odb::dbWireDecoder_RECT} {
+      continue
+    }
+    if {$patch_number == 0} {
+      set entries [$wire length]
+      for {set entry 0} {$entry < $entries} {incr entry} {
+        if {([$wire getOpcode $entry] & 0x1F) == 14} {
+          lappend patch_entries $entry
+        }
+      }
+    }
+    set entry [lindex $patch_entries $patch_number]
+    incr patch_number
+    incr patches
+    if {$entry eq ""} {
+      fail "net [$net getName]: patch $patch_number has no RECT entry in the wire"
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    set layer [$decoder getLayer]
+    check_wire_shape $net $signal patch $layer $layer \
+      [expr {$x + [$wire getData $entry]}] [expr {$y + [$wire getData [expr {$entry + 1}]]}] \
+      [expr {$x + [$wire getData [expr {$entry + 2}]]}] [expr {$y + [$wire getData [expr {$entry + 3}]]}]
+  }
+  if {$patch_number != [llength $patch_entries]} {
+    fail "net [$net getName]: the decoder gave $patch_number patches, the wire has [llength $patch_entries] RECT entries"
+  }
+}
+set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
+if {$wired_nets == 0} {
+  if {$stage_index < 0} {
+    puts "  wires: none in the database"
+  } elseif {[stage_reached 5_route_unfilled]} {
+    fail "no net has a wire in a database of stage $stage, after detailed routing"
+  } else {
+    puts "  wires: skipped, no net has a wire ($stage comes before detailed routing)"
+  }
+} else {
+  puts "  wires: $wired_nets nets, $wire_shapes segments and vias, $patches patches, in $seconds s"
+}
+foreach {kind label} [list above "signal wire shapes above [lindex $signal_layers 1]" \
+    below "signal wire shapes below [lindex $signal_layers 0] off their pins" notch "wire shapes in the notch"] {
+  if {![dict exists $wire_problems $kind]} {
+    continue
+  }
+  set found [dict get $wire_problems $kind]
+  foreach text [lrange $found 0 4] {
+    fail $text
+  }
+  if {[llength $found] > 5} {
+    fail "[llength $found] $label in all"
+  }
+}
+
+# Block pins may touch the notch's edge, not enter it
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach pbox [$bpin getBoxes] {
+      if {[in_notch [$pbox xMin] [$pbox yMin] [$pbox xMax] [$pbox yMax]]} {
+        fail "pin [$bterm getName] on [[$pbox getTechLayer] getName] enters the notch"
+      }
+    }
+  }
 }
 
 if {[llength $failures] > 0} {
