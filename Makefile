@@ -135,6 +135,7 @@ signoff-ci:
 # chain, the IR feed points, the abstract, the floorplan rules and the
 # SLVT share, each also shown to fail on a planted fault
 include checks/scan_flush.mk
+include checks/floorplan.mk
 FINAL_DB = $(FLOW_BUILD)/6_final.odb
 
 .PHONY: check-final check-faults
@@ -144,7 +145,8 @@ check-final: final views
 	$(MAKE) --no-print-directory check-scan-flush check-ir-sources check-lef-abstract
 
 check-faults: final views
-	$(MAKE) --no-print-directory check-scan-flush-faults check-ir-sources-fault check-lef-abstract-fault
+	$(MAKE) --no-print-directory check-scan-flush-faults check-ir-sources-fault check-lef-abstract-fault \
+	  check-floorplan-faults
 
 # Every stage to GDS, the views and our own checks, then the full sign-off
 # run
