@@ -108,7 +108,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | tests/ | model tests and the generated cases (tests/cases/) |
 | constraints/ | one SDC per mode (func, bist, shift) |
 | flow/ | ORFS synthesis settings and our OpenROAD stages |
-| checks/ | own checks (floorplan and pins, threshold mix, scan flush, IR feed points, abstract) and their planted faults |
+| checks/ | own checks (floorplan, pins, scan chains and routing layers; threshold mix, scan flush, IR feed points, abstract) and their planted faults |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | the run table, run records and report excerpts |
 | doc/ | specification, interface, design review |
