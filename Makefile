@@ -158,6 +158,7 @@ check-faults: final views check-reset-x-fault
 signoff: check-final check-faults
 	signoff run signoff/realgar_msu.toml
 
-# Continuous integration: the model, the bench through sign-off, and the
-# flow through placement held to the constraints and the floorplan rules
-ci: test-model signoff-ci check-floorplan check-placed check-vt check-early
+# Continuous integration: the model, the bench through sign-off, the
+# four-state reset simulation, and the flow through placement held to the
+# constraints and the floorplan rules
+ci: test-model signoff-ci check-reset-x check-floorplan check-placed check-vt check-early

@@ -464,9 +464,16 @@ Power grid
 Standard-cell rails run on M1 and M2, straps on M5 and M6, and a mesh on M8 and
 M9 brings both supplies in from above, each rail taking about a third of each
 of those two layers. Signals route on M2 to M7 (M1 belongs to the cells). For
-IR analysis the supplies enter only at the shader core's bump sites, one source
-per rail on M9 every 50 um in each axis and none over the notch, and the
-macros draw 3 mW per color SRAM and 1 mW per pointer SRAM.
+IR analysis the supplies enter only at the shader core's bump sites, one bump
+per rail every 50 um in each axis and none over the notch, and the macros draw
+3 mW per color SRAM and 1 mW per pointer SRAM. We ask the parent for the bumps
+of each rail mirrored across the block's diagonal: VDD at x = 12.5 + 50i,
+y = 37.5 + 50j um and VSS at x = 37.5 + 50i, y = 12.5 + 50j um from the lower
+left corner, ten of each on the L. Each bump is taken as a 16 um pad that feeds
+every M9 strap of its own net under it (``flow/bumps.tcl`` writes the points
+and ``checks/ir_sources.tcl`` checks them against the grid). With VSS at
+multiples of 50 um, as first planned, a row and a column of VSS bumps sat on
+the block's edges with half of each pad outside it.
 
 Budgets
 =======
