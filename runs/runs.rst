@@ -139,6 +139,16 @@ Hold, overflow and DRC counts exist only from the stages that produce them.
      - 0 after 8 router passes
      - 8,060.7 (placed, with taps)
      - 60,060 (synthesis)
+   * - r13
+     - 443dca8 (spill buffer rows as registers, AXI response codes reset), S = 179.28 um
+     - global route; detailed route started at landing
+     - +40.0 placed; +4.6 after the trees; -12.2 at global route
+     - 0 placed; -22 at global route
+     - +13.0 SS, +6.1 FF after the trees; +8.6 SS, +5.0 FF at global route (every mode's paths)
+     - 0
+     - running
+     - 8,040.1 (placed, with taps)
+     - 59,587 (synthesis)
 
 r01: first placement of the real design
 =======================================
@@ -473,3 +483,90 @@ on the dense case), and a gather priority and a row-0 conflict check that
 change no cycle count on the cases or the workload. A test could catch the
 slower ones only by holding one spill to a cycle count, which the interface
 does not state.
+
+r13: closure fixes, judged at global route
+==========================================
+
+Run r13 takes the classes of r12's whole sign-off run to their causes, all in
+one run (flow of commit 571c4c9, RTL of 443dca8).
+
+RTL against netlist. The rtl check found 769 registers differing, starting at
+``u_buffer.row[1]``. The final netlist equalled synthesis, and synthesis had
+widened the buffer's memory array (Yosys ``memory_share``) into two words of
+1,024 bits, so the netlist's ``row[0][0..1023]`` and ``row[1][0..1023]`` no
+longer named the RTL's eight rows. The buffer now holds each row in a
+register of its own (``g_row[r].data``), proved equal to the old module by
+Yosys ``equiv_induct`` with the rows paired (3,840 points). The bench passes.
+The check has not been run on a final netlist since.
+
+Reset. The new four-state simulation (``make check-reset-x``) found
+``axi_bresp`` and ``axi_rresp`` unknown after every reset of the rclk domain,
+since their registers were loaded only on a response. Both now reset to OKAY,
+and the check passes all five cases.
+
+Hold in bist and shift. The flow timed one view, func with ``scan_en`` free,
+in which the collars' BIST select is held by case analysis, so the paths of
+the March sequencer into the SRAMs and the shift paths from the select flops
+were never repaired. The flow's view (``flow/view.tcl``) now leaves the BIST
+select flops free as well, and hold is repaired there after the trees, at
+global route and in the ECO, at SS and FF. After the trees hold read +13.0 /
++6.1 ps (SS / FF) over every mode's paths, against +5.3 / +5.9 ps over func
+paths in r12. The routed figures per mode are still to come.
+
+Slew. The 84 pins over 320 ps in r12 were the unbuffered ``scan_mode`` net
+(25 pins, 1.33 ns) and nets in the cones that case analysis holds constant,
+which ``repair_design`` leaves alone (tried on r12's final database: a plain
+repair fixed none of 35 misses at the placement estimate; with ``scan_mode``
+and the BIST select free it fixed all). Port buffering and every design repair
+now run with those free, and the ECO also runs when a pin is over its limit.
+
+Clock-pin slew. The 76 clock pins over 60 ps at typical were behind clock
+gates that drive up to 16 registers spread over as much as 67 by 88 um (146
+ps; even the largest gate left 100 ps), behind the builder's leaf buffers
+over 50 um clusters, and behind the BUFx2 delay buffers ahead of gates. Gates
+are now split also by a 20 um spread (714 parts added, against 576) and sized
+up until their registers see 70 ps at SS (22 steps, none left over), leaf
+clusters are held to 16 sinks within 25 um, and the delay buffers are BUFx4.
+After the trees the worst clock pin read 70.0 ps at SS with the placement
+estimate, none over 85 ps; the tree report now gives each clock's worst.
+
+Skew. The spreads of insertion delay at SS, r12 against r13, after the
+trees: ungated clk registers 83.4 / 73.7 ps, gated clk registers 96.3 / 62.3
+ps, clock gates 41.1 / 83.5 ps, SRAMs 47.0 / 64.4 ps, rclk registers 1.9 and
+13.1 / 1.2 and 13.3 ps. The gates spread more because there are more of them
+and they are balanced to their own registers, which is deliberate: each
+gate's registers are delayed to the clock's mean (321 delay buffers), so the
+gated registers came closer together. The SRAMs lead their collars by 3 to
+59 ps, set deliberately to about 50 ps for the macros' hold.
+
+IR drop. The VSS drop (9.9% against 6.2% on VDD) came from the feed points:
+VSS bumps at multiples of 50 um put a row and a column of them on the die's
+edges, and each bump was one point on one M9 strap. The bumps of both rails
+are now mirrored across the diagonal, and each bump is a 16 um pad that
+feeds every M9 strap of its net under it. Sign-off's power and ir checks on
+r12's final database with the new feed points (nothing else changed):
+
+.. code-block:: text
+
+   feed points             VDD     VSS
+   r12 (points, VSS edge)  6.20%   9.89%
+   pads, mirrored          6.68%   5.69%   (46.8 / 39.8 mV, pointer banks at x = 85.75 um)
+
+Both rails now peak at the pointer SRAMs of the column under the notch edge,
+each read at one node on M1 at the macro's position; the worst standard cell
+drops 31.8 mV on VDD (4.5%). The grid is the next cause: r13 lands its M7
+straps under every second M9 pair instead of every fourth (M7 usage at
+global route 4.2%), and its drop has not been measured yet. The strap widths
+and pitches of M5 to M7 have not yet been derived from the current in the
+specification.
+
+Global route had no overflow (29.9% of the resources) and read -53.2 ps
+before repair and -12.2 ps (TNS -22 ps) after it, against +8.0 ps in r12: the
+worst paths are the same family as r12's (the gather's ``col_addr`` and the
+clock gates' enables there), and the view now also times the BIST paths.
+Detailed routing started from this database when this record was written.
+
+.. code-block:: text
+
+   global route           setup -53.2, tns -3148 (slow), hold 8.6 (slow), 0.0 (fast)
+   after repair           setup -12.2, tns -22 (slow), hold 8.6 (slow), 5.0 (fast)

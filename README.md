@@ -18,65 +18,61 @@ in [doc/interface.rst](doc/interface.rst), and the design review in
 
 ## Status
 
-The design is **not signed off**. The layout figures come from run r12 (see
-[runs/runs.rst](runs/runs.rst)): RTL of commit 6ce3e3b, the RTL freeze
-candidate, with the flow of commit ff4feef. The bench, coverage and mutant
-figures are the sign-off command's on commit df19d98 (same RTL).
+The design is **not signed off**. The final layout figures come from run r12
+(RTL of commit 6ce3e3b, flow of ff4feef; see [runs/runs.rst](runs/runs.rst)).
+Run r13 (RTL of 443dca8, flow of 571c4c9) carries the fixes for r12's open
+sign-off checks and has reached global route; its detailed route was running
+when this README was written, so its routed, ECO and final figures do not
+exist yet. The bench, coverage and mutant figures are the sign-off command's
+on commit df19d98; the bench also passes on 443dca8.
 
 | target | required | measured | run |
 |---|---|---|---|
-| refill cycles over floor(1024/P + F/8 + 32), worst | <= 0 | -23 | bench `test=workload`, P = 16 |
-| spill cycles over the bound, summed over the workload | <= 0 | -43 | bench `test=workload` |
-| back-end read latency | <= 5 cycles | 5 | bench `test=workload` |
-| March C- over all 24 macros | <= 6,000 cycles | 2,565 | bench `test=bist` |
-| RTL line / branch coverage | >= 90% | 99.3% / 99.2% | signoff coverage |
-| mutants caught | 85% of 30 | 26 of 30, 86.7% (control logic 19 of 20) | signoff mutants on commit df19d98 |
-| cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000) | 60,060 | r12 synthesis |
-| utilization over the L, scan flops, before repair | 52% | 51.9% (S = 179.28 um, bounding box 32,141.3 um2) | r12 floorplan |
-| macro pins off their tracks | 0 | 0 | r12 floorplan |
-| SLVT share of cells | <= 35% | 7.4% | r12 placement |
-| setup, func, SS, placed (ideal clocks) | >= 0 | +40.7 ps | r12 placement, and the CI run of df19d98 |
-| setup, func, SS, after the clock trees and repair | >= 0 | -4.0 ps | r12 clock tree stage |
-| hold, SS / FF, after the clock trees and repair | >= 0 | +5.3 / +5.9 ps | r12 clock tree stage |
-| setup, func, SS, at global route after repair | >= 0 | +8.0 ps | r12 global route |
-| global route overflow | 0 | 0 (29.7% usage) | r12 global route |
+| refill cycles over floor(1024/P + F/8 + 32), worst | <= 0 | -23 | bench `test=workload`, P = 16, commit 443dca8 |
+| spill cycles over the bound, summed over the workload | <= 0 | -43 | bench `test=workload`, commit 443dca8 |
+| back-end read latency | <= 5 cycles | 5 | bench `test=workload`, commit 443dca8 |
+| March C- over all 24 macros | <= 6,000 cycles | 2,565 | bench `test=bist`, commit 443dca8 |
+| no control output unknown after each reset alone and both | 0 unknown | 0 of 14 outputs in 5 cases | `make check-reset-x`, commit 443dca8 |
+| RTL line / branch coverage | >= 90% | 99.3% / 99.2% | signoff coverage, df19d98 |
+| mutants caught | 85% of 30 | 26 of 30, 86.7% (control logic 19 of 20) | signoff mutants, df19d98 |
+| cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000); at most 150,000 | 59,587 | r13 synthesis |
+| die area (bounding box of the L) | <= 32,142 um2 | 32,141.3 um2 (S = 179.28 um) | r12, r13 floorplan |
+| utilization over the L, before repair | 52% | 49.1% placed (r13) | r13 placement |
+| setup, SS, placed (ideal clocks) | >= 0 | +40.0 ps | r13 placement |
+| setup / hold SS / hold FF after the trees and repair, every mode's paths | >= 0 | +4.6 / +13.0 / +6.1 ps | r13 clock tree stage |
+| clock-pin slew after the trees, SS, placement estimate | about 85 ps at SS for 60 at TT | 70.0 ps worst | r13 clock tree stage |
+| setup / hold SS / hold FF at global route after repair | >= 0 | -12.2 (TNS -22) / +8.6 / +5.0 ps | r13 global route |
+| global route overflow | 0 | 0 (29.9% usage, M7 4.2%) | r13 global route |
 | detailed route, router violations | 0 | 0 after 8 passes | r12 detailed route |
-| setup / hold, func, routed, extracted, before the ECO | >= 0 | -9.0 ps (TNS -39 ps) / 0.0 ps SS, -2.0 ps FF | r12 ECO stage |
-| ECO on the routed database | | 12 cells resized, 2 hold buffers, 788 nets routed again, 0 router violations | r12 ECO stage |
-| utilization over the L, final (after repair, without taps and fill) | | 56.4% (69,665 cells, 9,804 um2) | r12 final |
-| setup, SS, final layout, func / bist / shift | >= 0 | +0.6 / +0.6 / +6,313 ps | r12 final timing (project's report) |
-| hold, FF, final layout, func / bist / shift | >= 0 | 0.0 / -25.4 / -26.8 ps (SRAM inputs) | r12 final timing (project's report) |
-| hold, SS, final layout, all modes | >= 0 | +9.0 ps at least | r12 final timing (project's report) |
-| static IR drop per rail | <= 3% | 6.2% VDD, 9.9% VSS | signoff ir, whole run of r12 |
-| whole sign-off run, r12 layout | SIGNOFF PASS | FAIL: 5 pass; open structure, rtl, ir, slack, clocks, electrical; the other failures were pending rows that no longer fail (removed after the run) | `signoff run --record` on r12 (runs/signoff.csv) |
+| setup, SS, final layout, func / bist / shift | >= 0 | +0.6 / +0.6 / +6,313 ps | r12 final timing |
+| hold, FF, final layout, func / bist / shift | >= 0 | 0.0 / -25.4 / -26.8 ps (SRAM inputs) | r12 final timing |
+| static IR drop per rail | <= 3% | 6.7% VDD, 5.7% VSS with the mirrored bump pads (6.2% / 9.9% before) | signoff power and ir on r12's final database |
+| whole sign-off run | SIGNOFF PASS | FAIL on r12: 5 pass; open structure, rtl, ir, slack, clocks, electrical | `signoff run --record` on r12 (runs/signoff.csv) |
 
-What is closed: the RTL at full size with every unit and the testbench
-(twelve runs, all passing, throughput, latency and March figures inside their
-limits) with coverage and the mutant check; the constraints of the three modes;
-the flow through synthesis, floorplan, power grid, placement, scan (16 chains
-of 697 or 698 flops), clock trees with repair, global route without overflow
-and detailed route with no router violation, on the outline of the RTL freeze
-candidate (S = 179.28 um, 51.9%, bounding box 32,141.3 um2, RTL of 6ce3e3b).
-The cause of the earlier runs' unfinished routing was the SRAMs' pins between
-M4 tracks; the floorplan now places the macros on the track grid and stops if
-a pin is off it.
+What is closed: the RTL at full size with the testbench (twelve runs, all
+passing) and the four-state reset simulation; coverage and the mutant check;
+the constraints of the three modes; the flow to GDS (r12) with a scripted ECO
+stage; and, since r12, the causes of its open checks as far as they are
+read: the RTL-to-netlist difference was a memory array that synthesis
+widened and renamed (the rows are now registers); hold in bist and shift was
+never repaired because the flow timed the func view only (it now times every
+mode's paths); the slew misses were nets that case analysis held constant,
+which design repair skipped (repairs now run with them free); the clock-pin
+slew came from clock gates over widely spread registers and wide leaf
+clusters; the VSS drop came from bumps on the die's edges; the structure
+check needed [[allow]] entries for the lockup latch and the constant and
+unread AXI bits (added). The own floorplan check now also traces the 16 scan
+chains and checks the routing layers, and each own check fails on its
+planted fault.
 
-The ECO stage (flow/eco.tcl) repaired the routed design's setup (-9.0 ps)
-and func hold on the routed database, and the final stage wrote the database,
-DEF, netlist, SPEF and GDS of r12.
-
-What is open, each listed in [signoff/pending](signoff/pending): hold at the
-fast corner in the bist and shift modes misses by up to 26.8 ps at the SRAM
-inputs (the flow repairs hold in the func view only, where scan_en is free
-but the BIST select is not); the hand-off views and the full sign-off run of
-this layout then ran (runs/signoff.csv). Its open checks, each in signoff/pending with
-its reason: hold in bist and shift, IR drop 6.2% / 9.9%, clock-pin slew at TT,
-84 pins over the slew limit, the RTL-to-netlist register comparison (769
-registers, not yet read), and [[allow]] entries for the lockup latch and the
-constant and unread AXI bits. Four mutants survive that the bench cannot
-see at the ports (listed in runs/runs.rst), and one spill case exceeds the
-single-command bound, which the interface holds only summed over the
-workload.
+What is open, each in [signoff/pending](signoff/pending): none of the fixes
+above has been judged on a routed layout or by a whole sign-off run yet; the
+static IR drop is still about 6.7% against 3%, worst at the pointer SRAMs
+under the notch edge, and the grid's straps on M5 to M7 still have to be
+derived from the current; the hand-off timing models and their comparison
+with flat timing; four mutant survivors with no port effect (listed in
+runs/runs.rst), and one spill case over the single-command bound, which the
+interface holds only summed over the workload.
 
 ## Tools
 
