@@ -1,0 +1,158 @@
+==================================
+Realgar-MSU integration notes
+==================================
+
+Realgar-MSU is delivered as a hardened, flat ASAP7 block for the shader core.
+These notes give the top-level owner what is needed to place, clock, power,
+scan and test it. The figures come from run r12 (layout) and r13 (clock and
+power changes), as the README's status table states; the block is not yet
+signed off, and the hand-off views are rebuilt by ``make views`` from the
+final database of the signed-off run when there is one.
+
+Outline
+=======
+
+The block is an L: a square of side S = 179.28 um whose northeast quarter
+(x > S/2 and y > S/2) is left to the texture unit. The bounding box is
+32,141.3 um\ :sup:`2`, the L itself 24,106.0 um\ :sup:`2`. The notch holds
+nothing of the block on any layer, from M1 to M9: no cell, wire, pin or
+obstruction, so the texture unit can be placed and routed into it. The LEF
+abstract (``build/views/realgar_msu.lef``) has the L outline, obstructions
+over the L only, and the signal pins with their layers.
+
+Pins
+====
+
+Every signal pin lies on the die edge, 0.4 um long. Pins on the west and east
+edges alternate between M4 and M6, pins on the south and north edges between
+M5 and M7. No pin is placed on the two edges of the notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 12 38
+
+   * - Interface
+     - Edge
+     - Pins
+     - Order
+   * - ``be_`` (pixel back-end)
+     - West, whole edge
+     - 516
+     - South to north: lanes 0 and 1 (request bits, then response bits of
+       each lane), the port's controls, then lanes 2 and 3
+   * - ``clk``, ``rclk``, ``rst_n``, ``rrst_n``
+     - West, at 5S/12 from the south edge
+     - 4
+     - Between lanes 1 and 2
+   * - ``l2_`` (L2 slice)
+     - South, whole edge
+     - 516
+     - West to east: each bit of the spill word beside the same bit of the
+       fill word, bits 0 to 127, the valids and readies, then bits 128 to 255
+   * - ``axi_`` (AXI4-Lite registers)
+     - North edge of the west leg
+     - part of 212
+     - West to east, ahead of the command port
+   * - ``cmd_`` (commands and completions)
+     - North edge of the west leg
+     - part of 212
+     - East of the AXI pins
+   * - ``scan_``
+     - East edge of the south leg, below the color SRAM row
+     - 34
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
+
+The exact position and layer of each pin is in the LEF abstract; the pin
+functions and protocols are in doc/interface.rst.
+
+Clocks
+======
+
+``clk`` runs at 1.0 GHz. ``rclk`` runs at 500 MHz for the AXI4-Lite register
+port and must come from the parent's divider of ``clk``: it rises 0 to 80 ps
+after every second ``clk`` edge at the slow corner and 0 to 50 ps at the fast
+corner, at the block's pins. The parent must meet that window; the block's
+constraints assume it (``constraints/common.tcl``). Both clocks enter at the
+middle of the west edge. The block's trees put the registers' mean
+insertion delay at about 340 ps (``clk``) and 420 ps (``rclk``) at SS, and the
+port registers lie within 35 ps of the mean (sign-off's port skew check on
+r12). The Liberty models carry these latencies in their arcs.
+
+Resets
+======
+
+``rst_n`` and ``rrst_n`` are asynchronous, active low, and each enters a
+three-flop synchronizer on its own clock. ``rst_n`` resets the core (the
+back-end, L2 and command ports, the spill and refill engines and the BIST);
+``rrst_n`` resets the register block. Each can be asserted alone: the ports
+of the domain in reset close one cycle before its logic enters reset, and
+the other domain keeps working and sees the core as in reset (STATUS bit 8).
+No valid, ready or response output is unknown after either reset, alone or
+together (``make check-reset-x``). The reset rules are in doc/spec.rst.
+
+Scan
+====
+
+The block has 16 scan chains of 697 or 698 flops (11,160 scan flops, one
+lockup latch in chain 15 where it passes between ``rclk`` and ``clk``
+registers). ``scan_mode`` high bypasses the reset synchronizers, holds the
+SRAMs idle and gives the tester direct control of the logic resets;
+``scan_en`` high shifts. In scan both ``clk`` and ``rclk`` must be driven from
+the same 100 MHz test clock. The chain order is written by the flow to
+``build/flow/scan_chains.txt``. The ASAP7 scan flop has only an inverting
+output, so a chain inverts its data at every flop; ``make check-scan-flush``
+shifts patterns through every chain of the final netlist.
+
+Memory test
+===========
+
+A March C- over all 24 SRAMs runs from the register port:
+
+1. Write 1 to CONTROL (0x004) bit 0 (``bist_start``). A start while a command
+   is queued is refused (STATUS bit 3).
+2. Poll STATUS (0x008) until bit 1 (``bist_done``) is set; bit 0
+   (``bist_busy``) is high meanwhile, and the command port is closed.
+3. STATUS bit 2 (``bist_pass``) is set if no SRAM failed. BIST_FAIL (0x00C)
+   has one bit per SRAM: bits 0 to 15 for the pointer SRAMs, 16 to 23 for
+   the color SRAMs. BIST_CYCLES (0x010) gives the March length in ``clk``
+   cycles (2,565 in the bench).
+
+A core reset during the March ends it and sets STATUS bit 4.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS at 0.7 V. At the sustained
+workload at the typical corner it draws 126 mW (sign-off's power check on
+r12; 108 mW of it in the SRAMs), so about 180 mA per rail. The SRAM power
+rests on the kit's typical SRAM view and is an estimate.
+
+The block's mesh fills M8 and M9 over the whole L, each rail taking a third
+of each layer in 1.6 um straps at a 4.8 um pitch per pair. The parent's grid
+must feed it only at the bump sites that the block's IR analysis assumes,
+one per rail every 50 um in each axis, as 16 um pads on the block's M9
+straps of their own net:
+
+* VDD at x = 12.5 + 50i um, y = 37.5 + 50j um
+* VSS at x = 37.5 + 50i um, y = 12.5 + 50j um
+
+from the block's lower left corner, ten of each on the L and none over the
+notch. ``signoff/realgar_msu.bumps.toml`` lists the feed points. The block's
+static drop from bump to cell is its whole share of the IR budget, 3% per
+rail; it is not yet met (6.7% on VDD on r12's layout, see the README).
+
+The parent must route nothing over the block on M8 and M9 except its
+connections to these sites, and nothing of its own over the block on M1 to
+M7, which the block's signals use (M2 to M7) along with its clock trees (M4
+to M7).
+
+Timing views
+============
+
+``make views`` writes the hand-off views into ``build/views/``: the LEF
+abstract, Liberty timing models at SS and FF (each written in an OpenROAD
+session of its own, from constraints without driving cells or loads), the
+netlist with and without supply pins, the extracted SPEF, and the SDC of
+each mode. The GDS is ``build/flow/6_final.gds``. Timing figures that pass
+through an SRAM rest on its typical-only view and are estimates. The port
+budgets of the interfaces (doc/spec.rst) hold in every mode.

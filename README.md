@@ -13,8 +13,9 @@ outline whose northeast quarter is left to the texture unit.
 ![Routed design, run r12](runs/r12_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
-in [doc/interface.rst](doc/interface.rst), and the design review in
-[doc/design_review.rst](doc/design_review.rst).
+in [doc/interface.rst](doc/interface.rst), the design review in
+[doc/design_review.rst](doc/design_review.rst), and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -112,4 +113,4 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | checks/ | own checks (floorplan, pins, scan chains and routing layers; threshold mix, scan flush, IR feed points, abstract) and their planted faults |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | the run table, run records and report excerpts |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
