@@ -114,11 +114,15 @@ include flow/paths.mk
 # the placed database.
 CHECK = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: check-floorplan check-placed check-vt check-early test-model signoff-ci ci
+.PHONY: check-floorplan check-placed check-scanned check-vt check-early test-model signoff-ci ci
 check-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 	ODB=$< $(CHECK) checks/floorplan.tcl
 
 check-placed: $(FLOW_BUILD)/4_place.odb
+	ODB=$< UTIL_MAX=100 $(CHECK) checks/floorplan.tcl
+
+# The scan stage's database: the 16 chains traced through the SI pins
+check-scanned: $(FLOW_BUILD)/4_1_scan.odb
 	ODB=$< UTIL_MAX=100 $(CHECK) checks/floorplan.tcl
 
 check-vt: $(FLOW_BUILD)/4_place.odb
@@ -159,6 +163,6 @@ signoff: check-final check-faults
 	signoff run signoff/realgar_msu.toml
 
 # Continuous integration: the model, the bench through sign-off, the
-# four-state reset simulation, and the flow through placement held to the
-# constraints and the floorplan rules
-ci: test-model signoff-ci check-reset-x check-floorplan check-placed check-vt check-early
+# four-state reset simulation, and the flow through placement and scan
+# stitching held to the constraints and the floorplan rules
+ci: test-model signoff-ci check-reset-x check-floorplan check-placed check-scanned check-vt check-early

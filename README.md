@@ -85,8 +85,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 ## Use
 
     make ci          # the test command: model tests, bench through signoff,
-                     # four-state reset simulation, flow through placement with
-                     # the early sign-off and own checks
+                     # four-state reset simulation, flow through placement and
+                     # scan with the early sign-off and own checks
     make place       # synthesis, floorplan, power grid, placement in build/flow/
     make route       # scan, clock trees and repair, global and detailed route
     make final       # the ECO on the routed database, then the final database,
