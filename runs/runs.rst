@@ -564,7 +564,12 @@ Global route had no overflow (29.9% of the resources) and read -53.2 ps
 before repair and -12.2 ps (TNS -22 ps) after it, against +8.0 ps in r12: the
 worst paths are the same family as r12's (the gather's ``col_addr`` and the
 clock gates' enables there), and the view now also times the BIST paths.
-Detailed routing started from this database when this record was written.
+Detailed routing started from this database (first pass: 25,664
+violations, against 24,780 in r12) and was still running when this record
+landed. The CI of commit dc257d5 (model tests, bench, coverage and mutants
+through sign-off, the reset simulation, and the flow through placement and
+scan with the floorplan, scan-chain, layer and early checks) passed in a
+fresh clone with an empty HOME in 23 minutes.
 
 .. code-block:: text
 
