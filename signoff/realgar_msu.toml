@@ -38,6 +38,11 @@ model = ["tb/models/fakeram7_64x21.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# Synthesis recodes one state machine
+[[retimed]]
+registers = ["u_cmd.state"]
+reason = "Yosys recodes the command state machine to one-hot (state[0] to state[4]) and keeps bits 0 and 1 of the old binary code as two unnamed registers ($fsm$oldstate), which feed only cmd_ready's register; without this entry the comparison finds those two registers without a partner and cmd_ready's next state unmatched"
+
 # Resets
 [[crossing]]
 scheme = "reset"
