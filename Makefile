@@ -104,7 +104,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp
 
 # Stages after placement, the hand-off views and the IR feed points
-include flow/backend.mk flow/views.mk flow/bumps.mk
+include flow/backend.mk flow/views.mk flow/bumps.mk flow/ir.mk
 
 # Worst path of each path group in every mode and corner
 include flow/paths.mk
