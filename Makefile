@@ -96,7 +96,7 @@ report_modes = for sdc in $(MODE_SDCS); do \
     flow/report_timing.tcl; done
 
 $(eval $(call openroad_stage,2_floorplan,$(FLOW_BUILD)/1_synth.odb,floorplan))
-$(eval $(call openroad_stage,3_pdn,$(FLOW_BUILD)/2_floorplan.odb,pdn))
+$(eval $(call openroad_stage,3_pdn,$(FLOW_BUILD)/2_floorplan.odb,pdn,flow/pdn_grid.tcl))
 $(eval $(call openroad_stage,4_place,$(FLOW_BUILD)/3_pdn.odb,place,\
   flow/report_timing.tcl,$(call report_modes,4_place)))
 
@@ -144,6 +144,7 @@ signoff-ci:
 include checks/scan_flush.mk
 include checks/reset_x.mk
 include checks/floorplan.mk
+include checks/ir_breakdown.mk
 FINAL_DB = $(FLOW_BUILD)/6_final.odb
 
 .PHONY: check-final check-faults

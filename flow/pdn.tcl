@@ -1,59 +1,45 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
-# in which each supply takes a third of the layer. M7 carries short straps
-# under the M9 ones that join M6 to M8. The core is the L, so nothing is
-# built over the notch.
+# Power grid: M1 and M2 rails, M5 and M6 straps, M7 straps under the M9
+# ones, and an M8 and M9 mesh. The core is the L, so nothing is built over
+# the notch. The grid is the variant "chosen" of flow/pdn_grid.tcl,
+# derived from the current in doc/spec.rst (Grid from the current) and
+# measured with flow/ir_estimate.tcl against the other variants
+# (runs/ir_grid_estimates.txt).
+#
+# Current per rail at 0.7 V, from the 126.1 mW of the r12 workload: a
+# pointer SRAM 5.46 mA on 61.7 um2 (88 uA/um2), a color SRAM 8.31 mA on
+# 351 um2 (24 uA/um2), the logic 26 mA on 19,700 um2 (1.3 uA/um2). Half
+# of each rail's 180 mA goes to the 16 pointer SRAMs in the west leg's
+# north half, 42 um from the nearest VDD bump. The drop budget there is
+# 17.5 mV (2.5%), of which the bumps to M8 over the columns take about
+# 11 mV; everything below M8 must stay near 1 mV per level.
+#
+#   M8, M9  2 um (the deck's maximum) at 4.4 um per rail, 45% of each
+#           layer per rail (was 1.6 at 4.8, 33%): the mesh from the bumps
+#           is the largest share of the drop, and the denser M9 puts 3 to 4
+#           straps under each 16 um pad. The two rails' straps are 0.2 um
+#           apart, 0.8 um before: both below the 1 um of the deck's rule
+#           M8.S.8 (M9.S.8), under which r12's sign-off listed no drc
+#           failure at 0.8 um; to be seen on the next final layout.
+#   M7      0.544 um (widest of the width table) under every M9 pair, so
+#           no M6 run to an M7 strap is longer than 2.2 um and every pointer
+#           SRAM has a strap of each rail over it (was every second pair).
+#           30% of M7's tracks; global route used 2 to 4% of M7 before.
+#   M6      core 0.288 um at 5.4 um, as before: the logic's 1.3 uA/um2
+#           drops 0.1 mV on it. Over each pointer SRAM its own 0.544 um
+#           straps at 2.16 um per rail, joined to M7: 0.4 mV from the
+#           middle of a column to M7, against 3.6 mV on the core straps.
+#   M5      core 0.12 um at 5.4 um, as before. Over each pointer SRAM
+#           0.216 um at 1.08 um per rail, which cross every M4 bar and
+#           meet an M6 strap every 2.16 um: 0.1 mV on M5 (2.7 mV before).
+#   Color SRAMs keep M5 0.12 um at 2.16 um under the core M6.
+# Via arrays: M6-M7 7 x 7 cuts, M7-M8 7 x 26, M8-M9 18 x 17 (2 um
+# crossings), at the cut pitches below.
 
 source flow/setup.tcl
+source flow/pdn_grid.tcl
 read_stage_db 2_floorplan
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# Core grid
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-
-# M8 and M9 straps may be at most 2 um wide. One M7 strap pair lies under
-# every second M9 pair. Under every fourth (run r12) the current of the
-# SRAMs ran along M6 for up to 9.6 um to reach M7, and the pointer banks
-# dropped 6.2% on VDD; every second pair halves that run for 6.8% more of
-# the M7 tracks (13.6% in all).
-set mesh_width 1.6
-set mesh_pitch [expr { 3 * $mesh_width }]
-set mesh_spacing [expr { $mesh_pitch / 2 - $mesh_width }]
-set landing_width 0.544
-add_pdn_stripe -grid core -layer M7 -width $landing_width \
-  -spacing [expr { $mesh_pitch / 2 - $landing_width }] \
-  -pitch [expr { 2 * $mesh_pitch }] -offset [expr { ($mesh_width - $landing_width) / 2 }]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset 0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset 0
-
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# Default via arrays above M6 break the cut spacing rules of the kit's deck
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# SRAMs
-# Their supply pins are M4 bars across the whole macro. Denser M5 straps
-# over each macro cross every bar and join the core grid's M6.
-define_pdn_grid -name sram -macro -cells {fakeram7_64x21 fakeram7_256x32} \
-  -voltage_domains CORE -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-
+pdn_grid_define [pdn_grid_variant chosen]
 pdngen
 
 check_power_grid -net VDD

@@ -20,8 +20,11 @@
 #   ptr_m6_width ptr_m6_pitch
 #   cut_pitch_67 cut_pitch_78 cut_pitch_89  via cut pitch above M6
 #
-# The variants and what each changes are in runs/ir_grid_estimates.txt.
+# The flow builds the variant "chosen" (flow/pdn.tcl, where its figures are
+# explained); the others were measured against it with the IR estimate
+# (runs/ir_grid_estimates.txt).
 
+# The grid of runs r13 and r14, from which the variants differ
 set pdn_grid_base [dict create \
   m5_width 0.12 m5_spacing 0.072 m5_pitch 5.4 m5_offset 0.3 \
   m6_width 0.288 m6_spacing 0.096 m6_pitch 5.4 m6_offset 0.513 \
@@ -31,22 +34,24 @@ set pdn_grid_base [dict create \
   ptr_m5_width 0.12 ptr_m5_pitch 2.16 ptr_m6_width 0 ptr_m6_pitch 0 \
   cut_pitch_67 0.078 cut_pitch_78 0.078 cut_pitch_89 0.114]
 
-# Variants: name, then the values that differ from the base
+# Variants: name, then the values that differ from the base. The pointer
+# SRAMs' own grid when dense: M5 0.216 um at 1.08 um and M6 0.544 um at
+# 2.16 um per rail.
+set pdn_ptr_dense {ptr_m5_width 0.216 ptr_m5_pitch 1.08 ptr_m6_width 0.544 ptr_m6_pitch 2.16}
+set pdn_col_dense {col_m5_width 0.216 col_m5_pitch 1.08 col_m6_width 0.544 col_m6_pitch 2.16}
 set pdn_grid_variants [dict create \
   present {} \
   m7_all {m7_per_mesh 1} \
   m7_all_mesh_2um {m7_per_mesh 1 mesh_width 2.0} \
   m6_wide_mesh_2um {m7_per_mesh 1 m6_width 0.544 mesh_width 2.0} \
-  sram_dense {m7_per_mesh 1 m6_width 0.544 mesh_width 2.0
-    col_m5_width 0.216 col_m5_pitch 1.08 col_m6_width 0.544 col_m6_pitch 2.16
-    ptr_m5_width 0.216 ptr_m5_pitch 1.08 ptr_m6_width 0.544 ptr_m6_pitch 2.16} \
   m7_double {m7_per_mesh 2 m6_width 0.544 mesh_width 2.0} \
-  ptr_dense {m7_per_mesh 1 m6_width 0.544 mesh_width 2.0
-    ptr_m5_width 0.216 ptr_m5_pitch 1.08 ptr_m6_width 0.544 ptr_m6_pitch 2.16} \
-  ptr_dense_m7_double {m7_per_mesh 2 m6_width 0.544 mesh_width 2.0
-    ptr_m5_width 0.216 ptr_m5_pitch 1.08 ptr_m6_width 0.544 ptr_m6_pitch 2.16} \
-  ptr_dense_mesh_44 {m7_per_mesh 1 m6_width 0.544 mesh_width 2.0 mesh_pitch 4.4
-    ptr_m5_width 0.216 ptr_m5_pitch 1.08 ptr_m6_width 0.544 ptr_m6_pitch 2.16} \
+  sram_dense [list m7_per_mesh 1 m6_width 0.544 mesh_width 2.0 {*}$pdn_ptr_dense {*}$pdn_col_dense] \
+  ptr_dense [list m7_per_mesh 1 m6_width 0.544 mesh_width 2.0 {*}$pdn_ptr_dense] \
+  ptr_dense_m7_double [list m7_per_mesh 2 m6_width 0.544 mesh_width 2.0 {*}$pdn_ptr_dense] \
+  ptr_dense_mesh_44_m6_wide [list m7_per_mesh 1 m6_width 0.544 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
+  mesh_44 {m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4} \
+  ptr_dense_mesh_44_m7_half [list m7_per_mesh 0.5 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
+  chosen [list m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
 ]
 
 proc pdn_grid_variant { name } {

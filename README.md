@@ -97,6 +97,12 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make paths-excerpt PATHS_RUN=rNN  # runs/rNN_paths.txt from those reports
     make signoff     # every stage to GDS, the views (build/views/), our own
                      # checks with their planted faults, then the full sign-off run
+    make ir-estimate IR_DB=...   # static IR estimate of a placed or later
+                     # database (flow/ir_estimate.tcl; an estimate, not sign-off)
+    make -j2 ir-variants IR_DB=...  # each grid variant of flow/pdn_grid.tcl on
+                     # a copy of IR_DB: estimate and routing resources, one line each
+    make ir-breakdown IR_FILES=DIR  # drop by layer, largest currents and the
+                     # SRAM pin nodes from an IR run's NET.voltage/current.csv
 
 `build/` is a scratch folder; nothing in it is committed.
 
@@ -110,7 +116,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | tests/ | model tests and the generated cases (tests/cases/) |
 | constraints/ | one SDC per mode (func, bist, shift) |
 | flow/ | ORFS synthesis settings and our OpenROAD stages |
-| checks/ | own checks (floorplan, pins, scan chains and routing layers; threshold mix, scan flush, IR feed points, abstract) and their planted faults |
+| checks/ | own checks (floorplan, pins, scan chains and routing layers; threshold mix, scan flush, IR feed points, IR drop by layer, abstract) and their planted faults |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | the run table, run records and report excerpts |
 | doc/ | specification, interface, design review, integration notes |
