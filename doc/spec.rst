@@ -461,12 +461,14 @@ queue, the register file and the BIST sequencer sit under the north pins.
 Power grid
 ----------
 
-Standard-cell rails run on M1 and M2, straps on M5 and M6, and a mesh on M8 and
-M9 brings both supplies in from above, each rail taking about a third of each
-of those two layers. Signals route on M2 to M7 (M1 belongs to the cells). For
+Standard-cell rails run on M1 and M2, straps on M5 and M6 with denser ones of
+their own over the pointer SRAMs, straps on M7 under the M9 ones, and a mesh on
+M8 and M9 brings both supplies in from above, each rail taking 45% of each of
+those two layers. Signals route on M2 to M7 (M1 belongs to the cells). For
 IR analysis the supplies enter only at the shader core's bump sites, one bump
-per rail every 50 um in each axis and none over the notch, and the macros draw
-3 mW per color SRAM and 1 mW per pointer SRAM. We ask the parent for the bumps
+per rail every 50 um in each axis and none over the notch, and the limits add
+3 mW per color SRAM and 1 mW per pointer SRAM to the power of their Liberty
+views. We ask the parent for the bumps
 of each rail mirrored across the block's diagonal: VDD at x = 12.5 + 50i,
 y = 37.5 + 50j um and VSS at x = 37.5 + 50i, y = 12.5 + 50j um from the lower
 left corner, ten of each on the L. Each bump is taken as a 16 um pad that feeds
@@ -474,6 +476,270 @@ every M9 strap of its own net under it (``flow/bumps.tcl`` writes the points
 and ``checks/ir_sources.tcl`` checks them against the grid). With VSS at
 multiples of 50 um, as first planned, a row and a column of VSS bumps sat on
 the block's edges with half of each pad outside it.
+
+Grid from the current
+---------------------
+
+The grid is sized from the current it carries, level by level from the bumps
+down to the cells and the SRAMs, with 2.5% of 0.7 V (17.5 mV) per rail as the
+limit at the worst point, so that the sign-off limit of 3% keeps 3.5 mV for
+what routing and the final power change. ``flow/pdn.tcl`` builds the result;
+``flow/ir_estimate.tcl`` checks it as a whole (see `Grid estimates`_ below).
+
+**Power.** Sign-off's power check on r12's final database read 126.1 mW at the
+sustained workload (``runs/signoff.csv``). Of that, the SRAMs' share follows
+from the kit's Liberty files that the flow reads
+(``lib/NLDM/fakeram7_64x21.lib`` and ``fakeram7_256x32.lib``): both give the
+clock pin 1.345 pJ per rising and per falling edge and 128.9 uW of leakage,
+and our SRAM clocks are not gated (``rtl/msu_sram_*.v``), so each instance
+draws 2.69 mW at 1 GHz plus its leakage. OpenSTA on r14's placed database puts
+each at 2.82 mW (the data and address pins add a few uW at a toggle rate of
+0.1). Sign-off adds ``power.macro_mw`` of ``signoff/realgar_msu.limits.toml``
+to each instance (``signoff help layout``): 1.0 mW per pointer SRAM and 3.0 mW
+per color SRAM. The 24 SRAMs thus draw 107.7 mW, which leaves 18.5 mW for the
+logic. That split is derived, not read: sign-off's figures by group were not
+recorded. OpenSTA gives the logic 22.9 mW at a toggle rate of 0.1 on r14's
+placed database, and the estimates use that, with 130.6 mW in all.
+
+.. list-table:: Current per rail at 0.7 V and per unit area
+   :header-rows: 1
+   :widths: 28 24 14 16 18
+
+   * - Load
+     - Power per instance
+     - Current
+     - Area
+     - Current per area
+   * - Pointer SRAM (16)
+     - 2.82 + 1.0 mW
+     - 5.46 mA
+     - 61.7 um\ :sup:`2`
+     - 88 uA/um\ :sup:`2`
+   * - Color SRAM (8)
+     - 2.82 + 3.0 mW
+     - 8.31 mA
+     - 351 um\ :sup:`2`
+     - 24 uA/um\ :sup:`2`
+   * - Logic
+     - 18.5 mW in all
+     - 26.4 mA
+     - 19,730 um\ :sup:`2`
+     - 1.34 uA/um\ :sup:`2`
+   * - Block
+     - 126.1 mW
+     - 180 mA
+     - 23,530 um\ :sup:`2` (core)
+     - 7.7 uA/um\ :sup:`2`
+
+The SRAMs draw 85% of the current on 16% of the core. The pointer SRAMs are
+the densest load, 66 times the logic: column A (six, x = 83.0 to 88.5 um,
+y = 110.1 to 178.2 um) draws 32.7 mA on 375 um\ :sup:`2`, and columns B and C
+back to back (ten, x = 55.7 to 66.7 um, y = 121.5 to 178.2 um) 54.6 mA on
+628 um\ :sup:`2`, both 87 uA/um\ :sup:`2` and together half of each rail. The
+color row draws 66.5 mA on 110 by 42 um, 14 uA/um\ :sup:`2` with its collar
+channels. The pointer columns stand in
+the west leg's north half, which the bump pattern feeds with two VDD bumps,
+(12.5, 137.5) and (62.5, 137.5) um; the top of column A is 42 um from the
+nearer one. The VSS bumps at (87.5, 112.5) and (87.5, 162.5) um stand on
+column A. So the worst point is a pointer SRAM at the top of column A on VDD,
+and each level below is sized for it.
+
+**Levels.** Each level is taken alone, fed evenly from the level above: a strap
+of width w and pitch p per rail, fed every L by the layer above, drops
+J p (R\ :sub:`sq` / w) L\ :sup:`2` / 8 under a load J per unit area; a via array
+of n cuts drops I R\ :sub:`cut` / n. Sheet resistances at the kit's values
+(``setRC.tcl`` per unit length times the minimum width; M8 and M9 from
+``rcx_patterns.rules``): M4 0.487, M5 0.463, M6 0.380, M7 0.401, M8 0.338 and
+M9 0.356 ohm per square; cuts 17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on
+V6 and V7, 6.3 on V8. The analysis counts a bar cut as one cut.
+
+.. list-table:: Drop of VDD at a pointer SRAM at the top of column A, mV
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Level
+     - Budget
+     - Grid of r13 and r14
+     - Chosen grid
+   * - Bump pads to M8 over the column (M9, V8 and M8)
+     - 11.0
+     - 13.0
+     - 9.5
+   * - M8 to M7: V7 and M7 to the next M8 strap
+     - 1.5
+     - 1.1
+     - 0.8
+   * - M7 to M6: V6 and M6 to the nearest M7 strap
+     - 1.5
+     - 4.4
+     - 0.5
+   * - M6 to M5: V5 and M5 to the nearest M6 strap
+     - 1.5
+     - 8.8
+     - 0.2
+   * - M5 to the SRAM's M4 bars: V4 and the bar
+     - 1.5
+     - 1.9
+     - 1.0
+   * - Sum
+     - 17.0
+     - 29.2
+     - 12.0
+   * - Estimate of the whole grid (r14's placed database)
+     - 17.5
+     - 43.6
+     - 13.1
+
+The mesh from the bumps is a sheet of R\ :sub:`sq` p / w in each direction
+(1.01 and 1.07 ohm per square at 1.6 um per 4.8 um; 0.74 and 0.78 at 2 um per
+4.4 um). A pad of about 7 um radius that feeds a load 40 um away drops
+I R / 2 pi ln(40 / 7); with I = 45 mA, half of the pointer columns (the bumps
+at (12.5, 137.5) and (62.5, 87.5) um feed the other half), that is 13.0 mV on
+the old mesh and 9.5 mV on the new one. This level takes most of the budget
+whatever the grid below it, so M8 and M9 go to the deck's maximum width of
+2 um, at 4.4 um per rail (45% of each layer per rail; the two rails' straps
+0.2 um apart), and each level below M8 has to stay near 1 mV over the densest
+load:
+
+* M7: 0.544 um, the widest of the layer's width table, under every M9 pair
+  (4.4 um per rail; it was under every second pair). Over column A, 5.51 um
+  wide, a strap collects 0.39 mA per um and meets M8 every 4.4 um: 0.7 mV,
+  and 0.1 mV through V7's 7 by 26 cuts. Every pointer SRAM then has an M7
+  strap of each rail over it or within its 1.08 um halo.
+* M6: over each pointer SRAM its own straps of 0.544 um at 2.16 um per rail,
+  joined to M7 with 7 by 7 cuts: 0.3 mV on M6 and 0.1 mV in V6. The core M6
+  straps of 0.288 um at 5.4 um carried the column's current up to 3.4 um to
+  the one M7 strap over column A: 3.6 mV, and 0.8 mV through their 28 cuts.
+* M5: over each pointer SRAM 0.216 um at 1.08 um per rail, meeting M6 every
+  2.16 um: 0.1 mV, and 0.1 mV through the 24 cuts of each M5 to M6 array. The
+  old 0.12 um straps at 2.16 um met the core M6 every 5.4 um (2.7 mV) through
+  two bar cuts (6.1 mV at 1.03 mA a crossing).
+* V4 and the bars: each of the 14 VDD bars of a pointer SRAM takes its share
+  (0.39 mA) at its centre, as the analysis puts it, and meets an M5 strap
+  within 0.54 um: 0.5 mV on the bar and 0.4 mV through the two cuts of V4 at
+  73 uA a crossing.
+* Logic: the core M5 of 0.12 um and M6 of 0.288 um at 5.4 um stay. At
+  1.65 uA/um\ :sup:`2` (the estimates' 22.9 mW) the cells drop 0.1 mV on M5, 0.3 mV through the two
+  cuts of V5, 0.2 mV through a V2 to V4 stack (3, 2 and 2 cuts, 10 uA) and
+  0.2 mV along the M1 and M2 rails: about 0.8 mV below the mesh.
+* The color SRAMs (24 uA/um\ :sup:`2`, 8.36 um wide) keep M5 of 0.12 um at
+  2.16 um under the core M6; their worst estimate on the chosen grid is
+  4.8 mV on VDD and 6.7 mV on VSS.
+
+Taken alone, the levels of the old grid add up to 29.2 mV, where the estimate of
+the whole grid reads 43.6 mV; for the chosen grid the sum and the estimate agree
+within 1.1 mV. The models set the widths and
+pitches; the estimates decide between them.
+
+**Routing tracks.** A strap of width w takes the tracks within w / 2 plus the
+wide-wire spacing (0.072 um on M5 to M7) plus half a minimum wire of its
+centre line: (w + 0.144 um + minimum width) / track pitch.
+
+.. list-table:: Tracks of M5 to M7 taken by the grid
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Layer, where
+     - Tracks per strap
+     - Grid of r13 and r14
+     - Chosen grid
+   * - M5, core (pitch 0.048 um)
+     - 6 (0.12 um)
+     - 10.7%
+     - 10.7%
+   * - M5, over pointer SRAMs
+     - 8 (0.216 um)
+     - 27%
+     - 71%
+   * - M6, core (pitch 0.064 um)
+     - 7.25 (0.288 um)
+     - 17.2%
+     - 17.2%
+   * - M6, over pointer SRAMs
+     - 11.25 (0.544 um)
+     - 17.2%
+     - 67%
+   * - M7 (pitch 0.064 um)
+     - 11.25 (0.544 um)
+     - 15.0%
+     - 32.7%
+
+The pointer SRAMs cover 4.2% of the core, so over the whole block the chosen
+grid takes 13.2% of M5 (11.4% before), 19.3% of M6 (17.2%) and 32.7% of M7
+(15.0%). Global route of r13 used 23.3% of M5, 20.4% of M6 and 4.2% of M7.
+A global route of r14's placed database (before the clock trees) with each grid
+found 1.1% fewer M5 resources, 0.9% fewer M6 and 16.2% fewer M7 with the chosen
+grid than with the old one, and used 20.1%, 13.3% and 3.9% of them, with no
+overflow on any layer (19.6%, 13.9% and 2.2% with the old grid).
+
+Grid estimates
+--------------
+
+``flow/ir_estimate.tcl`` (``make ir-estimate``) is the project's own static
+estimate, not the sign-off check. It reads a placed or later database, takes
+each instance's power from OpenSTA at the typical corner with every net toggling
+at 0.1 per cycle (or from the per-instance file of a sign-off power run), adds
+``power.macro_mw`` to each SRAM as sign-off does, gives M8 and M9 the
+resistance of the kit's extraction rules, feeds each rail at the pad points of
+the bumps file and runs ``analyze_power_grid`` per rail. ``analyze_power_grid``
+puts each instance's current on one node at the mean position of its supply
+pins on M1 and joins that node with 1 mOhm links to the centre of every supply
+pin shape. An SRAM's current thus enters the grid spread over all its M4 bars:
+on the chosen grid each pointer SRAM's 5.46 mA reaches M5 through 48 to 65 vias,
+none over 0.28 mA (``checks/ir_breakdown.py`` on the estimate's segment
+currents). Sign-off's output of r12 showed each SRAM's current at one node on
+M1 at the SRAM's position; whether sign-off joins that node to every bar as
+``analyze_power_grid`` does, or feeds the grid at that point, can only be read
+from its segment currents on a final database (``make ir-breakdown``).
+
+``make -j2 ir-variants`` rebuilds each grid variant of ``flow/pdn_grid.tcl`` on a
+copy of a placed database, makes its feed points with ``flow/bumps.tcl``, checks
+them, estimates the drop and global-routes the copy. On r14's placed database
+(130.6 mW, 186.6 mA per rail; ``runs/ir_grid_estimates.txt`` has every variant):
+
+.. list-table:: Estimated worst drop per rail (r14's placed database)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Grid
+     - VDD
+     - VSS
+     - M7 resources
+   * - r12 (M7 under every fourth M9 pair)
+     - 45.1 mV, 6.44%
+     - 37.2 mV, 5.31%
+     - +6.9%
+   * - r13 and r14 (M7 under every second M9 pair)
+     - 43.6 mV, 6.23%
+     - 21.5 mV, 3.07%
+     - 
+   * - M7 under every M9 pair
+     - 28.3 mV, 4.04%
+     - 15.5 mV, 2.21%
+     - -13.7%
+   * - and M8/M9 2 um
+     - 23.2 mV, 3.31%
+     - 13.5 mV, 1.93%
+     - -13.7%
+   * - and core M6 0.544 um, pointer SRAMs' own M5/M6
+     - 16.6 mV, 2.37%
+     - 8.2 mV, 1.17%
+     - -13.7%
+   * - Chosen: M8/M9 2 um at 4.4 um, M7 under every pair, pointer SRAMs' own
+       M5/M6 (core M6 0.288 um)
+     - 13.1 mV, 1.87%
+     - 7.1 mV, 1.01%
+     - -16.2%
+
+With r12's grid the estimate is within 2.6 mV of what sign-off read on r12's
+final database (46.8 mV on VDD, 39.8 mV on VSS, at the same SRAM column), with
+another placement and 130.6 against 126.1 mW: one comparison, not a
+calibration. Every variant's worst point is a pointer SRAM: on VDD the top of column A, on
+VSS columns B and C. The chosen grid's worst standard cell drops 11.6 mV on
+VDD, beside the top of column A. The pointer SRAMs' own M6 straps reach the
+core grid only through M7, so they need an M7 strap of each rail over every
+pointer SRAM: with M7 under every second M9 pair, the VSS pins of column A
+were left unconnected (``check_power_grid`` failed).
 
 Budgets
 =======
@@ -629,12 +895,13 @@ third would not fit, so we run one background and its complement.
 IR drop
 -------
 
-At one access per cycle the macros draw 40 mW (8 x 3 mW and 16 x 1 mW) and
-the logic about 20 to 25 mW (estimate), so the block draws about 60 to 65 mW.
-At S = 166 um the bump pattern gives about eight sources per rail. With each
-rail taking about a third of M8 and M9 we expect the static drop to stay within
-3% per rail. The sources stand for the shader core's bumps, so the figure
-covers the whole path from bump to cell.
+The first plan counted the macros at 40 mW (8 x 3 mW and 16 x 1 mW) and the
+logic at 20 to 25 mW, and expected a third of M8 and M9 per rail to hold the
+static drop within 3%. Sign-off measured 126.1 mW on r12, since the SRAMs'
+Liberty views add 2.82 mW each, and 6.7% on VDD. `Grid from the current`_
+derives the grid from the measured power with 2.5% per rail as its limit. The
+sources stand for the shader core's bumps, so the figure covers the whole path
+from bump to cell.
 
 Scan
 ----
