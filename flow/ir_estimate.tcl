@@ -218,7 +218,13 @@ if { $power_file ne "" } {
     }
     set inst [$block findInst $name]
     if { $inst eq "NULL" } {
-      stop "$power_file line $line_number: no instance $name in $db_file"
+      # The database escapes the brackets of bus names
+      set escaped [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+      set inst [$block findInst $escaped]
+      if { $inst eq "NULL" } {
+        stop "$power_file line $line_number: no instance $name in $db_file"
+      }
+      set name $escaped
     }
     dict set user_power $name [expr { $value * $scale }]
     incr rows
