@@ -572,11 +572,11 @@ V6 and V7, 6.3 on V8. The analysis counts a bar cut as one cut.
    * - M7 to M6: V6 and M6 to the nearest M7 strap
      - 1.5
      - 4.4
-     - 0.5
+     - 0.9
    * - M6 to M5: V5 and M5 to the nearest M6 strap
      - 1.5
      - 8.8
-     - 0.2
+     - 0.7
    * - M5 to the SRAM's M4 bars: V4 and the bar
      - 1.5
      - 1.9
@@ -584,11 +584,11 @@ V6 and V7, 6.3 on V8. The analysis counts a bar cut as one cut.
    * - Sum
      - 17.0
      - 29.2
-     - 12.0
+     - 12.9
    * - Estimate of the whole grid (r14's placed database)
      - 17.5
      - 43.6
-     - 13.1
+     - 13.6
 
 The mesh from the bumps is a sheet of R\ :sub:`sq` p / w in each direction
 (1.01 and 1.07 ohm per square at 1.6 um per 4.8 um; 0.74 and 0.78 at 2 um per
@@ -606,18 +606,22 @@ load:
   wide, a strap collects 0.39 mA per um and meets M8 every 4.4 um: 0.7 mV,
   and 0.1 mV through V7's 7 by 26 cuts. Every pointer SRAM then has an M7
   strap of each rail over it or within its 1.08 um halo.
-* M6: over each pointer SRAM its own straps of 0.544 um at 2.16 um per rail,
-  joined to M7 with 7 by 7 cuts: 0.3 mV on M6 and 0.1 mV in V6. The core M6
+* M6: over each pointer SRAM its own straps of 0.288 um at 2.16 um per rail,
+  joined to M7 with 4 by 7 cuts: 0.6 mV on M6 and 0.3 mV in V6. The core M6
   straps of 0.288 um at 5.4 um carried the column's current up to 3.4 um to
   the one M7 strap over column A: 3.6 mV, and 0.8 mV through their 28 cuts.
+  Straps of 0.544 um would gain 0.5 mV in the estimate, but their V5 arrays
+  are of small cuts, where a 0.288 um strap takes bar cuts as wide as itself,
+  as the core straps always have: the kit's KLayout deck has a rule
+  (V5.M6.AUX.2) that a V5 cut be as wide as the M6 strap across it.
 * M5: over each pointer SRAM 0.216 um at 1.08 um per rail, meeting M6 every
-  2.16 um: 0.1 mV, and 0.1 mV through the 24 cuts of each M5 to M6 array. The
-  old 0.12 um straps at 2.16 um met the core M6 every 5.4 um (2.7 mV) through
-  two bar cuts (6.1 mV at 1.03 mA a crossing).
+  2.16 um: 0.1 mV, and 0.6 mV through the four bar cuts of each M5 to M6
+  array. The old 0.12 um straps at 2.16 um met the core M6 every 5.4 um
+  (2.7 mV) through two bar cuts (6.1 mV at 1.03 mA a crossing).
 * V4 and the bars: each of the 14 VDD bars of a pointer SRAM takes its share
   (0.39 mA) at its centre, as the analysis puts it, and meets an M5 strap
-  within 0.54 um: 0.5 mV on the bar and 0.4 mV through the two cuts of V4 at
-  73 uA a crossing.
+  within 0.54 um: 0.5 mV on the bar and 0.4 mV through the two bar cuts of V4
+  (as wide as the strap) at 73 uA a crossing.
 * Logic: the core M5 of 0.12 um and M6 of 0.288 um at 5.4 um stay. At
   1.65 uA/um\ :sup:`2` (the estimates' 22.9 mW) the cells drop 0.1 mV on M5, 0.3 mV through the two
   cuts of V5, 0.2 mV through a V2 to V4 stack (3, 2 and 2 cuts, 10 uA) and
@@ -628,7 +632,7 @@ load:
 
 Taken alone, the levels of the old grid add up to 29.2 mV, where the estimate of
 the whole grid reads 43.6 mV; for the chosen grid the sum and the estimate agree
-within 1.1 mV. The models set the widths and
+within 0.7 mV. The models set the widths and
 pitches; the estimates decide between them.
 
 **Routing tracks.** A strap of width w takes the tracks within w / 2 plus the
@@ -656,20 +660,20 @@ centre line: (w + 0.144 um + minimum width) / track pitch.
      - 17.2%
      - 17.2%
    * - M6, over pointer SRAMs
-     - 11.25 (0.544 um)
+     - 7.25 (0.288 um)
      - 17.2%
-     - 67%
+     - 43%
    * - M7 (pitch 0.064 um)
      - 11.25 (0.544 um)
      - 15.0%
      - 32.7%
 
 The pointer SRAMs cover 4.2% of the core, so over the whole block the chosen
-grid takes 13.2% of M5 (11.4% before), 19.3% of M6 (17.2%) and 32.7% of M7
+grid takes 13.2% of M5 (11.4% before), 18.3% of M6 (17.2%) and 32.7% of M7
 (15.0%). Global route of r13 used 23.3% of M5, 20.4% of M6 and 4.2% of M7.
 A global route of r14's placed database (before the clock trees) with each grid
-found 1.1% fewer M5 resources, 0.9% fewer M6 and 16.2% fewer M7 with the chosen
-grid than with the old one, and used 20.1%, 13.3% and 3.9% of them, with no
+found 1.1% fewer M5 resources, 0.1% fewer M6 and 16.2% fewer M7 with the chosen
+grid than with the old one, and used 19.4%, 13.3% and 3.4% of them, with no
 overflow on any layer (19.6%, 13.9% and 2.2% with the old grid).
 
 Grid estimates
@@ -725,17 +729,21 @@ them, estimates the drop and global-routes the copy. On r14's placed database
      - 16.6 mV, 2.37%
      - 8.2 mV, 1.17%
      - -13.7%
-   * - Chosen: M8/M9 2 um at 4.4 um, M7 under every pair, pointer SRAMs' own
-       M5/M6 (core M6 0.288 um)
+   * - M8/M9 2 um at 4.4 um, M7 under every pair, pointer SRAMs' own M5
+       0.216 um and M6 0.544 um
      - 13.1 mV, 1.87%
      - 7.1 mV, 1.01%
+     - -16.2%
+   * - Chosen: the same with the pointer SRAMs' M6 at 0.288 um
+     - 13.6 mV, 1.94%
+     - 7.6 mV, 1.08%
      - -16.2%
 
 With r12's grid the estimate is within 2.6 mV of what sign-off read on r12's
 final database (46.8 mV on VDD, 39.8 mV on VSS, at the same SRAM column), with
 another placement and 130.6 against 126.1 mW: one comparison, not a
 calibration. Every variant's worst point is a pointer SRAM: on VDD the top of column A, on
-VSS columns B and C. The chosen grid's worst standard cell drops 11.6 mV on
+VSS columns B and C. The chosen grid's worst standard cell drops 11.7 mV on
 VDD, beside the top of column A. The pointer SRAMs' own M6 straps reach the
 core grid only through M7, so they need an M7 strap of each rail over every
 pointer SRAM: with M7 under every second M9 pair, the VSS pins of column A

@@ -23,17 +23,26 @@
 #   M7      0.544 um (widest of the width table) under every M9 pair, so
 #           no M6 run to an M7 strap is longer than 2.2 um and every pointer
 #           SRAM has a strap of each rail over it (was every second pair).
-#           30% of M7's tracks; global route used 2 to 4% of M7 before.
+#           32.7% of M7's tracks (15.0% before); global route used 2 to 4%
+#           of M7 before.
 #   M6      core 0.288 um at 5.4 um, as before: the logic's 1.3 uA/um2
-#           drops 0.1 mV on it. Over each pointer SRAM its own 0.544 um
-#           straps at 2.16 um per rail, joined to M7: 0.4 mV from the
-#           middle of a column to M7, against 3.6 mV on the core straps.
+#           drops 0.1 mV on it. Over each pointer SRAM its own 0.288 um
+#           straps at 2.16 um per rail, joined to M7 (4 x 7 cuts): 0.6 mV
+#           from the middle of a column to M7 and 0.3 mV in V6, against
+#           3.6 and 0.8 mV on the core straps. At 0.544 um they gain 0.5 mV
+#           but need V5 arrays of small cuts, where the 0.288 um strap takes
+#           bar cuts as wide as itself, as the core straps do.
 #   M5      core 0.12 um at 5.4 um, as before. Over each pointer SRAM
-#           0.216 um at 1.08 um per rail, which cross every M4 bar and
-#           meet an M6 strap every 2.16 um: 0.1 mV on M5 (2.7 mV before).
+#           0.216 um at 1.08 um per rail, which cross every M4 bar (V4: two
+#           bar cuts as wide as the strap) and meet an M6 strap every
+#           2.16 um (V5: four bar cuts): 0.1 mV on M5 and 0.6 mV in V5,
+#           against 2.7 and 6.1 mV before.
 #   Color SRAMs keep M5 0.12 um at 2.16 um under the core M6.
-# Via arrays: M6-M7 7 x 7 cuts, M7-M8 7 x 26, M8-M9 18 x 17 (2 um
-# crossings), at the cut pitches below.
+# Via arrays at the cut pitches of flow/pdn_grid.tcl: M7-M8 7 x 26 cuts,
+# M8-M9 18 x 17 (2 um crossings).
+#
+# IR estimate on r14's placed database: VDD 13.6 mV (1.94%), VSS 7.6 mV
+# (1.08%), was 43.6 and 21.5 mV.
 
 source flow/setup.tcl
 source flow/pdn_grid.tcl

@@ -52,7 +52,8 @@ set pdn_grid_variants [dict create \
   ptr_dense_mesh_44_m6_wide [list m7_per_mesh 1 m6_width 0.544 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
   mesh_44 {m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4} \
   ptr_dense_mesh_44_m7_half [list m7_per_mesh 0.5 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
-  chosen [list m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
+  chosen_ptr_m6_0544 [list m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
+  chosen [list m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense ptr_m6_width 0.288] \
 ]
 
 proc pdn_grid_variant { name } {
