@@ -127,8 +127,9 @@ workload at the typical corner it draws 126 mW (sign-off's power check on
 r12; 108 mW of it in the SRAMs), so about 180 mA per rail. The SRAM power
 rests on the kit's typical SRAM view and is an estimate.
 
-The block's mesh fills M8 and M9 over the whole L, each rail taking a third
-of each layer in 1.6 um straps at a 4.8 um pitch per pair. The parent's grid
+The block's mesh fills M8 and M9 over the whole L, each rail taking 45% of
+each layer in 2 um straps at a 4.4 um pitch per rail, with 0.2 um between the
+two rails' straps. The parent's grid
 must feed it only at the bump sites that the block's IR analysis assumes,
 one per rail every 50 um in each axis, as 16 um pads on the block's M9
 straps of their own net:
@@ -139,7 +140,10 @@ straps of their own net:
 from the block's lower left corner, ten of each on the L and none over the
 notch. ``signoff/realgar_msu.bumps.toml`` lists the feed points. The block's
 static drop from bump to cell is its whole share of the IR budget, 3% per
-rail; it is not yet met (6.7% on VDD on r12's layout, see the README).
+rail; it is not yet met on a final layout (6.7% on VDD on r12's layout, see
+the README). The grid derived from the current (specification, Grid from the
+current) reads 1.9% on VDD and 1.1% on VSS in the block's own estimate on a
+placed database, not yet in sign-off.
 
 The parent must route nothing over the block on M8 and M9 except its
 connections to these sites, and nothing of its own over the block on M1 to
