@@ -716,7 +716,7 @@ them, estimates the drop and global-routes the copy. On r14's placed database
    * - r13 and r14 (M7 under every second M9 pair)
      - 43.6 mV, 6.23%
      - 21.5 mV, 3.07%
-     - 
+     - reference
    * - M7 under every M9 pair
      - 28.3 mV, 4.04%
      - 15.5 mV, 2.21%
@@ -742,8 +742,8 @@ them, estimates the drop and global-routes the copy. On r14's placed database
 With r12's grid the estimate is within 2.6 mV of what sign-off read on r12's
 final database (46.8 mV on VDD, 39.8 mV on VSS, at the same SRAM column), with
 another placement and 130.6 against 126.1 mW: one comparison, not a
-calibration. Every variant's worst point is a pointer SRAM: on VDD the top of column A, on
-VSS columns B and C. The chosen grid's worst standard cell drops 11.7 mV on
+calibration. Every variant's worst point is a pointer SRAM: on VDD the top of
+column A, on VSS columns B and C (column A with r12's grid). The chosen grid's worst standard cell drops 11.7 mV on
 VDD, beside the top of column A. The pointer SRAMs' own M6 straps reach the
 core grid only through M7, so they need an M7 strap of each rail over every
 pointer SRAM: with M7 under every second M9 pair, the VSS pins of column A
