@@ -104,7 +104,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp
 
 # Stages after placement, the hand-off views and the IR feed points
-include flow/backend.mk flow/views.mk flow/bumps.mk
+include flow/backend.mk flow/views.mk flow/bumps.mk flow/ir.mk
 
 # Worst path of each path group in every mode and corner
 include flow/paths.mk
@@ -144,6 +144,7 @@ signoff-ci:
 include checks/scan_flush.mk
 include checks/reset_x.mk
 include checks/floorplan.mk
+include checks/ir_breakdown.mk
 FINAL_DB = $(FLOW_BUILD)/6_final.odb
 
 .PHONY: check-final check-faults
