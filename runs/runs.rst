@@ -575,3 +575,40 @@ fresh clone with an empty HOME in 23 minutes.
 
    global route           setup -53.2, tns -3148 (slow), hold 8.6 (slow), 0.0 (fast)
    after repair           setup -12.2, tns -22 (slow), hold 8.6 (slow), 5.0 (fast)
+
+r14: r13 again, on a new machine
+================================
+
+The build folders of r12 and r13 were lost with the machine, so r13's
+detailed route never finished. Run r14 ran the same commit's flow again
+(flow of 571c4c9, RTL of 443dca8, 8 threads) from an empty build folder:
+synthesis (59,587 cells), placement (+40.0 ps), the trees (+4.6 ps, hold
++13.0 / +6.1 ps) and global route (-53.2 ps before repair, -12.2 ps and TNS
+-22 ps after it, hold +8.6 / +5.0 ps, 0 overflow) gave r13's figures to the
+digit, so the flow repeats exactly at a fixed thread count. r14 was stopped
+in its first detailed-routing pass, once the IR estimate below showed that
+its power grid could not meet the drop limit, and r15 started from its
+synthesis.
+
+RTL against netlist. The sign-off's rtl check, run on r14's synthesized
+netlist (``signoff run`` with the database set to ``1_synth.odb``, ``--only
+rtl``), no longer finds the 769 differences of r12. It found one register,
+``u_cmd.ready_q``, whose next state differed, and two registers of the
+netlist without a partner. Yosys had recoded the command state machine
+(``u_cmd.state``, 3 bits) to one-hot (``state[0]`` to ``state[4]``) and kept
+bits 0 and 1 of the old binary code as two unnamed registers
+(``$fsm$oldstate``), because the binary next state also feeds
+``bist_next``, and so ``cmd_ready``. With the state machine listed under
+``[[retimed]]`` the check passed (7 of 7 items; 4 of 40,169 compare points,
+the gather's ``window_step`` bits, rest on 20,000 random cycles, as the
+check notes).
+
+IR estimate. An own estimator (``flow/ir_estimate.tcl``: OpenSTA power at
+the typical corner, 0.1 activity, the limits' macro power added to each
+SRAM, the sign-off's pad points as sources, OpenROAD's grid analysis) read
+r14's placed database at 43.6 mV (6.2%) on VDD and 21.5 mV (3.1%) on VSS,
+worst at the pointer SRAM ``g_ptr[0]``, near sign-off's 46.8 mV on r12's
+layout. Making one layer at a time ideal showed where the drop lies: with
+M6 ideal it fell to 16.4 mV, with M5 to 30.7 mV, with M4 and below to
+39.3 mV. Grid variants rebuilt on a copy of the placed database, each with
+a trial global route, are in ``runs/ir_grid_estimates.txt``.
