@@ -144,17 +144,18 @@ signoff-ci:
 include checks/scan_flush.mk
 include checks/reset_x.mk
 include checks/floorplan.mk
+include checks/models.mk
 FINAL_DB = $(FLOW_BUILD)/6_final.odb
 
 .PHONY: check-final check-faults
 check-final: final views check-reset-x
 	ODB=$(FINAL_DB) UTIL_MAX=100 $(CHECK) checks/floorplan.tcl
 	ODB=$(FINAL_DB) $(CHECK) checks/vt_share.tcl
-	$(MAKE) --no-print-directory check-scan-flush check-ir-sources check-lef-abstract
+	$(MAKE) --no-print-directory check-scan-flush check-ir-sources check-lef-abstract check-models
 
 check-faults: final views check-reset-x-fault
 	$(MAKE) --no-print-directory check-scan-flush-faults check-ir-sources-fault check-lef-abstract-fault \
-	  check-floorplan-faults
+	  check-floorplan-faults check-models-fault
 
 # Every stage to GDS, the views and our own checks, then the full sign-off
 # run
