@@ -1,7 +1,8 @@
 """Copy hand-off views from build/views/ into the committed views/ folder,
 each with a header that names the run, the database and the commit that
-made it, and the make target that wrote it. The header goes into the
-built file too, so that the committed and the built file stay equal.
+made it, and the make target that wrote it, and name the run in the
+folder's README.md. The header goes into the built file too, so that the
+committed and the built file stay equal.
 
 Only views of a final database (6_final.odb) are committed, and only while
 the database still has the hash that the views were made from.
@@ -99,6 +100,22 @@ def main():
             with open(path, "w") as stream:
                 stream.write(text)
         print(f"views-commit: {name} of run {options.run} in {options.committed}/")
+
+    # The folder's README names the run in its "Committed from:" line
+    readme = os.path.join(options.committed, "README.md")
+    try:
+        with open(readme) as stream:
+            text = stream.read()
+    except OSError as error:
+        sys.exit(f"views-commit: can't read {readme}: {error.strerror}")
+    line = (f"Committed from: run {options.run}, database {database} (sha256 {digest[:16]}), "
+            f"copied at commit {commit}.")
+    text, count = re.subn(r"^Committed from: .*$", line, text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"views-commit: no 'Committed from:' line in {readme}")
+    with open(readme, "w") as stream:
+        stream.write(text)
+    print(f"views-commit: {readme} names run {options.run}")
 
 
 if __name__ == "__main__":
