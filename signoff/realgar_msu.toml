@@ -122,6 +122,13 @@ says = "over the notch"
 needs = ["build/flow/6_final.odb", "build/views/realgar_msu.lef"]
 
 [[fault]]
+name = "model_arc_shifted"
+build = "python3 checks/faults/shift_liberty_arc.py --model build/views/realgar_msu_ss.lib --out build/views/realgar_msu_ss.lib --shift 20"
+command = "python3 checks/model_vs_flat.py --model build/views/realgar_msu_ss.lib --flat build/views/checks/port_timing_ss.txt --corner slow"
+says = "ps flat (+20.0 ps"
+needs = ["build/views/realgar_msu_ss.lib", "build/views/checks/port_timing_ss.txt"]
+
+[[fault]]
 name = "pin_on_south_edge"
 build = "env ODB=build/flow/6_final.odb openroad -no_init -exit -threads 2 checks/faults/pin_on_south_edge.tcl"
 command = "env ODB=build/flow/6_final.odb UTIL_MAX=100 openroad -no_init -exit -threads 2 checks/floorplan.tcl"
@@ -134,3 +141,12 @@ build = "env ODB=build/flow/6_final.odb openroad -no_init -exit -threads 2 check
 command = "env ODB=build/flow/6_final.odb openroad -no_init -exit -threads 2 checks/vt_share.tcl"
 says = "CHECK vt_share FAIL"
 needs = ["build/flow/6_final.odb"]
+
+# Committed hand-off views (make views-commit) against the ones that make views builds
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
