@@ -17,7 +17,7 @@ The block is an L: a square of side S = 179.28 um whose northeast quarter
 32,141.3 um\ :sup:`2`, the L itself 24,106.0 um\ :sup:`2`. The notch holds
 nothing of the block on any layer, from M1 to M9: no cell, wire, pin or
 obstruction, so the texture unit can be placed and routed into it. The LEF
-abstract (``build/views/realgar_msu.lef``) has the L outline, obstructions
+abstract (``build/views/realgar_msu.lef``, committed as ``views/realgar_msu.lef``) has the L outline, obstructions
 over the L only, and the signal pins with their layers.
 
 Pins
@@ -149,10 +149,18 @@ to M7).
 Timing views
 ============
 
-``make views`` writes the hand-off views into ``build/views/``: the LEF
-abstract, Liberty timing models at SS and FF (each written in an OpenROAD
-session of its own, from constraints without driving cells or loads), the
-netlist with and without supply pins, the extracted SPEF, and the SDC of
-each mode. The GDS is ``build/flow/6_final.gds``. Timing figures that pass
-through an SRAM rest on its typical-only view and are estimates. The port
-budgets of the interfaces (doc/spec.rst) hold in every mode.
+``make views`` writes the hand-off views of the final database into
+``build/views/``, one target each: the GDS, the LEF abstract, the netlist
+with and without supply pins, the parasitics extracted at SS and at FF (the
+kit has one set of extraction rules, so both hold the same figures), the
+Liberty timing models at SS and FF (each written in an OpenROAD session of
+its own, from constraints without driving cells or loads), and the SDC of
+each mode. The abstract and the two models are committed in ``views/`` by
+``make views-commit``; views/README.md says which run they come from and
+what the models leave out: on-chip-variation derates, the ``rclk`` window,
+clock uncertainty, the input slew, and an early clock-to-output arc, so a
+hold check at the top against the block's outputs is optimistic. ``make
+check-models`` compares every arc with flat timing of the same database and
+with the port budgets. Timing figures that pass through an SRAM rest on its
+typical-only view and are estimates. The port budgets of the interfaces
+(doc/spec.rst) hold in every mode.

@@ -95,6 +95,10 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
                      # and corner (build/reports/worst_paths_*.txt); PATHS_DB and
                      # PATHS_SPEF name another run's final database and SPEF
     make paths-excerpt PATHS_RUN=rNN  # runs/rNN_paths.txt from those reports
+    make views       # the hand-off views of the final database (build/views/),
+                     # one target each; VIEWS_DB names another run's database
+    make check-models  # the timing models against flat timing and the budgets
+    make views-commit VIEWS_RUN=rNN  # the abstract and models into views/
     make signoff     # every stage to GDS, the views (build/views/), our own
                      # checks with their planted faults, then the full sign-off run
 
@@ -110,7 +114,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | tests/ | model tests and the generated cases (tests/cases/) |
 | constraints/ | one SDC per mode (func, bist, shift) |
 | flow/ | ORFS synthesis settings and our OpenROAD stages |
-| checks/ | own checks (floorplan, pins, scan chains and routing layers; threshold mix, scan flush, IR feed points, abstract) and their planted faults |
+| checks/ | own checks (floorplan, pins, scan chains and routing layers; threshold mix, scan flush, IR feed points, abstract, timing models) and their planted faults |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | the run table, run records and report excerpts |
 | doc/ | specification, interface, design review, integration notes |
+| views/ | the committed hand-off abstract and timing models (views/README.md) |
