@@ -1,7 +1,7 @@
 # The block's abstract against its database: the outline's size, the L
 # (obstructions cover the L on every metal layer and leave the notch open,
 # an OVERLAP shape gives the L), every port a pin with the database's
-# shapes, and each pin on its edge by prefix.
+# shapes, each pin on its edge by prefix, and the supply pins on M9.
 # Usage: openroad -exit -no_init checks/lef_abstract.tcl  (env ODB and LEF)
 
 foreach name {ODB LEF} {
@@ -194,8 +194,14 @@ foreach bterm [$block getBTerms] {
       fail "pin $name has a shape over the notch: $shape"
     }
   }
-  # Supply pins are the grid's top straps, made from its wires
+  # Supply pins are the grid's top straps, made from its wires, on M9
+  # only, where the parent feeds them
   if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach shape $shapes {
+      if {[lindex $shape 0] ne "M9"} {
+        fail "supply pin $name has a shape on [lindex $shape 0], wanted M9 only"
+      }
+    }
     continue
   }
   if {$shapes ne [bterm_shapes $bterm]} {

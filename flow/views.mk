@@ -84,8 +84,8 @@ views-commit: views-lef views-lib-ss views-lib-ff
 check-lef-abstract: views-lef
 	ODB=$(VIEWS_DB) LEF=$(VIEWS_DIR)/realgar_msu.lef $(VIEWS_CHECK) checks/lef_abstract.tcl
 
-# The check must fail on an obstruction over the notch and on a back-end
-# pin on the east edge, each for that reason
+# The check must fail on an obstruction over the notch, on a back-end pin
+# on the east edge and on a supply strap on M8, each for that reason
 check-lef-abstract-fault: views-lef
 	@mkdir -p $(VIEWS_DIR)/faults
 	FAULT=obstruction OUT=$(VIEWS_DIR)/faults/notch_obstruction.lef \
@@ -100,4 +100,10 @@ check-lef-abstract-fault: views-lef
 	  > $(VIEWS_DIR)/faults/pin_east.log; then \
 	  echo "lef abstract: the check passed be_req_valid on the east edge"; exit 1; fi
 	grep "fail: pin be_req_valid on east_south_leg, wanted west" $(VIEWS_DIR)/faults/pin_east.log
-	@echo "lef abstract: the check failed on both faults, as it must"
+	FAULT=supply OUT=$(VIEWS_DIR)/faults/supply_m8.lef \
+	  $(VIEWS_CHECK) checks/faults/lef_notch_obstruction.tcl
+	if ODB=$(VIEWS_DB) LEF=$(VIEWS_DIR)/faults/supply_m8.lef $(VIEWS_CHECK) checks/lef_abstract.tcl \
+	  > $(VIEWS_DIR)/faults/supply_m8.log; then \
+	  echo "lef abstract: the check passed a VDD strap on M8"; exit 1; fi
+	grep "fail: supply pin VDD has a shape on M8, wanted M9 only" $(VIEWS_DIR)/faults/supply_m8.log
+	@echo "lef abstract: the check failed on all three faults, as it must"

@@ -1,11 +1,12 @@
 # Deliberate test fault: a copy of the block's abstract with an M4
-# obstruction over the notch, or with FAULT=pin, with be_req_valid moved to
-# the east edge, so that checks/lef_abstract.tcl must fail on the copy. The
-# abstract itself is left alone.
+# obstruction over the notch, with FAULT=pin, with be_req_valid moved to
+# the east edge, or with FAULT=supply, with VDD's M9 straps on M8, so that
+# checks/lef_abstract.tcl must fail on the copy. The abstract itself is
+# left alone.
 # Usage: openroad -no_init -exit checks/faults/lef_notch_obstruction.tcl
 #   env LEF, default build/views/realgar_msu.lef
 #   env OUT, default build/views/faults/lef_notch_obstruction.lef
-#   env FAULT, obstruction (default) or pin
+#   env FAULT, obstruction (default), pin or supply
 #   then: ODB=... LEF=$OUT openroad -no_init -exit checks/lef_abstract.tcl
 
 set lef_file build/views/realgar_msu.lef
@@ -46,8 +47,14 @@ if {$fault eq "obstruction"} {
   set width [expr {$xh - $xl}]
   set moved "$head[format %.3f [expr {$side - $width}]] $yl $side $yh$tail"
   regsub $pattern $text [string map {\\ \\\\ & \\&} $moved] text
+} elseif {$fault eq "supply"} {
+  # VDD's straps of its first LAYER statement moved from M9 down to M8
+  set pattern {(\n  PIN VDD\n.*?LAYER )M9( ;)}
+  if {[regsub $pattern $text {\1M8\2} text] != 1} {
+    error "no M9 shape of VDD in $lef_file"
+  }
 } else {
-  error "unknown FAULT $fault: obstruction or pin"
+  error "unknown FAULT $fault: obstruction, pin or supply"
 }
 
 file mkdir [file dirname $out_file]
