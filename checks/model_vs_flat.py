@@ -253,7 +253,7 @@ def read_flat(path):
             lines = stream.read().split("\n")
     except OSError as error:
         raise CheckError(f"can't read the flat timing {path}: {error.strerror}")
-    report = {"ports": {}, "arcs": {"model": {}, "signoff": {}}, "mean": {"model": {}, "signoff": {}}}
+    report = {"ports": {}, "arcs": {"model": {}, "derated": {}}, "mean": {"model": {}, "derated": {}}}
     ended = False
     for number, line in enumerate(lines, 1):
         words = line.split()
@@ -529,10 +529,10 @@ def main():
         print(f"  not judged against a budget, {reason}: {len(names)} ({shown})")
 
     # What the models leave out, from the flat timing's two passes
-    signoff_arcs = flat["arcs"]["signoff"]
+    derated_arcs = flat["arcs"]["derated"]
     for kind in ("setup", "hold", "c2o_max", "c2o_min"):
-        shifts = [(signoff_arcs[key] - value, key) for key, value in flat_arcs.items()
-                  if key[1] == kind and key in signoff_arcs]
+        shifts = [(derated_arcs[key] - value, key) for key, value in flat_arcs.items()
+                  if key[1] == kind and key in derated_arcs]
         if shifts:
             low, high = min(shifts), max(shifts)
             print(f"  {kind}: derates and the rclk source latency move the flat arcs by {low[0]:+.1f} "

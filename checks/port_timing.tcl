@@ -16,7 +16,7 @@
 #
 # Two passes. The "model" pass takes out what write_timing_model takes
 # out: the on-chip-variation derates and the source latency of the rclk
-# window (the parent times its own divider). The "signoff" pass keeps
+# window (the parent times its own divider). The "derated" pass keeps
 # both, so that the check can say how far the models stand from the
 # sign-off view.
 #
@@ -188,7 +188,7 @@ puts $report "parasitics $::env(PORT_SPEF)"
 puts $report "corner $corner"
 puts $report "constraints $::env(FUNC_SDC)"
 
-foreach pass {signoff model} {
+foreach pass {derated model} {
   if { $pass == "model" } {
     unset_timing_derate
     foreach clock [all_clocks] {
