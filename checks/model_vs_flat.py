@@ -405,6 +405,9 @@ def main():
                  f"{CORNER_VOLTAGE[options.corner]} V")
     except (TypeError, ValueError):
         fail(f"the model's nominal voltage {voltage} is no number")
+    if flat["unclocked_ends"]:
+        print(f"  {flat['unclocked_ends']} path ends from inputs without a register clock edge "
+              f"(set_max_delay paths ending at a pin with no clock), which make no arc in the model either")
     if flat["through_paths"]:
         fail(f"{flat['through_paths']} paths from an input to an output, which the check does not compare")
 
