@@ -17,8 +17,9 @@ The block is an L: a square of side S = 179.28 um whose northeast quarter
 32,141.3 um\ :sup:`2`, the L itself 24,106.0 um\ :sup:`2`. The notch holds
 nothing of the block on any layer, from M1 to M9: no cell, wire, pin or
 obstruction, so the texture unit can be placed and routed into it. The LEF
-abstract (``build/views/realgar_msu.lef``, committed as ``views/realgar_msu.lef``) has the L outline, obstructions
-over the L only, and the signal pins with their layers.
+abstract (``build/views/realgar_msu.lef``, committed as
+``views/realgar_msu.lef``) has the L outline, obstructions over the L only,
+the signal pins with their layers, and VDD and VSS on their M9 straps.
 
 Pins
 ====
