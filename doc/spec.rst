@@ -560,7 +560,7 @@ V6 and V7, 6.3 on V8. The analysis counts a bar cut as one cut.
    * - Level
      - Budget
      - Grid of r13 and r14
-     - Chosen grid
+     - Derived grid, pointer SRAMs' M6 at 0.288 um
    * - Bump pads to M8 over the column (M9, V8 and M8)
      - 11.0
      - 13.0
@@ -606,14 +606,18 @@ load:
   wide, a strap collects 0.39 mA per um and meets M8 every 4.4 um: 0.7 mV,
   and 0.1 mV through V7's 7 by 26 cuts. Every pointer SRAM then has an M7
   strap of each rail over it or within its 1.08 um halo.
-* M6: over each pointer SRAM its own straps of 0.288 um at 2.16 um per rail,
-  joined to M7 with 4 by 7 cuts: 0.6 mV on M6 and 0.3 mV in V6. The core M6
-  straps of 0.288 um at 5.4 um carried the column's current up to 3.4 um to
-  the one M7 strap over column A: 3.6 mV, and 0.8 mV through their 28 cuts.
-  Straps of 0.544 um would gain 0.5 mV in the estimate, but their V5 arrays
-  are of small cuts, where a 0.288 um strap takes bar cuts as wide as itself,
-  as the core straps always have: the kit's KLayout deck has a rule
-  (V5.M6.AUX.2) that a V5 cut be as wide as the M6 strap across it.
+* M6: over each pointer SRAM its own straps of 0.544 um at 2.16 um per rail,
+  joined to M7 with 7 by 7 cuts. With 0.288 um straps there (4 by 7 cuts)
+  the models give 0.6 mV on M6 and 0.3 mV in V6, and the estimate is 0.5 mV
+  higher than with 0.544 um. The core M6 straps of 0.288 um at 5.4 um carried
+  the column's current up to 3.4 um to the one M7 strap over column A:
+  3.6 mV, and 0.8 mV through their 28 cuts. The 0.544 um straps take arrays
+  of small V5 cuts from M5 (8 by 3 a crossing, 34 nm apart against the deck's
+  33 nm), where a 0.288 um strap takes bar cuts as wide as itself, as the
+  core straps always have; the kit's KLayout deck has a rule (V5.M6.AUX.2)
+  that a V5 cut be as wide as the M6 strap across it, which such arrays
+  break. Sign-off's drc on the first final layout with this grid (run r15)
+  decides between the two widths.
 * M5: over each pointer SRAM 0.216 um at 1.08 um per rail, meeting M6 every
   2.16 um: 0.1 mV, and 0.6 mV through the four bar cuts of each M5 to M6
   array. The old 0.12 um straps at 2.16 um met the core M6 every 5.4 um
@@ -631,8 +635,9 @@ load:
   4.8 mV on VDD and 6.7 mV on VSS.
 
 Taken alone, the levels of the old grid add up to 29.2 mV, where the estimate of
-the whole grid reads 43.6 mV; for the chosen grid the sum and the estimate agree
-within 0.7 mV. The models set the widths and
+the whole grid reads 43.6 mV; for the derived grid with the pointer SRAMs' M6
+at 0.288 um the sum and the estimate agree within 0.7 mV, and the chosen grid,
+with 0.544 um there, reads 0.5 mV less. The models set the widths and
 pitches; the estimates decide between them.
 
 **Routing tracks.** A strap of width w takes the tracks within w / 2 plus the
@@ -660,21 +665,22 @@ centre line: (w + 0.144 um + minimum width) / track pitch.
      - 17.2%
      - 17.2%
    * - M6, over pointer SRAMs
-     - 7.25 (0.288 um)
+     - 7.25 (0.288 um); chosen 11.25 (0.544 um)
      - 17.2%
-     - 43%
+     - 67% (43% with 0.288 um straps)
    * - M7 (pitch 0.064 um)
      - 11.25 (0.544 um)
      - 15.0%
      - 32.7%
 
 The pointer SRAMs cover 4.2% of the core, so over the whole block the chosen
-grid takes 13.2% of M5 (11.4% before), 18.3% of M6 (17.2%) and 32.7% of M7
+grid takes 13.2% of M5 (11.4% before), 19.3% of M6 (17.2%) and 32.7% of M7
 (15.0%). Global route of r13 used 23.3% of M5, 20.4% of M6 and 4.2% of M7.
 A global route of r14's placed database (before the clock trees) with each grid
-found 1.1% fewer M5 resources, 0.1% fewer M6 and 16.2% fewer M7 with the chosen
-grid than with the old one, and used 19.4%, 13.3% and 3.4% of them, with no
-overflow on any layer (19.6%, 13.9% and 2.2% with the old grid).
+found 1.1% fewer M5 resources, 0.9% fewer M6 and 16.2% fewer M7 with the chosen
+grid than with the old one, and used 20.1%, 13.3% and 3.9% of them, with no
+overflow on any layer (19.6%, 13.9% and 2.2% with the old grid; with the
+pointer SRAMs' M6 at 0.288 um, 0.1% fewer M6 and 19.4%, 13.3% and 3.4% used).
 
 Grid estimates
 --------------
@@ -689,7 +695,8 @@ the bumps file and runs ``analyze_power_grid`` per rail. ``analyze_power_grid``
 puts each instance's current on one node at the mean position of its supply
 pins on M1 and joins that node with 1 mOhm links to the centre of every supply
 pin shape. An SRAM's current thus enters the grid spread over all its M4 bars:
-on the chosen grid each pointer SRAM's 5.46 mA reaches M5 through 48 to 65 vias,
+on the grid with the pointer SRAMs' M6 at 0.288 um each pointer SRAM's 5.46 mA
+reaches M5 through 48 to 65 vias,
 none over 0.28 mA (``checks/ir_breakdown.py`` on the estimate's segment
 currents). Sign-off's output of r12 showed each SRAM's current at one node on
 M1 at the SRAM's position; whether sign-off joins that node to every bar as
@@ -729,12 +736,12 @@ them, estimates the drop and global-routes the copy. On r14's placed database
      - 16.6 mV, 2.37%
      - 8.2 mV, 1.17%
      - -13.7%
-   * - M8/M9 2 um at 4.4 um, M7 under every pair, pointer SRAMs' own M5
-       0.216 um and M6 0.544 um
+   * - Chosen (run r15): M8/M9 2 um at 4.4 um, M7 under every pair, pointer
+       SRAMs' own M5 0.216 um and M6 0.544 um
      - 13.1 mV, 1.87%
      - 7.1 mV, 1.01%
      - -16.2%
-   * - Chosen: the same with the pointer SRAMs' M6 at 0.288 um
+   * - The same with the pointer SRAMs' M6 at 0.288 um
      - 13.6 mV, 1.94%
      - 7.6 mV, 1.08%
      - -16.2%
@@ -743,7 +750,7 @@ With r12's grid the estimate is within 2.6 mV of what sign-off read on r12's
 final database (46.8 mV on VDD, 39.8 mV on VSS, at the same SRAM column), with
 another placement and 130.6 against 126.1 mW: one comparison, not a
 calibration. Every variant's worst point is a pointer SRAM: on VDD the top of
-column A, on VSS columns B and C (column A with r12's grid). The chosen grid's worst standard cell drops 11.7 mV on
+column A, on VSS columns B and C (column A with r12's grid). The chosen grid's worst standard cell drops 11.6 mV on
 VDD, beside the top of column A. The pointer SRAMs' own M6 straps reach the
 core grid only through M7, so they need an M7 strap of each rail over every
 pointer SRAM: with M7 under every second M9 pair, the VSS pins of column A

@@ -20,7 +20,7 @@ IR_WORK ?= build/ir
 IR_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 2
 IR_ENV = $(if $(IR_POWER),IR_POWER=$(IR_POWER)) $(if $(IR_ACTIVITY),IR_ACTIVITY=$(IR_ACTIVITY))
 IR_VARIANTS ?= present r12 m7_all m7_all_mesh_2um m6_wide_mesh_2um m7_double sram_dense ptr_dense \
-  ptr_dense_m7_double ptr_dense_mesh_44_m6_wide mesh_44 ptr_dense_mesh_44_m7_half chosen
+  ptr_dense_m7_double ptr_dense_mesh_44_m6_wide mesh_44 ptr_dense_mesh_44_m7_half chosen ptr_m6_0288
 
 .PHONY: ir-estimate ir-variants
 ir-estimate:

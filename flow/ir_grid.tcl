@@ -25,6 +25,7 @@ if { ![file exists $in_db] } {
 }
 
 source flow/pdn_grid.tcl
+source flow/pdn_grid_trials.tcl
 set grid [pdn_grid_variant $::env(IR_GRID)]
 
 read_db $in_db

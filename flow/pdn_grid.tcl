@@ -40,7 +40,6 @@ set pdn_grid_base [dict create \
 set pdn_ptr_dense {ptr_m5_width 0.216 ptr_m5_pitch 1.08 ptr_m6_width 0.544 ptr_m6_pitch 2.16}
 set pdn_col_dense {col_m5_width 0.216 col_m5_pitch 1.08 col_m6_width 0.544 col_m6_pitch 2.16}
 set pdn_grid_variants [dict create \
-  r12 {m7_per_mesh 0.25} \
   present {} \
   m7_all {m7_per_mesh 1} \
   m7_all_mesh_2um {m7_per_mesh 1 mesh_width 2.0} \
@@ -52,8 +51,7 @@ set pdn_grid_variants [dict create \
   ptr_dense_mesh_44_m6_wide [list m7_per_mesh 1 m6_width 0.544 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
   mesh_44 {m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4} \
   ptr_dense_mesh_44_m7_half [list m7_per_mesh 0.5 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
-  chosen_ptr_m6_0544 [list m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
-  chosen [list m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense ptr_m6_width 0.288] \
+  chosen [list m7_per_mesh 1 mesh_width 2.0 mesh_pitch 4.4 {*}$pdn_ptr_dense] \
 ]
 
 proc pdn_grid_variant { name } {
