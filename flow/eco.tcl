@@ -5,6 +5,18 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
+
+# The count of design-rule violations without the fanout term: OpenSTA's
+# fanout check crashed (signal 11 in CheckFanouts::check) on run r15's
+# routed database with both corners' parasitics read. Neither the SDCs nor
+# the kit's Liberty files set a maximum fanout, so the term is always 0.
+proc design_rule_violations { } {
+  unset_case_analysis [get_ports scan_mode]
+  set count [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  set_case_analysis 0 [get_ports scan_mode]
+  return $count
+}
+
 read_stage_db 5_route
 set_signal_layers
 set_clock_wire_rc
@@ -53,7 +65,7 @@ puts [lindex $timing_lines end]
 set needs_setup [expr { [corner_slack slow max] < 0 }]
 set needs_hold [expr { [corner_slack slow min] < 0 || [corner_slack fast min] < 0 }]
 set design_violations [design_rule_violations]
-lappend timing_lines [format "%-22s %d pins over slew, capacitance or fanout limits" "" $design_violations]
+lappend timing_lines [format "%-22s %d pins over slew or capacitance limits" "" $design_violations]
 puts [lindex $timing_lines end]
 set needs_design [expr { $design_violations > 0 }]
 set changed_nets 0
@@ -102,7 +114,7 @@ if { $needs_setup || $needs_hold || $needs_design } {
   estimate_parasitics -global_routing
   lappend timing_lines [timing_line "after ECO, estimated"]
   puts [lindex $timing_lines end]
-  lappend timing_lines [format "%-22s %d pins over slew, capacitance or fanout limits" "" [design_rule_violations]]
+  lappend timing_lines [format "%-22s %d pins over slew or capacitance limits" "" [design_rule_violations]]
   puts [lindex $timing_lines end]
 } else {
   # The routing stage's list of violations stands for this database
