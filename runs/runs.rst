@@ -612,3 +612,33 @@ layout. Making one layer at a time ideal showed where the drop lies: with
 M6 ideal it fell to 16.4 mV, with M5 to 30.7 mV, with M4 and below to
 39.3 mV. Grid variants rebuilt on a copy of the placed database, each with
 a trial global route, are in ``runs/ir_grid_estimates.txt``.
+
+r15: the grid derived from the current
+======================================
+
+Run r15 is r14 with the power grid of ``flow/pdn.tcl`` as the
+specification derives it (Grid from the current; commit 4a71b05 for the
+flow, RTL of 443dca8, 8 threads, started from r14's synthesis): M8 and M9
+straps of 2 um at 4.4 um per rail (1.6 at 4.8 before), M7 under every M9
+pair (every second before), and over each pointer SRAM its own M5 straps of
+0.216 um at 1.08 um and M6 straps of 0.544 um at 2.16 um joined to M7. The
+core M5 and M6 and the color SRAMs' straps are unchanged. The IR estimate of
+this grid on r14's placed database is 13.1 mV (1.87%) on VDD and 7.1 mV
+(1.01%) on VSS. The feed points were made again from r15's grid (``make
+bumps``: 10 pads a rail, 105 VDD and 102 VSS source points) and pass the
+own check.
+
+Placement read +40.4 ps (r14: +40.0), utilization 49.1%. After the trees and
+their repair: setup +4.9 ps, hold +11.7 / +6.3 ps (SS / FF); the worst
+clock pin 70.0 ps at SS (clk, 12,042 pins, none over 85 ps) and 40.6 ps on
+rclk, at the placement estimate.
+
+Global route: no overflow, 31.8% of the resources (29.9% in r14), 681 mm of
+wire against 658 mm. The grid took 1.1% of M5's resources, 0.9% of M6's and
+16.2% of M7's, and the trial route had found about that. Timing read -227.8 ps
+(TNS -7,964 ps) before repair, against -53.2 ps in r14, and -17.1 ps (TNS
+-243 ps) after it, hold +10.9 ps at SS and -3.0 ps at FF: the detours
+around the denser straps over the pointer SRAMs are the first suspect, not
+yet read path by path. Detailed routing ended clean after six passes
+(25,774, 4,299, 3,451, 137, 7 and 0 violations; 50 minutes at 8 threads;
+555 mm of wire, 787,648 vias; M7 carries 12 mm of signal wire).
