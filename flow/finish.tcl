@@ -3,7 +3,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_stage_db 5_2_eco
+read_stage_db 5_3_eco
 set block [ord::get_db_block]
 
 # The router's patches are lost by extraction, so the database and the
@@ -73,16 +73,19 @@ foreach inst [$block getInsts] {
 }
 set side [expr { double([[$block getDieArea] dx]) / $dbu }]
 set outline_area [expr { 0.75 * $side * $side }]
+# The router's markers of the last ECO round; a missing report is an error
 set drc_markers 0
-if { [file exists $reports/eco_drc.rpt] } {
-  set drc_file [open $reports/eco_drc.rpt]
-  foreach line [split [read $drc_file] "\n"] {
-    if { [string match "violation type:*" [string trim $line]] } {
-      incr drc_markers
-    }
-  }
-  close $drc_file
+set drc_report $reports/5_3_eco_drc.rpt
+if { ![file exists $drc_report] } {
+  error "finish: no router report $drc_report"
 }
+set drc_file [open $drc_report]
+foreach line [split [read $drc_file] "\n"] {
+  if { [string match "violation type:*" [string trim $line]] } {
+    incr drc_markers
+  }
+}
+close $drc_file
 set report [open $reports/final.txt w]
 puts $report [format "cells (no taps, fill)  %8d" $cells]
 puts $report [format "cell area              %8.1f um2" $cell_area]
