@@ -642,3 +642,48 @@ around the denser straps over the pointer SRAMs are the first suspect, not
 yet read path by path. Detailed routing ended clean after six passes
 (25,774, 4,299, 3,451, 137, 7 and 0 violations; 50 minutes at 8 threads;
 555 mm of wire, 787,648 vias; M7 carries 12 mm of signal wire).
+
+Skew after the trees and their repair, at SS (FF), in ps: ungated clk
+registers 293 to 362, spread 69.0 (44.3); gated clk registers 329 to 383,
+spread 53.9 (31.9); clock gates spread 79.5 (42.4); SRAMs 298 to 332, spread
+34.2 (19.8); rclk registers spread 1.3 and 13.2 (1.0 and 5.7). r13 (before
+and after its fixes, runs/r13_cts.txt) had 83.4 / 73.7 ps for the ungated and
+96.3 / 62.3 ps for the gated registers. The trees are balanced by the
+builder within each group; the gates lead their registers by design (each
+gate's registers are delayed to the clock's mean) and the SRAMs lead their
+collars by about 50 ps on purpose, for the macros' hold.
+
+ECO, first round. The first ECO stage crashed (signal 11 in OpenSTA's fanout
+check, which the stage's count of design-rule violations called on the
+routed database with both corners' parasitics read); no SDC or Liberty file
+sets a maximum fanout, so the count now leaves that term out (commit
+26fb896), and the stage ran again. The routed, extracted database read
+-23.3 ps (TNS -703 ps) at SS, hold +3.1 ps (SS) and -9.5 ps (FF), and 126
+pins over a slew or capacitance limit with the mode pins free. The round
+repaired them to its 5 ps margins (17 buffers for slew, 62 cells resized, 209
+hold buffers) and routed 1,670 nets again with no router violation. The
+final stage's extracted timing, one session a mode and corner:
+
+.. code-block:: text
+
+   mode    setup SS   hold SS   setup FF   hold FF    (ps, worst)
+   func     -26.7       +8.1     +171.9     -11.2
+   bist     -26.7       +8.1     +171.9     -11.2
+   shift  +4,517.4     +29.4   +4,589.9      +5.2
+
+The setup miss is the enable of a clock gate in the back-end port
+(``u_be.request_data[75]`` to ``_102359__part1/ENA``), with 173 ps in one
+NAND2 behind a buffer of 28 loads; the hold miss a scan input in a pointer
+bank (``g_ptr[2]``) whose register is clocked 45 ps after the launching one.
+Routing the repaired nets again moved the worst setup by about 30 ps, more
+than the margin. The second ECO round (below) answers that.
+
+Clock-pin slew of the final layout: 285.0 ps worst at SS and 221.8 ps at FF,
+1,926 clk pins over 60 ps at SS and 11 at FF; rclk 41.3 ps. The worst pins
+are the BIST address registers of three pointer banks (``g_ptr[8]``,
+``g_ptr[13]``, ``g_ptr[14]``) on one clock-gate part (an ICGx3 with 8
+registers from x = 53 to 70 um), whose clock net crosses the pointer SRAM
+columns, where the grid now takes 71% of M5 and 67% of M6. After the trees
+(placement estimate) the worst clock pin was 70.0 ps at SS. The split of the
+gates (20 um spread) does not yet keep a part on one side of an SRAM column,
+and the gates are sized before routing only.
