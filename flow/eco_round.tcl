@@ -2,6 +2,7 @@
 # parasitics, then the changed nets routed again. The caller sets
 # eco_from and eco_to (stages), eco_from_drc (the router's markers of the
 # input database, a report name), eco_setup_margin and eco_hold_margin (ps)
+# eco_clock_slew_limit (ps at the slow corner; 0: no clock-gate repair)
 # and eco_lock_unchanged (1: cells that the repair did not add, move or
 # resize are locked while the new ones are legalized, so that only those
 # move and fewer nets are routed again). Where setup and hold are met at
@@ -64,6 +65,80 @@ extract_in_own_session $flow_build/$eco_from.odb $flow_build/$eco_from.spef
 foreach corner $corners {
   read_spef -corner $corner $flow_build/$eco_from.spef
 }
+# Clock-pin slew at the slow corner with the extracted wires. Sign-off
+# holds clock pins to 60 ps at the typical corner, about 85 ps here.
+proc eco_sink_slews { gate } {
+  set slews {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend slews [list $iterm $pin [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]]
+  }
+  return $slews
+}
+proc eco_worst_sink_slew { gate } {
+  set worst 0.0
+  foreach pair [eco_sink_slews $gate] {
+    set worst [expr { max($worst, [lindex $pair 2]) }]
+  }
+  return $worst
+}
+proc eco_gates_over { limit } {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] && [eco_worst_sink_slew $inst] > $limit } {
+      lappend over $inst
+    }
+  }
+  return $over
+}
+
+# Each clock gate over the limit steps up one size at a time until it
+# meets it or has the largest size. The registers of a gate that still
+# misses it, whose wire is too long for any gate, get a clock buffer of
+# their own at their centre.
+proc eco_repair_clock_slew { limit } {
+  set gate_masters {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R \
+    ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set steps 0
+  foreach gate [eco_gates_over $limit] {
+    while { [eco_worst_sink_slew $gate] > $limit } {
+      set size [lsearch -exact $gate_masters [[$gate getMaster] getName]]
+      if { $size < 0 || $size == [llength $gate_masters] - 1 } {
+        break
+      }
+      $gate swapMaster [[ord::get_db] findMaster [lindex $gate_masters [expr { $size + 1 }]]]
+      incr steps
+    }
+  }
+  set buffers 0
+  foreach gate [eco_gates_over $limit] {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pair [eco_sink_slews $gate] {
+      lassign $pair iterm pin slew
+      if { $slew <= $limit } {
+        continue
+      }
+      lappend pins $pin
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]] \
+      -buffer_name [$gate getName]_slew_buffer -net_name [$gate getName]_slew_buffered
+    incr buffers
+  }
+  set left [llength [eco_gates_over $limit]]
+  return "clock gates: $steps size steps, $buffers buffers, $left gates over $limit ps at the slow corner"
+}
+
 set timing_lines [list [timing_line "routed, extracted"]]
 puts [lindex $timing_lines end]
 
@@ -75,11 +150,18 @@ set design_violations [design_rule_violations]
 lappend timing_lines [format "%-22s %d pins over slew or capacitance limits" "" $design_violations]
 puts [lindex $timing_lines end]
 set needs_design [expr { $design_violations > 0 }]
+set clock_gates_over [expr { $eco_clock_slew_limit > 0 ? [llength [eco_gates_over $eco_clock_slew_limit]] : 0 }]
+lappend timing_lines [format "%-22s %d clock gates with a register clock pin over %s ps" "" $clock_gates_over $eco_clock_slew_limit]
+puts [lindex $timing_lines end]
 set changed_nets 0
-if { $needs_setup || $needs_hold || $needs_design } {
+if { $needs_setup || $needs_hold || $needs_design || $clock_gates_over > 0 } {
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
+  if { $clock_gates_over > 0 } {
+    lappend timing_lines [format "%-22s %s" "" [eco_repair_clock_slew $eco_clock_slew_limit]]
+    puts [lindex $timing_lines end]
+  }
   repair_design_all_nets
   if { $needs_setup } {
     set sta_crpr_enabled 0
