@@ -141,13 +141,33 @@ Hold, overflow and DRC counts exist only from the stages that produce them.
      - 60,060 (synthesis)
    * - r13
      - 443dca8 (spill buffer rows as registers, AXI response codes reset), S = 179.28 um
-     - global route; detailed route started at landing
+     - global route; detailed route never finished (the machine was replaced)
      - +40.0 placed; +4.6 after the trees; -12.2 at global route
      - 0 placed; -22 at global route
      - +13.0 SS, +6.1 FF after the trees; +8.6 SS, +5.0 FF at global route (every mode's paths)
      - 0
-     - running
+     - not finished
      - 8,040.1 (placed, with taps)
+     - 59,587 (synthesis)
+   * - r14
+     - 443dca8, S = 179.28 um (flow of 571c4c9, as r13)
+     - detailed route; stopped for r15
+     - +40.0 placed; +4.6 after the trees; -12.2 at global route
+     - 0 placed; -22 at global route
+     - +8.6 SS, +5.0 FF at global route
+     - 0
+     - stopped in its first pass
+     - 8,040.1 (placed, with taps)
+     - 59,587 (synthesis)
+   * - r15
+     - 443dca8, S = 179.28 um, the grid derived from the current
+     - GDS after two ECO rounds; whole sign-off after each
+     - +40.4 placed; +4.9 after the trees; -17.1 at global route; -26.7 after the first ECO round; -36.0 after the second
+     - 0 placed; -243 at global route; -279 and -1,231 final
+     - -11.2 FF after the first round; +7.9 FF, +11.3 SS after the second
+     - 0
+     - 0 after 6 passes and after each ECO round
+     - 9,859.7 final (56.6% of the L)
      - 59,587 (synthesis)
 
 r01: first placement of the real design
@@ -687,3 +707,43 @@ columns, where the grid now takes 71% of M5 and 67% of M6. After the trees
 (placement estimate) the worst clock pin was 70.0 ps at SS. The split of the
 gates (20 um spread) does not yet keep a part on one side of an SRAM column,
 and the gates are sized before routing only.
+
+Sign-off after the first round (``runs/r15_signoff_round1.txt``, 23
+minutes): 25 checks passed, among them drc (65 of the 324 windows), lvs,
+routing, structure, crossings, equivalence, gate-level simulation, power
+(126.6 mW, SRAMs 107.9 mW) and the rtl check on the final netlist; ir read
+2.02% (14.1 mV) on VDD and 1.21% (8.5 mV) on VSS, within 3% and the 2.5%
+aim (the estimate had said 13.1 and 7.1 mV), so the rtl and ir pending rows
+were removed. Open: setup (-26.7 ps) and hold (-11.2 ps FF, -0.6 ps TT, one
+scan input); 31 pins over 320 ps of slew at SS; 23 clock pins over 60 ps at
+TT, worst 240.8 ps. The own models check passed on the views of this
+database (``make check-models``: setup and hold within 2 ps of flat timing,
+clock to output within 6 ps).
+
+ECO, second round (``flow/eco_second.tcl``, stage 5_3_eco): the cells that
+the round does not change are locked while its own are legalized, margins
+are 10 ps, and clock gates whose registers see more than 85 ps at SS on the
+extracted wires step up in size, with a buffer beside the registers of a
+gate still over (6 size steps and 1 buffer; on r15's final database the
+larger gate alone had brought the two parts to 69.8 and 215.8 ps). The
+first attempt of this stage was killed by the kernel, out of memory, while
+the first sign-off run shared the machine; it ran again alone. The round
+fixed 7 slew violations with 1 buffer, inserted 897 hold buffers and routed
+1,896 nets again with no router violation. Final timing:
+
+.. code-block:: text
+
+   mode    setup SS    hold SS   setup FF   hold FF    (ps, worst)
+   func     -36.0       +11.3     +171.4      +7.9
+   bist     -36.0       +11.3     +171.4      +8.5
+   shift  +4,517.2      +30.8   +4,589.8     +10.1
+   setup TNS at SS -1,230.5 ps (func, bist); clock pins 84.5 ps worst at SS,
+   44.3 ps at FF
+
+Hold and the clock-pin slew are met; setup is 9 ps worse than after the
+first round. The worst path is the spill gather's ``window_bank`` to
+``col_addr`` logic (27 cells, and the capture register clocked 59 ps before
+the launching one), the family that has bound setup since r09. The round's
+hold buffers at the wider margin and the rerouted nets cost setup there. The
+routed ECO has not converged in two rounds; the next step is to read those
+paths against their skew before another round, not to raise margins.

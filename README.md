@@ -10,70 +10,68 @@ all 24 macros at once, and an AXI4-Lite register file on the 500 MHz register
 clock reads its results. The block is built flat in ASAP7 at 1.0 GHz on an L
 outline whose northeast quarter is left to the texture unit.
 
-![Routed design, run r12](runs/r12_final.png)
+![Routed design, run r15 (second ECO round)](runs/r15_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the design review in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
-integration in [doc/integration.rst](doc/integration.rst).
+integration in [doc/integration.rst](doc/integration.rst). The committed
+hand-off views (LEF abstract, SS and FF timing models) are in
+[views/](views/README.md).
 
 ## Status
 
-The design is **not signed off**. The final layout figures come from run r12
-(RTL of commit 6ce3e3b, flow of ff4feef; see [runs/runs.rst](runs/runs.rst)).
-Run r13 (RTL of 443dca8, flow of 571c4c9) carries the fixes for r12's open
-sign-off checks and has reached global route; its detailed route was running
-when this README was written, so its routed, ECO and final figures do not
-exist yet. The bench, coverage and mutant figures are the sign-off command's
-on commit df19d98; the bench also passes on 443dca8.
+The design is **not signed off**. The layout figures come from run r15 (RTL
+of 443dca8; flow of commit 5aec7b9, whose stages up to the first ECO round
+equal those of 4a71b05 and 26fb896; see [runs/runs.rst](runs/runs.rst)),
+after its second ECO round; its whole sign-off run is recorded in
+runs/signoff.csv (commit d6b9ab9, branch r15b, merged here). The bench,
+coverage and mutant figures are the sign-off command's in that run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| refill cycles over floor(1024/P + F/8 + 32), worst | <= 0 | -23 | bench `test=workload`, P = 16, commit 443dca8 |
-| spill cycles over the bound, summed over the workload | <= 0 | -43 | bench `test=workload`, commit 443dca8 |
-| back-end read latency | <= 5 cycles | 5 | bench `test=workload`, commit 443dca8 |
-| March C- over all 24 macros | <= 6,000 cycles | 2,565 | bench `test=bist`, commit 443dca8 |
-| no control output unknown after each reset alone and both | 0 unknown | 0 of 14 outputs in 5 cases | `make check-reset-x`, commit 443dca8 |
-| RTL line / branch coverage | >= 90% | 99.3% / 99.2% | signoff coverage, df19d98 |
-| mutants caught | 85% of 30 | 26 of 30, 86.7% (control logic 19 of 20) | signoff mutants, df19d98 |
-| cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000); at most 150,000 | 59,587 | r13 synthesis |
-| die area (bounding box of the L) | <= 32,142 um2 | 32,141.3 um2 (S = 179.28 um) | r12, r13 floorplan |
-| utilization over the L, before repair | 52% | 49.1% placed (r13) | r13 placement |
-| setup, SS, placed (ideal clocks) | >= 0 | +40.0 ps | r13 placement |
-| setup / hold SS / hold FF after the trees and repair, every mode's paths | >= 0 | +4.6 / +13.0 / +6.1 ps | r13 clock tree stage |
-| clock-pin slew after the trees, SS, placement estimate | about 85 ps at SS for 60 at TT | 70.0 ps worst | r13 clock tree stage |
-| setup / hold SS / hold FF at global route after repair | >= 0 | -12.2 (TNS -22) / +8.6 / +5.0 ps | r13 global route |
-| global route overflow | 0 | 0 (29.9% usage, M7 4.2%) | r13 global route |
-| detailed route, router violations | 0 | 0 after 8 passes | r12 detailed route |
-| setup, SS, final layout, func / bist / shift | >= 0 | +0.6 / +0.6 / +6,313 ps | r12 final timing |
-| hold, FF, final layout, func / bist / shift | >= 0 | 0.0 / -25.4 / -26.8 ps (SRAM inputs) | r12 final timing |
-| static IR drop per rail | <= 3% | 6.7% VDD, 5.7% VSS with the mirrored bump pads (6.2% / 9.9% before) | signoff power and ir on r12's final database |
-| whole sign-off run | SIGNOFF PASS | FAIL on r12: 5 pass; open structure, rtl, ir, slack, clocks, electrical | `signoff run --record` on r12 (runs/signoff.csv) |
+| refill cycles over floor(1024/P + F/8 + 32), worst | <= 0 | -23 | sign-off bench, r15 |
+| spill cycles over the bound, summed over the workload | <= 0 | -43 | sign-off bench, r15 |
+| back-end read latency | <= 5 cycles | 5 | sign-off bench, r15 |
+| March C- over all 24 macros | <= 6,000 cycles | 2,565 | sign-off bench, r15 |
+| no control output unknown after each reset alone and both | 0 unknown | 0 of 14 outputs in 5 cases | `make check-reset-x`, CI of faad4fc |
+| cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000); at most 150,000 | 59,587 | r15 synthesis |
+| die area (bounding box of the L) | <= 32,142 um2 | 32,141.3 um2 (S = 179.28 um) | r15 |
+| utilization over the L | 52% before repair | 49.1% placed, 56.6% final | r15 |
+| setup, SS, placed (ideal clocks) | >= 0 | +40.4 ps | r15 placement |
+| setup / hold SS / hold FF after the trees and repair | >= 0 | +4.9 / +11.7 / +6.3 ps | r15 clock tree stage |
+| global route overflow | 0 | 0 (31.8% of the resources) | r15 global route |
+| detailed route, router violations | 0 | 0 after 6 passes; 0 after each ECO round | r15 |
+| setup, SS, final, func / bist / shift | >= 0 | -36.0 (TNS -1,231) / -36.0 / +4,517 ps | r15 final timing, second ECO round |
+| hold, FF, final, func / bist / shift | >= 0 | +7.9 / +8.5 / +10.1 ps | r15 final timing, second ECO round |
+| clock-pin slew, final | <= 60 ps at TT | 57.5 ps (sign-off); 84.5 / 44.3 ps at SS / FF (flow) | r15, second ECO round |
+| slew at every pin | <= 320 ps | 28 pins over at SS, worst 361.8 ps; none at TT or FF | sign-off electrical, r15 |
+| static IR drop per rail (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | VDD 2.02% (14.1 mV); VSS 1.21% (8.5 mV) after the first round | sign-off ir on r15 |
+| drc (65 of 324 windows), lvs, routing | pass | pass | sign-off on r15, both rounds |
+| power at the workload (estimate, SRAMs' typical view) | none | 126.6 mW, of which SRAMs 107.9 mW | sign-off power, r15 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; open slack and electrical; clocks passed but failed on its pending row, which the run said to remove (removed after it) | `signoff run --record` on r15 (runs/signoff.csv) |
 
-What is closed: the RTL at full size with the testbench (twelve runs, all
-passing) and the four-state reset simulation; coverage and the mutant check;
-the constraints of the three modes; the flow to GDS (r12) with a scripted ECO
-stage; and, since r12, the causes of its open checks as far as they are
-read: the RTL-to-netlist difference was a memory array that synthesis
-widened and renamed (the rows are now registers); hold in bist and shift was
-never repaired because the flow timed the func view only (it now times every
-mode's paths); the slew misses were nets that case analysis held constant,
-which design repair skipped (repairs now run with them free); the clock-pin
-slew came from clock gates over widely spread registers and wide leaf
-clusters; the VSS drop came from bumps on the die's edges; the structure
-check needed [[allow]] entries for the lockup latch and the constant and
-unread AXI bits (added). The own floorplan check now also traces the 16 scan
-chains and checks the routing layers, and each own check fails on its
-planted fault.
+What is closed: the RTL at full size with the testbench and the four-state
+reset simulation; coverage and the mutant check; the constraints of the three
+modes; the RTL against the final netlist (the spill buffer's rows are
+registers; the recoded command state machine is listed under `[[retimed]]`);
+hold in every mode, repaired in the flow's view of all modes' paths; the
+static IR drop, with the grid derived from the current in doc/spec.rst (M8/M9
+2 um at 4.4 um, M7 under every M9 pair, the pointer SRAMs' own M5/M6); the
+clock-pin slew of the two clock-gate parts whose wires cross the pointer SRAM
+columns, repaired by the second ECO round; structure, crossings, equivalence,
+gate-level simulation, drc, lvs and routing; the hand-off views with their
+own check against flat timing (`make check-models`, within 2 ps).
 
-What is open, each in [signoff/pending](signoff/pending): none of the fixes
-above has been judged on a routed layout or by a whole sign-off run yet; the
-static IR drop is still about 6.7% against 3%, worst at the pointer SRAMs
-under the notch edge, and the grid's straps on M5 to M7 still have to be
-derived from the current; the hand-off timing models and their comparison
-with flat timing; four mutant survivors with no port effect (listed in
-runs/runs.rst), and one spill case over the single-command bound, which the
-interface holds only summed over the workload.
+What is open, each in [signoff/pending](signoff/pending): setup at SS in func
+and bist, -36.0 ps after the second ECO round (-26.7 ps after the first), on
+the spill gather's `col_addr` logic, the family that has bound every run
+since r09; the second round's 897 hold buffers at a 10 ps margin and the
+rerouting of 1,896 nets cost setup, and the routed ECO has not yet converged
+(each round moves the worst setup path by about 30 ps). Four mutant
+survivors with no port effect (listed in runs/runs.rst), and one spill case
+over the single-command bound, which the interface holds only summed over the
+workload. Release 1.0 is not made: it needs a signed-off run.
 
 ## Tools
 
