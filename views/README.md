@@ -9,7 +9,7 @@ database's hash and the commit. Sign-off's `[[rebuilt]]` entries
 writes the same header into both copies, so after a fresh `make views`
 run views-commit again.
 
-Committed from: no run yet.
+Committed from: run r15, database build/flow/6_final.odb (sha256 27c5c371374fd185), copied at commit 5aec7b943379.
 
 views-commit rewrites the line above. It copies the views of a final
 database only (`6_final.odb`), and only while that database still has the
