@@ -747,3 +747,13 @@ the launching one), the family that has bound setup since r09. The round's
 hold buffers at the wider margin and the rerouted nets cost setup there. The
 routed ECO has not converged in two rounds; the next step is to read those
 paths against their skew before another round, not to raise margins.
+
+Sign-off after the second round (``runs/r15_signoff.txt``, commit d6b9ab9,
+18 minutes, recorded in ``runs/signoff.csv``): 27 checks passed, ir (2.02%
+on VDD) and clocks (57.5 ps worst at TT, 60 allowed) among them. clocks is
+listed as failed only because its pending row was still there; the row was
+removed after the run. Open: setup at SS in func and bist (-36.0 ps, 68
+endpoints, TNS -1,231 ps) and slew at SS (28 pins, worst 361.8 ps at
+``_063520_/A``). The models, abstract and feed-point checks passed on this
+database's views; ``make check-final check-faults`` as a whole was not run.
+The CI of the landing commit ran in a fresh clone with an empty HOME.

@@ -68,7 +68,13 @@ and bist, -36.0 ps after the second ECO round (-26.7 ps after the first), on
 the spill gather's `col_addr` logic, the family that has bound every run
 since r09; the second round's 897 hold buffers at a 10 ps margin and the
 rerouting of 1,896 nets cost setup, and the routed ECO has not yet converged
-(each round moves the worst setup path by about 30 ps). Four mutant
+(each round moves the worst setup path by about 30 ps). Slew: 28 pins over
+320 ps at SS in sign-off (worst 361.8 ps), where the ECO's own count, with
+the mode pins free, read none after its repair; those nets are not yet
+read. The own checks of the final database that ran on it are the models
+check, the abstract check and the IR feed points (all pass), and the sign-off
+ran each own check's planted fault (6 of 6); `make check-final
+check-faults` as a whole was not run on r15. Four mutant
 survivors with no port effect (listed in runs/runs.rst), and one spill case
 over the single-command bound, which the interface holds only summed over the
 workload. Release 1.0 is not made: it needs a signed-off run.
