@@ -756,4 +756,5 @@ removed after the run. Open: setup at SS in func and bist (-36.0 ps, 68
 endpoints, TNS -1,231 ps) and slew at SS (28 pins, worst 361.8 ps at
 ``_063520_/A``). The models, abstract and feed-point checks passed on this
 database's views; ``make check-final check-faults`` as a whole was not run.
-The CI of the landing commit ran in a fresh clone with an empty HOME.
+The CI of commit 1d9cbfa (the run record's text aside, the landing commit) passed in a
+fresh clone with an empty HOME in 13 minutes.
