@@ -757,4 +757,4 @@ endpoints, TNS -1,231 ps) and slew at SS (28 pins, worst 361.8 ps at
 ``_063520_/A``). The models, abstract and feed-point checks passed on this
 database's views; ``make check-final check-faults`` as a whole was not run.
 The CI of commit 1d9cbfa (the run record's text aside, the landing commit) passed in a
-fresh clone with an empty HOME in 13 minutes.
+fresh clone with an empty HOME in 11.5 minutes.
