@@ -6,7 +6,7 @@ scan: $(FLOW_BUILD)/4_1_scan.odb
 cts: $(FLOW_BUILD)/4_2_cts.odb
 global_route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_3_eco.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 # Worst paths of the final layout in every mode at both corners, one
@@ -21,7 +21,8 @@ $(eval $(call openroad_stage,4_2_cts_tree,$(FLOW_BUILD)/4_1_scan.odb,cts,flow/co
 $(eval $(call openroad_stage,4_2_cts,$(FLOW_BUILD)/4_2_cts_tree.odb,cts_repair,flow/corners.tcl flow/clock_report.tcl))
 $(eval $(call openroad_stage,5_1_global_route,$(FLOW_BUILD)/4_2_cts.odb,global_route,flow/corners.tcl))
 $(eval $(call openroad_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,route,flow/corners.tcl))
-$(eval $(call openroad_stage,5_2_eco,$(FLOW_BUILD)/5_route.odb,eco,flow/corners.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,5_2_eco,$(FLOW_BUILD)/5_route.odb,eco,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,5_3_eco,$(FLOW_BUILD)/5_2_eco.odb,eco_second,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
-$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_3_eco.odb,finish,\
+$(eval $(call openroad_stage,5_4_eco,$(FLOW_BUILD)/5_3_eco.odb,eco_third,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_4_eco.odb,finish,\
   flow/corners.tcl flow/clock_report.tcl flow/final_timing.tcl,$(call final_timing)))

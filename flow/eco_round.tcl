@@ -1,18 +1,40 @@
 # One ECO round on a routed database: timing repair with extracted
 # parasitics, then the changed nets routed again. The caller sets
-# eco_from and eco_to (stages), eco_from_drc (the router's markers of the
-# input database, a report name), eco_setup_margin and eco_hold_margin (ps)
-# eco_clock_slew_limit (ps at the slow corner; 0: no clock-gate repair)
-# and eco_lock_unchanged (1: cells that the repair did not add, move or
-# resize are locked while the new ones are legalized, so that only those
-# move and fewer nets are routed again). Where setup and hold are met at
-# both corners and no pin is over a limit, the database passes through
-# unchanged. flow/eco.tcl is the first round, written before this file
-# and doing the same with the routed database, margins of 5 ps and no
-# locking; flow/eco_second.tcl is the second.
+#   eco_from, eco_to         the stages read and written
+#   eco_from_drc             the router's markers of the input database
+#                            (a report name)
+#   eco_setup_margin, eco_hold_margin   ps
+#   eco_clock_slew_limit     ps at the slow corner; 0: no clock-gate repair
+#   eco_lock_unchanged       1: cells that the round did not add, move or
+#                            resize are locked while the new ones are
+#                            legalized, so that only those move and fewer
+#                            nets are routed again
+#   eco_skew_margin          ps; 0: no clock delay. Otherwise a clock gate
+#                            or register whose setup slack is below it gets
+#                            buffers ahead of its clock pin, where the
+#                            paths that it launches and its hold allow
+#   eco_slew_margin          ps; 0: none. Otherwise each net with a pin
+#                            within this margin of its slew limit on the
+#                            extracted wires gets a buffer (below)
+# Where setup and hold are met at both corners and no pin is over a limit,
+# the database passes through unchanged. flow/eco.tcl, flow/eco_second.tcl
+# and flow/eco_third.tcl set the three rounds.
+#
+# The resizer has no estimate of its own on a routed database (EST-0027):
+# it times a net that it changes without wires, and it found 7 of the 31
+# nets over a slew limit in run r15's second round. Its own count after
+# the round, from the global-routing estimate, read slews of about 30 ps
+# where extraction reads over 300 on those nets, so the rounds no longer
+# report it: the next stage's first line, on the extracted wires, is the
+# round's result.
 
 source flow/corners.tcl
 set ::clock_tree_built 1
+foreach { name value } { eco_skew_margin 0 eco_slew_margin 0 } {
+  if { ![info exists $name] } {
+    set $name $value
+  }
+}
 
 # The count of design-rule violations without the fanout term: OpenSTA's
 # fanout check crashed (signal 11 in CheckFanouts::check) on run r15's
@@ -139,22 +161,252 @@ proc eco_repair_clock_slew { limit } {
   return "clock gates: $steps size steps, $buffers buffers, $left gates over $limit ps at the slow corner"
 }
 
+# Clock delay for setup (useful skew)
+# A register whose setup slack is short gets its clock later, where the
+# paths that it launches have slack to give and its hold allows it. Where
+# the register hangs on a clock gate, the gate is the unit that is
+# delayed, with all its registers, and the gate's enable counts as one of
+# its endpoints. In run r15 the 64 registers of the spill gather's column
+# addresses, on one gate split in four parts, were clocked 59 ps before
+# the registers that launch their 27-cell logic (the gate tree and the
+# register tree part at the clock port, so the derates of the whole
+# insertion delay count), while the paths that they launch had over
+# 640 ps of slack and their hold over 96 ps.
+proc eco_clock_unit { pin } {
+  set inst [$pin instance]
+  set master [get_property $inst ref_name]
+  if { [string match ICG* $master] } {
+    return $inst
+  }
+  set clock_pin [get_pins -quiet "[get_full_name $inst]/CLK"]
+  if { $clock_pin == "" } {
+    return ""
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  set driver_inst [$driver instance]
+  if { [string match ICG* [get_property $driver_inst ref_name]] } {
+    return $driver_inst
+  }
+  return $inst
+}
+# The registers that a unit clocks, and the cells whose data pins are its
+# endpoints (the registers, and the gate for its enable)
+proc eco_unit_registers { unit } {
+  if { [string match ICG* [get_property $unit ref_name]] } {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins "[get_full_name $unit]/GCLK"]] \
+      -filter "direction == input"]
+    set registers {}
+    foreach load $loads {
+      lappend registers [$load instance]
+    }
+    return $registers
+  }
+  return [list $unit]
+}
+proc eco_worst { paths } {
+  if { [llength $paths] == 0 } {
+    return 1.0e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+# Setup slack into the unit, setup slack of the paths it launches, and
+# hold slack at either corner into the data pins that its setup paths end
+# on (D of each register, ENA of the gate), in ps. Hold at the scan inputs
+# is left out: the hold repair that follows buffers the scan path there
+# without touching the functional paths, whose setup in shift mode is
+# over 4 ns.
+proc eco_unit_slacks { unit } {
+  set registers [eco_unit_registers $unit]
+  set ends $registers
+  set data_pins {}
+  foreach register $registers {
+    set pin [get_pins -quiet "[get_full_name $register]/D"]
+    if { $pin != "" } {
+      lappend data_pins $pin
+    }
+  }
+  if { [string match ICG* [get_property $unit ref_name]] } {
+    lappend ends $unit
+    lappend data_pins [get_pins "[get_full_name $unit]/ENA"]
+  }
+  set setup_in [eco_worst [find_timing_paths -to $ends -path_delay max]]
+  set setup_out [eco_worst [find_timing_paths -from $registers -path_delay max]]
+  set hold_in [eco_worst [find_timing_paths -to $data_pins -path_delay min]]
+  return [list $setup_in $setup_out $hold_in]
+}
+# Buffers go in one at a time while setup into the unit is under the
+# margin, as long as the next one leaves the launched paths and hold
+# within their margins. The next buffer is expected to cost what the
+# previous ones did on average, the first one 30 ps of launched slack and
+# 20 ps of hold (a clock tree stage's buffer, about 25 ps at the slow
+# corner and 15 ps at the fast one).
+proc eco_useful_skew { margin hold_margin } {
+  set most_stages 4
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set units {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set unit [eco_clock_unit [get_property $path endpoint]]
+    if { $unit != "" && [lsearch -exact $units [get_full_name $unit]] < 0 } {
+      lappend units [get_full_name $unit]
+    }
+  }
+  set delayed 0
+  set buffers 0
+  set refused 0
+  foreach name $units {
+    set unit [get_cells $name]
+    set clock_pin [get_pins "$name/CLK"]
+    set box [[sta::sta_to_db_inst $unit] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    lassign [eco_unit_slacks $unit] setup_first out_first hold_first
+    set stages 0
+    set out_step 30.0
+    set hold_step 20.0
+    while { $stages < $most_stages } {
+      lassign [eco_unit_slacks $unit] setup_in setup_out hold_in
+      if { $stages > 0 } {
+        set out_step [expr { max(($out_first - $setup_out) / $stages, 5.0) }]
+        set hold_step [expr { max(($hold_first - $hold_in) / $stages, 5.0) }]
+      }
+      if { $setup_in >= $margin } {
+        break
+      }
+      if { $setup_out - $out_step < $margin || $hold_in - $hold_step < $hold_margin } {
+        break
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location [list $x $y] \
+        -buffer_name ${name}_skew_$stages -net_name ${name}_skewed_$stages
+      incr stages
+      incr buffers
+    }
+    lassign [eco_unit_slacks $unit] setup_in setup_out hold_in
+    puts [format "clock delay %s: %d buffers; setup in %.1f -> %.1f, out %.1f -> %.1f, hold in %.1f -> %.1f ps" \
+      $name $stages $setup_first $setup_in $out_first $setup_out $hold_first $hold_in]
+    if { $stages > 0 } {
+      incr delayed
+    } else {
+      incr refused
+    }
+  }
+  return "clock delay: [llength $units] units under $margin ps, $delayed delayed with $buffers buffers, $refused left"
+}
+
+# Slew on the extracted wires
+# Each net with a pin within the margin of its slew limit at any corner
+# gets one buffer. Where the driver's own slew is that high (a register
+# with the scan flop's single drive strength, or a small gate on a long
+# wire), the buffer goes beside the driver and drives the whole net. Where
+# the driver is fast and the slew builds up along the wire, the buffer goes
+# halfway between the driver and the late pins and drives those. In run
+# r15 six nets held the 28 pins over 320 ps at SS: two scan flops and one
+# NAND2x1 on 26 to 44 um, and three buffers of 7 to 28 loads on 59 to
+# 70 um.
+proc eco_slew_pins { threshold } {
+  set_max_transition $threshold [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set fields [regexp -inline -all {\S+} $line]
+    if { [llength $fields] >= 4 && [lindex $fields end] == "(VIOLATED)" } {
+      lappend pins [lindex $fields 0]
+    } elseif { [llength $fields] >= 1 && [string match "*VIOLATED*" $line] } {
+      error "eco: unparsed slew line: $line"
+    }
+  }
+  return $pins
+}
+proc eco_repair_signal_slew { margin } {
+  set limit 320.0
+  set threshold [expr { $limit - $margin }]
+  unset_case_analysis [get_ports scan_mode]
+  set pins [eco_slew_pins $threshold]
+  set nets [dict create]
+  foreach pin_name $pins {
+    set pin [get_pins $pin_name]
+    if { [llength [get_property $pin clocks]] > 0 } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict lappend nets [get_full_name $net] $pin
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set at_driver 0
+  set halfway 0
+  set index 0
+  dict for { net_name late } $nets {
+    set net [get_nets $net_name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      puts "slew: net $net_name has [llength $driver] drivers, left to repair_design"
+      continue
+    }
+    set driver_box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    set dx [expr { ([$driver_box xMin] + [$driver_box xMax]) / 2.0 / $dbu }]
+    set dy [expr { ([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $dbu }]
+    set driver_slew [expr { max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall]) }]
+    set loads {}
+    foreach pin $late {
+      if { [get_property $pin direction] == "input" } {
+        lappend loads $pin
+      }
+    }
+    if { $driver_slew >= $threshold || [llength $loads] == 0 } {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -location [list $dx $dy] \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+      incr at_driver
+    } else {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $loads {
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+        set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+      }
+      set lx [expr { $sum_x / [llength $loads] }]
+      set ly [expr { $sum_y / [llength $loads] }]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+        -location [list [expr { ($dx + $lx) / 2.0 }] [expr { ($dy + $ly) / 2.0 }]] \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+      incr halfway
+    }
+    incr index
+  }
+  set_max_transition $limit [current_design]
+  set_case_analysis 0 [get_ports scan_mode]
+  return "signal slew: [llength $pins] pins over $threshold ps on [dict size $nets] nets, $at_driver buffers at the driver, $halfway halfway"
+}
+
 set timing_lines [list [timing_line "routed, extracted"]]
 puts [lindex $timing_lines end]
 
 # The flow's view holds the paths of every mode (view.tcl), so the hold
 # repair below serves func, bist and shift at both corners.
 set needs_setup [expr { [corner_slack slow max] < 0 }]
+set needs_skew [expr { $eco_skew_margin > 0 && [corner_slack slow max] < $eco_skew_margin }]
 set needs_hold [expr { [corner_slack slow min] < 0 || [corner_slack fast min] < 0 }]
 set design_violations [design_rule_violations]
 lappend timing_lines [format "%-22s %d pins over slew or capacitance limits" "" $design_violations]
 puts [lindex $timing_lines end]
 set needs_design [expr { $design_violations > 0 }]
+set slew_pins 0
+if { $eco_slew_margin > 0 } {
+  unset_case_analysis [get_ports scan_mode]
+  set slew_pins [llength [eco_slew_pins [expr { 320.0 - $eco_slew_margin }]]]
+  set_max_transition 320.0 [current_design]
+  set_case_analysis 0 [get_ports scan_mode]
+  lappend timing_lines [format "%-22s %d pins within %s ps of the slew limit" "" $slew_pins $eco_slew_margin]
+  puts [lindex $timing_lines end]
+}
 set clock_gates_over [expr { $eco_clock_slew_limit > 0 ? [llength [eco_gates_over $eco_clock_slew_limit]] : 0 }]
 lappend timing_lines [format "%-22s %d clock gates with a register clock pin over %s ps" "" $clock_gates_over $eco_clock_slew_limit]
 puts [lindex $timing_lines end]
 set changed_nets 0
-if { $needs_setup || $needs_hold || $needs_design || $clock_gates_over > 0 } {
+if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins > 0 || $clock_gates_over > 0 } {
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
@@ -162,7 +414,18 @@ if { $needs_setup || $needs_hold || $needs_design || $clock_gates_over > 0 } {
     lappend timing_lines [format "%-22s %s" "" [eco_repair_clock_slew $eco_clock_slew_limit]]
     puts [lindex $timing_lines end]
   }
+  if { $needs_skew } {
+    lappend timing_lines [format "%-22s %s" "" [eco_useful_skew $eco_skew_margin $eco_hold_margin]]
+    puts [lindex $timing_lines end]
+  }
+  if { $slew_pins > 0 } {
+    lappend timing_lines [format "%-22s %s" "" [eco_repair_signal_slew $eco_slew_margin]]
+    puts [lindex $timing_lines end]
+  }
   repair_design_all_nets
+  # Setup after the steps above, as the resizer sees it (new nets without
+  # wires)
+  set needs_setup [expr { [corner_slack slow max] < 0 }]
   if { $needs_setup } {
     set sta_crpr_enabled 0
     repair_timing -setup -setup_margin $eco_setup_margin -verbose
@@ -215,11 +478,6 @@ if { $needs_setup || $needs_hold || $needs_design || $clock_gates_over > 0 } {
   global_connect
   check_placement -verbose
 
-  estimate_parasitics -global_routing
-  lappend timing_lines [timing_line "after ECO, estimated"]
-  puts [lindex $timing_lines end]
-  lappend timing_lines [format "%-22s %d pins over slew or capacitance limits" "" [design_rule_violations]]
-  puts [lindex $timing_lines end]
 } else {
   # The routing stage's list of violations stands for this database
   file copy -force $reports/$eco_from_drc.rpt $reports/${eco_to}_drc.rpt

@@ -12,7 +12,7 @@
 # of a gate still over the limit get a buffer beside them.
 
 set eco_from 5_2_eco
-set eco_from_drc eco_drc
+set eco_from_drc 5_2_eco_drc
 set eco_to 5_3_eco
 set eco_setup_margin 10
 set eco_hold_margin 10
