@@ -758,3 +758,48 @@ endpoints, TNS -1,231 ps) and slew at SS (28 pins, worst 361.8 ps at
 database's views; ``make check-final check-faults`` as a whole was not run.
 The CI of commit 1d9cbfa (the run record's text aside, the landing commit) passed in a
 fresh clone with an empty HOME in 11.5 minutes.
+
+Reading the second round's misses. Of the 68 failing endpoints, 64 were the
+64 ``col_addr`` registers of the spill gather, all on one clock gate split in
+four parts (``_102334_`` and its parts, ICGx4, 16 registers each). Their
+clock reached them at 276 ps at SS (early-derated) against 335 ps at the
+launching ``window_bank`` registers: the registers' tree and the gates' tree
+part at the clock port, so the 5% derates count on the whole insertion
+delay, and this gate group came out of routing ahead of the mean that the
+tree stage had set. The paths that those registers launch (to the column
+banks' request registers) had 640 ps or more to spare, and hold at their D
+pins 52 to 64 ps at the worse corner. The other four were one gate enable (-6.3 ps) and
+three ``l2_spill_data`` registers (-2.1 ps at worst). The 28 slew pins sat
+on six nets: two scan flops (SDFHx1, the only scan flop size) on 40 and
+44 um, a NAND2x1 on 26 um, and three buffers of 7, 15 and 28 loads on 59 to
+70 um, where the slew builds up along the wire. The ECO's resizer had found
+7 of them: on a routed database it has no estimate of its own (EST-0027)
+and times every net that it changes without wires; its own count after
+the round came from the global-routing estimate, which read about 30 ps
+on these nets (tried on r15's final database: a falling slew of 286 ps on
+the extracted wires read 34 ps there), so the count of 0 meant nothing.
+
+Third ECO round, tried on r15's second-round database (``flow/eco_third.tcl``,
+commit 6b80af6, 8 threads; excerpt in ``runs/r15_eco3_trial.txt``). It
+delays, ahead of their clock pins, the clock gates and registers whose setup
+is under 15 ps where the launched paths and the hold at the D and enable
+pins allow it (one BUFx4 at a time, each expected to cost what the previous
+ones did), buffers each net with a pin within 10 ps of the slew limit on the
+extracted wires (beside the driver where the driver's own slew is that high,
+else halfway to the late pins), then repairs setup and hold to 10 and 5 ps
+with the unchanged cells locked. 18 of 52 units got 25 buffers (the four
+column-address gate parts 2 or 3 each, for +45 to +68 ps at SS; the gate
+enable 1); 34 were left, held by hold at their D pins (the ``l2_spill_data``
+registers, 10 to 12 ps at FF). 11 slew buffers, 6 cells resized, 4 pin
+swaps, 31 hold buffers; 135 nets routed again, no router violation. Final
+extracted timing: setup -5.7 ps at SS in func and bist (TNS -12.3 ps, 3
+endpoints: ``l2_spill_data[101]``, ``[100]``, ``[98]``), +4,517 ps in shift;
+hold +4.8 ps at FF, +11.1 ps at SS; clock pins 86.1 ps worst at SS. Sign-off
+on that database (``--only electrical,slack,clocks``): electrical passes in
+every mode and corner (its pending row was then removed), clocks passes,
+slack fails only on those three setup endpoints. The three share a select
+net of the spill packer (``place5844``, BUFx12f, 107 loads, 68 fF) whose
+wire reaches the far loads 71 ps after the driver with 213 ps of slew, so
+that the OA211x2 behind it takes 96 ps; hold at their D pins (11 ps at FF)
+left no room to delay their clock. The next step there is a repeater on that
+net's far branch, judged on extracted wires; it is not written yet.
