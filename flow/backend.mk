@@ -26,3 +26,10 @@ $(eval $(call openroad_stage,5_3_eco,$(FLOW_BUILD)/5_2_eco.odb,eco_second,flow/e
 $(eval $(call openroad_stage,5_4_eco,$(FLOW_BUILD)/5_3_eco.odb,eco_third,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_4_eco.odb,finish,\
   flow/corners.tcl flow/clock_report.tcl flow/final_timing.tcl,$(call final_timing)))
+
+# Clock insertion delay of the final layout by kind of sink, one session
+# per corner (build/flow/reports/final_skew_slow.txt and _fast.txt)
+.PHONY: final-skew
+final-skew: $(FLOW_BUILD)/6_final.odb
+	for corner in slow fast; do CORNERS=$$corner $(OPENROAD) \
+	  -log $(FLOW_BUILD)/logs/final_skew_$$corner.log flow/final_skew.tcl; done
