@@ -169,6 +169,16 @@ Hold, overflow and DRC counts exist only from the stages that produce them.
      - 0 after 6 passes and after each ECO round
      - 9,859.7 final (56.6% of the L)
      - 59,587 (synthesis)
+   * - r16
+     - 443dca8, S = 179.28 um (flow of e8bde92, from a clean checkout)
+     - GDS after three ECO rounds; whole sign-off (``make signoff``)
+     - +40.4 placed; +4.9 after the trees; -17.1 at global route; -26.7, -36.0 and -5.7 after the three ECO rounds
+     - 0 placed; -243 at global route; -12.3 final
+     - +4.8 FF, +11.1 SS final
+     - 0
+     - 0 after 6 passes and after each ECO round
+     - 9,865.6 final (56.7% of the L)
+     - 59,587 (synthesis)
 
 r01: first placement of the real design
 =======================================
@@ -803,3 +813,82 @@ wire reaches the far loads 71 ps after the driver with 213 ps of slew, so
 that the OA211x2 behind it takes 96 ps; hold at their D pins (11 ps at FF)
 left no room to delay their clock. The next step there is a repeater on that
 net's far branch, judged on extracted wires; it is not written yet.
+
+r16: the clean run of the third ECO round
+=========================================
+
+Run r16 is one ``make signoff`` from a clean checkout of commit e8bde92
+(``git clone``, build/ a new empty folder, 8 threads), started at
+04:59:37 UTC and ended at 08:41:55 UTC (3 h 42 min). It is r15's flow with the third
+ECO round (stage ``5_4_eco``, ``flow/eco_third.tcl``) and the first round
+written as settings of ``flow/eco_round.tcl``. A first start of this run at
+commit 6b80af6 was stopped in its detailed route, since that commit's
+pending list still held the electrical row, which the trial of the third
+round had shown to pass. Every stage up to the second round gave r15's
+figures again: placement +40.4 ps and 49.1%, after the trees +4.9 ps setup
+and +11.7 / +6.3 ps hold, global route without overflow, detailed route
+with no violation and 787,648 vias, the first round -23.3 ps read and 1,670
+nets routed again, the second -26.7 ps read and 1,896 nets routed again.
+
+The third round read -36.0 ps (TNS -1,231 ps) and 28 pins over the slew
+limit, as r15 after its second round, and did what its trial on r15's
+database did: 18 of 52 clock gates and registers under 15 ps got
+25 delay buffers (the four column-address gate parts 2 or 3 each, the gate
+enable of ``_102359__part1`` one, and 13 ``l2_spill_data`` registers one
+each), 34 were left for the hold at their D pins; 11 nets got slew buffers
+(3 beside the driver, 8 halfway); the resizer then sized 6 cells, swapped
+pins on 4 and added 31 hold buffers; 135 nets were routed again with no
+router violation. Its report and the final figures equal the trial's
+(``runs/r15_eco3_trial.txt``).
+
+Final timing, extracted, one session a mode and corner:
+
+.. code-block:: text
+
+   mode    setup SS    hold SS   setup FF   hold FF    (ps, worst)
+   func      -5.7       +11.1     +168.0      +4.8
+   bist      -5.7       +11.1     +168.0      +4.8
+   shift  +4,517.4      +24.5   +4,590.0      +5.2
+   setup TNS at SS -12.3 ps (func, bist; 3 endpoints); clock pins 86.1 ps
+   worst at SS, 45.2 ps at FF; utilization 56.7% of the L, cell area
+   9,865.6 um2, 70,167 cells without taps and fill
+
+Worst paths of every group, mode and corner: ``runs/r16_paths.txt``
+(``make worst-paths`` and ``make paths-excerpt`` on r16's final database).
+Layout: ``runs/r16_final.png``.
+
+Skew, in ps at SS (FF), from ``make final-skew`` on the final layout with
+the extracted wires, against the tree stage's figures at the placement
+estimate (``reports/cts.txt``, equal to r15's):
+
+.. code-block:: text
+
+   group                  after the trees            final layout
+   clk  ungated registers  293.1 to 362.1, 69.0 (44.3)   286.4 to 389.6, 103.1 (47.2)
+   clk  gated registers    328.9 to 382.8, 53.9 (31.9)   315.2 to 423.4, 108.2 (57.7)
+   clk  clock gates        280.5 to 360.0, 79.5 (42.4)   267.1 to 378.5, 111.4 (58.7)
+   clk  SRAMs              297.7 to 331.9, 34.2 (19.8)   286.6 to 337.7, 51.1 (32.7)
+   rclk ungated registers  421.5 to 422.8, 1.3 (1.0)     396.1 to 399.1, 3.0 (2.5)
+   rclk gated registers    421.3 to 434.4, 13.2 (5.7)    396.8 to 410.5, 13.7 (6.0)
+
+The trees are balanced by the builder within each group (r15's record);
+the final layout spreads wider because the routed clock wires differ from
+the estimate and because the third round delays 18 clock gates and
+registers on purpose (45 to 68 ps at SS on the four column-address gate
+parts), trading slack of the paths that they launch (over 560 ps left) for
+the setup of the gather's column addresses. That skew is deliberate.
+
+A weakness of the third round, found in r16's logs: the delay buffers ahead
+of the 13 ``l2_spill_data`` registers take their net names from the
+register names, which hold brackets, and every session that reads the
+extracted SPEF (the final timing, the views) warns that it does not find
+those nets (74 STA-1650 warnings a session). Those 13 clock nets, each
+from a buffer placed beside its register, are timed without their wires.
+The names are not yet changed: that would change the stage's inputs after
+this run.
+
+Sign-off (``runs/r16_signoff.txt``): SIGNOFF FAIL (3 h 42 min for the whole ``make signoff``). 25 checks passed, among them drc, lvs, routing, electrical (no pin over a limit in any mode or corner), clocks (58.6 ps worst clock pin at TT), equivalence, rtl, gate-level simulation and faults (6 of 6). Open: slack, setup -5.7 ps at SS in func and bist on three ``l2_spill_data`` registers (TNS -12.3 ps), as in the trial. Failed: ``parasitics`` (19 clock nets without or with partial parasitics), ``power`` and ``ir`` (both stopped: "the parasitics do not fit the layout"), from the naming fault above; ``rebuilt`` (the committed views were r15's) and ``record`` (setup -5.7 ps against r15's recorded -36.0 ps, and no power figure). After the run, the views of r16 were committed by ``make views-commit VIEWS_RUN=r16`` and the record's setup and hold figures renewed from r16's build by ``signoff run --only slack --record``; its power figure stays r15's. The hand-off views of r16 carry the naming fault too: the 13 clock nets are timed there without their wires. The plain names are on the branch ``eco-long-wires``, with the drafted fourth round; neither has run on a routed database.
+
+The CI of commit 9a169b6 (the third round's flow; later commits change
+records, documents and ``make final-skew``) passed in a fresh clone with an
+empty HOME in 12.4 minutes (745 s).
