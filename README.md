@@ -64,7 +64,8 @@ at 4.4 um, M7 under every M9 pair, the pointer SRAMs' own M5/M6); every own
 check of `make check-final check-faults` in r16, each seen to fail on its
 planted fault; structure, crossings, equivalence, gate-level
 simulation, drc, lvs and routing; the hand-off views with their own check
-against flat timing (`make check-models`, within 5.3 ps on r16); the whole flow repeats exactly
+against flat timing (`make check-models`, within 5.3 ps on r16; the 13 clock
+nets named below are timed there without their wires); the whole flow repeats exactly
 from a clean checkout (r16 gave r15's figures stage by stage up to the
 second ECO round).
 
