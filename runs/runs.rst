@@ -892,3 +892,5 @@ Sign-off (``runs/r16_signoff.txt``): SIGNOFF FAIL (3 h 42 min for the whole ``ma
 The CI of commit 9a169b6 (the third round's flow; later commits change
 records, documents and ``make final-skew``) passed in a fresh clone with an
 empty HOME in 12.4 minutes (745 s).
+The CI of commit a40163f (r16's records, views and documents) passed in a
+fresh clone with an empty HOME in 10.6 minutes (636 s).
