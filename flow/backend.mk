@@ -6,7 +6,7 @@ scan: $(FLOW_BUILD)/4_1_scan.odb
 cts: $(FLOW_BUILD)/4_2_cts.odb
 global_route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 # Worst paths of the final layout in every mode at both corners, one
@@ -24,7 +24,8 @@ $(eval $(call openroad_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,route,fl
 $(eval $(call openroad_stage,5_2_eco,$(FLOW_BUILD)/5_route.odb,eco,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,5_3_eco,$(FLOW_BUILD)/5_2_eco.odb,eco_second,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,5_4_eco,$(FLOW_BUILD)/5_3_eco.odb,eco_third,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
-$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_4_eco.odb,finish,\
+$(eval $(call openroad_stage,5_5_eco,$(FLOW_BUILD)/5_4_eco.odb,eco_fourth,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_5_eco.odb,finish,\
   flow/corners.tcl flow/clock_report.tcl flow/final_timing.tcl,$(call final_timing)))
 
 # Clock insertion delay of the final layout by kind of sink, one session

@@ -13,6 +13,9 @@
 #                            or register whose setup slack is below it gets
 #                            buffers ahead of its clock pin, where the
 #                            paths that it launches and its hold allow
+#   eco_wire_limit           ps; 0: none. Otherwise a net whose wire
+#                            delays a setup path under eco_skew_margin by
+#                            more than this gets a buffer for its far loads
 #   eco_slew_margin          ps; 0: none. Otherwise each net with a pin
 #                            within this margin of its slew limit on the
 #                            extracted wires gets a buffer (below)
@@ -30,7 +33,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-foreach { name value } { eco_skew_margin 0 eco_slew_margin 0 } {
+foreach { name value } { eco_skew_margin 0 eco_slew_margin 0 eco_wire_limit 0 } {
   if { ![info exists $name] } {
     set $name $value
   }
@@ -294,6 +297,86 @@ proc eco_useful_skew { margin hold_margin } {
   return "clock delay: [llength $units] units under $margin ps, $delayed delayed with $buffers buffers, $refused left"
 }
 
+# Long wires on setup paths
+# A net whose wire alone delays a setup path under the margin by more than
+# the limit gets a buffer halfway between its driver and its far loads,
+# which the buffer then drives: the loads at least half as far from the
+# driver as the farthest load on such a path. In the trial of the third
+# round on run r15's database, the three endpoints left (-5.7 ps at SS)
+# shared a select net of the spill packer with 107 loads (BUFx12f,
+# 68 fF), whose wire reached the far loads 71 ps after the driver with
+# 213 ps of slew; the clock of their registers could not move (hold at
+# their D pins 11 ps at FF).
+proc eco_point_pin { point } {
+  return [get_property $point pin]
+}
+proc eco_long_wires { margin wire_limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far_pins [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set previous ""
+    set previous_arrival 0.0
+    foreach point [get_property $path points] {
+      set pin [eco_point_pin $point]
+      set arrival [get_property $point arrival]
+      if { $previous != "" && [get_property $previous direction] == "output"
+           && [get_property $pin direction] == "input"
+           && $arrival - $previous_arrival > $wire_limit } {
+        dict lappend far_pins [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+      set previous $pin
+      set previous_arrival $arrival
+    }
+  }
+  set buffers 0
+  set index 0
+  dict for { net_name late } $far_pins {
+    set net [get_nets $net_name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 || [llength [get_property $driver clocks]] > 0 } {
+      puts "long wire: net $net_name has [llength $driver] drivers or is a clock net, left alone"
+      continue
+    }
+    lassign [eco_pin_place $driver] dx dy
+    set reach 0.0
+    foreach pin $late {
+      lassign [eco_pin_place $pin] x y
+      set reach [expr { max($reach, abs($x - $dx) + abs($y - $dy)) }]
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $loads {
+      lassign [eco_pin_place $pin] x y
+      if { abs($x - $dx) + abs($y - $dy) >= $reach / 2.0 } {
+        lappend far $pin
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+    }
+    set count [llength $far]
+    set cell [expr { $count > 16 ? "BUFx12f_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R" }]
+    set bx [expr { ($dx + $sum_x / $count) / 2.0 }]
+    set by [expr { ($dy + $sum_y / $count) / 2.0 }]
+    insert_buffer -buffer_cell $cell -load_pins $far -location [list $bx $by] \
+      -buffer_name eco_wire_$index -net_name eco_wire_net_$index
+    puts [format "long wire %s: %d of %d loads beyond %.1f um to %s at (%.1f, %.1f)" $net_name $count \
+      [llength $loads] [expr { $reach / 2.0 }] $cell $bx $by]
+    incr buffers
+    incr index
+  }
+  return "long wires: [dict size $far_pins] nets with a wire over $wire_limit ps on a path under $margin ps, $buffers buffers"
+}
+# Centre of a pin's instance, in um
+proc eco_pin_place { pin } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
 # Slew on the extracted wires
 # Each net with a pin within the margin of its slew limit at any corner
 # gets one buffer. Where the driver's own slew is that high (a register
@@ -416,6 +499,10 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
   }
   if { $needs_skew } {
     lappend timing_lines [format "%-22s %s" "" [eco_useful_skew $eco_skew_margin $eco_hold_margin]]
+    puts [lindex $timing_lines end]
+  }
+  if { $eco_wire_limit > 0 && [corner_slack slow max] < $eco_skew_margin } {
+    lappend timing_lines [format "%-22s %s" "" [eco_long_wires $eco_skew_margin $eco_wire_limit]]
     puts [lindex $timing_lines end]
   }
   if { $slew_pins > 0 } {
