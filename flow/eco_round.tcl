@@ -280,8 +280,11 @@ proc eco_useful_skew { margin hold_margin } {
       if { $setup_out - $out_step < $margin || $hold_in - $hold_step < $hold_margin } {
         break
       }
+      # Names without the brackets of register names, which the SPEF
+      # reader then failed to match (STA-1650 in run r16)
+      regsub -all {[^A-Za-z0-9_]} $name _ plain
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location [list $x $y] \
-        -buffer_name ${name}_skew_$stages -net_name ${name}_skewed_$stages
+        -buffer_name ${plain}_skew_$stages -net_name ${plain}_skewed_$stages
       incr stages
       incr buffers
     }
