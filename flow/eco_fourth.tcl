@@ -1,5 +1,9 @@
-# Fourth ECO round, on the third round's database. Draft, not yet tried on
-# a routed database: in the trial of the third round on run r15's
+# Fourth ECO round, on the third round's database (make eco-fourth), not in
+# the chain to the final database. Tried in run r17: setup stayed at
+# -5.7 ps (SS) and its total went from -11.3 to -61.6 ps, since a single
+# buffer at the middle of the far loads still drove them over long wires
+# and slowed loads that had met timing (runs/runs.rst, run r17). In the
+# trial of the third round on run r15's
 # database, three spill-data registers were left at -5.7 ps (SS), behind
 # select nets of the spill packer whose wires reach the far loads about
 # 70 ps late. This round adds a buffer for the far loads of each net whose
