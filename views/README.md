@@ -9,7 +9,7 @@ database's hash and the commit. Sign-off's `[[rebuilt]]` entries
 writes the same header into both copies, so after a fresh `make views`
 run views-commit again.
 
-Committed from: run r16, database build/flow/6_final.odb (sha256 76bdb190e9c6e6c1), copied at commit e8bde922a404.
+Committed from: run r17, database build/flow/6_final.odb (sha256 3cb6eb38213f323a), copied at commit 65e67b55fee2.
 
 views-commit rewrites the line above. It copies the views of a final
 database only (`6_final.odb`), and only while that database still has the
