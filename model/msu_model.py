@@ -470,7 +470,8 @@ def cycle_bound(fragments, walk_width=16):
     return (8 * PIXELS // walk_width + fragments + 8 * 32) // 8
 
 
-def spill_gather_cycles(tile, bank_of=color_bank, window=32, read_latency=4, buffer_beats=8):
+def spill_gather_cycles(tile, bank_of=color_bank, window=32, read_latency=4, buffer_beats=8,
+                        write_ports=False):
     """Cycle estimate of a spill's gather and output with the port never stalling.
 
     Each cycle the gather starts at most one read per color bank, oldest first,
@@ -478,6 +479,8 @@ def spill_gather_cycles(tile, bank_of=color_bank, window=32, read_latency=4, buf
     `buffer_beats` beats after the last one sent. A color is in its beat
     `read_latency` cycles after its read. One complete beat leaves a cycle.
     Descriptors are taken as ready; the walker runs well ahead of the colors.
+    With `write_ports`, a cycle also starts at most one read per word position
+    and beat parity, as the assembly buffer has one write port for each.
     """
     words = spill_words(tile)
     slot_of_word = {}
@@ -498,14 +501,17 @@ def spill_gather_cycles(tile, bank_of=color_bank, window=32, read_latency=4, buf
     cycle = 0
     while sent < beat_count:
         banks_busy = set()
+        ports_busy = set()
         started = []
         for word in pending[:window]:
             if word // BEAT_WORDS >= sent + buffer_beats:
                 break
             bank = bank_of(slot_of_word[word])
-            if bank in banks_busy:
+            port = (word % BEAT_WORDS, (word // BEAT_WORDS) % 2)
+            if bank in banks_busy or (write_ports and port in ports_busy):
                 continue
             banks_busy.add(bank)
+            ports_busy.add(port)
             started.append(word)
             ready_at[word] = cycle + read_latency
         for word in started:

@@ -145,6 +145,18 @@ def test_quad_order_tile_spills_within_bound():
     assert m.spill_gather_cycles(tile, bank_of=m.plain_color_bank) > bound
 
 
+def test_random_order_tile_is_held_by_the_beat_credits():
+    tile = gen_cases.spill_random_order(random.Random(4))
+    assert tile.fragments() == 2048
+    # No window does better with 8 beat credits; more credits do
+    assert m.spill_gather_cycles(tile) == 349
+    assert m.spill_gather_cycles(tile, window=m.SLOTS) == 349
+    assert m.spill_gather_cycles(tile, buffer_beats=12) == 329
+    # One write port per word position and beat parity costs 4 cycles
+    assert m.spill_gather_cycles(tile, write_ports=True) == 353
+    assert m.spill_gather_cycles(tile, write_ports=True, buffer_beats=12) == 329
+
+
 def test_cycle_bound():
     assert m.cycle_bound(1024) == 224
     assert m.cycle_bound(1025) == 224
