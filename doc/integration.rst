@@ -4,10 +4,13 @@ Realgar-MSU integration notes
 
 Realgar-MSU is delivered as a hardened, flat ASAP7 block for the shader core.
 These notes give the top-level owner what is needed to place, clock, power,
-scan and test it. The figures come from run r16, one ``make signoff`` from a
-clean checkout (runs/runs.rst), as the README's status table states; the
-block is not yet signed off, and the hand-off views are rebuilt by ``make
-views`` from the final database of the signed-off run when there is one.
+scan and test it. The figures come from run r17 (the third ECO round run
+again with plain buffer names on r16's build) and, for the stages before
+it, from run r16, one ``make signoff`` from a clean checkout (runs/runs.rst),
+as the README's status table states. The block is released as 1.0 but not
+signed off: setup at SS misses by 5.4 ps on three internal endpoints of the
+spill packer (no port path), see the README. The committed views are r17's;
+``make views`` rebuilds them from the final database of any run.
 
 Outline
 =======
@@ -74,7 +77,8 @@ port and must come from the parent's divider of ``clk``: it rises 0 to 80 ps
 after every second ``clk`` edge at the slow corner and 0 to 50 ps at the fast
 corner, at the block's pins. The parent must meet that window; the block's
 constraints assume it (``constraints/common.tcl``). Both clocks enter at the
-middle of the west edge. On the final layout of r16 (``make final-skew``,
+middle of the west edge. On the final layout of r16 (``make final-skew``; r17 has the
+same clock cells,
 extracted wires, late arrivals at SS with the constraints' 5% derate) the
 ``clk`` registers' mean insertion delay is about 335 ps and the ``rclk``
 registers' about 400 ps; at FF (early arrivals) 170 and 167 ps. The third ECO round delays the clocks of a few clock gates and
@@ -129,10 +133,8 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS at 0.7 V. At the sustained
-workload at the typical corner it draws 126.6 mW (sign-off's power check on
-r15, whose layout differs from r16's by the third ECO round's 67 added cells; the
-check stopped on r16, see the README), 107.9 mW of it in the SRAMs, so about
-180 mA per rail. The SRAM power
+workload at the typical corner it draws 126.7 mW (sign-off's power check on
+r17), 107.9 mW of it in the SRAMs, so about 180 mA per rail. The SRAM power
 rests on the kit's typical SRAM view and is an estimate.
 
 The block's mesh fills M8 and M9 over the whole L, each rail taking 45% of
@@ -149,8 +151,8 @@ from the block's lower left corner, ten of each on the L and none over the
 notch. ``signoff/realgar_msu.bumps.toml`` lists the feed points. The block's
 static drop from bump to cell is its whole share of the IR budget, 3% per
 rail. With the grid derived from the current (specification, Grid from the
-current), sign-off's static drop on r15's final layout is 2.02% on VDD and
-1.21% on VSS, inside that share and the 2.5% aim (the check stopped on r16).
+current), sign-off's static drop on r17's final layout is 2.02% on VDD and
+1.21% on VSS, inside that share and the 2.5% aim.
 
 The parent must route nothing over the block on M8 and M9 except its
 connections to these sites, and nothing of its own over the block on M1 to

@@ -10,7 +10,7 @@ all 24 macros at once, and an AXI4-Lite register file on the 500 MHz register
 clock reads its results. The block is built flat in ASAP7 at 1.0 GHz on an L
 outline whose northeast quarter is left to the texture unit.
 
-![Routed design, run r16 (third ECO round)](runs/r16_final.png)
+![Routed design, run r16 (third ECO round); r17's picture is the same file](runs/r16_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the design review in
@@ -21,69 +21,82 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ## Status
 
-The design is **not signed off**. The figures below come from run r16: one
-`make signoff` from a clean checkout of commit e8bde92 with build/ empty
-(8 threads, 3 h 42 min; RTL of 443dca8, unchanged since r13; see
-[runs/runs.rst](runs/runs.rst) and `runs/r16_signoff.txt`). The bench,
-coverage and mutant figures are the sign-off command's in that run. Later
-commits change the records, the documents and `make final-skew`, not the
-stages that r16 ran.
+Release 1.0. The design is **not signed off**: setup at SS misses by 5.4 ps
+on three endpoints after four ECO attempts, and one own throughput target is
+missed on one case; every other check of the sign-off command and every own
+check passes. The figures below come from run r17: the stages from the third
+ECO round on, run on a copy of r16's build at the flow of commit 65e67b5
+(8 threads; r16 was one `make signoff` from a clean checkout of e8bde92,
+RTL of 443dca8, unchanged since r13), and `signoff run --only
+parasitics,power,ir,slack` on its final database; the other checks' figures
+are r16's, on the same stages up to the second ECO round. The release run,
+one `make signoff` from a clean checkout of the release commit, is run r18;
+its verdict, duration and figures are in runs/runs.rst and
+`runs/r18_signoff.txt`. See [runs/runs.rst](runs/runs.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
 | refill cycles over floor(1024/P + F/8 + 32), worst | <= 0 | -23 | sign-off bench, r16 |
 | spill cycles over the bound, summed over the workload | <= 0 | -43 | sign-off bench, r16 |
+| spill cycles of one command against its bound (own target) | <= 352 on every case | 374 on spill_random_order | bench, r16 |
 | back-end read latency | <= 5 cycles | 5 | sign-off bench, r16 |
 | March C- over all 24 macros | <= 6,000 cycles | 2,565 | sign-off bench, r16 |
-| no control output unknown after each reset alone and both | 0 unknown | 0 of 14 outputs in 5 cases | `make check-reset-x` in r16's `make signoff` |
+| no control output unknown after each reset alone and both | 0 unknown | 0 of 14 outputs in 5 cases | `make check-reset-x`, r17 |
 | cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000); at most 150,000 | 59,587 | r16 synthesis |
 | die area (bounding box of the L) | <= 32,142 um2 | 32,141.3 um2 (S = 179.28 um) | r16 |
-| utilization over the L | 52% before repair | 49.1% placed, 56.7% final | r16 |
+| utilization over the L | 52% before repair | 49.1% placed, 56.7% final | r16, r17 |
 | setup, SS, placed (ideal clocks) | >= 0 | +40.4 ps | r16 placement |
 | setup / hold SS / hold FF after the trees and repair | >= 0 | +4.9 / +11.7 / +6.3 ps | r16 clock tree stage |
 | global route overflow | 0 | 0 (31.8% of the resources) | r16 global route |
-| detailed route, router violations | 0 | 0 after 6 passes; 0 after each of the three ECO rounds | r16 |
-| setup, SS, final, func / bist / shift | >= 0 | -5.7 (TNS -12.3, 3 endpoints) / -5.7 / +4,517 ps | r16 final timing, third ECO round |
-| hold, FF, final, func / bist / shift | >= 0 | +4.8 / +4.8 / +5.2 ps | r16 final timing, third ECO round |
-| clock-pin slew, final | <= 60 ps at TT | 58.6 ps (sign-off); 86.1 / 45.2 ps at SS / FF (flow) | r16 |
+| detailed route, router violations | 0 | 0 after 6 passes; 0 after each of the three ECO rounds | r16, r17 |
+| setup, SS, final, func / bist / shift | >= 0 | -5.4 (TNS -11.3, 3 endpoints) / -5.4 / +4,517 ps | r17 final timing and sign-off slack |
+| hold, FF, final, func / bist / shift | >= 0 | +3.4 / +3.4 / +5.2 ps | r17 final timing and sign-off slack |
+| clock-pin slew, final | <= 60 ps at TT | 58.6 ps (sign-off, r16); 86.1 / 45.2 ps at SS / FF (flow, r17) | r16, r17 |
 | slew at every pin | <= 320 ps | 0 pins over in every mode and corner | sign-off electrical, r16 |
-| static IR drop per rail (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | not measured in r16: the check stopped on the parasitics (below); VDD 2.02%, VSS 1.21% on r15 | sign-off ir, r16 |
+| static IR drop per rail (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | VDD 2.02%, VSS 1.21% | sign-off ir, r17 |
 | drc (65 of 324 windows), lvs, routing | pass | pass | sign-off, r16 |
-| power at the workload (estimate, SRAMs' typical view) | none | not measured in r16 (below); 126.6 mW on r15, of which SRAMs 107.9 mW | sign-off power, r16 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; open: slack; failed: parasitics, power, ir (one naming fault of the third round), rebuilt, record (committed views and record of r15, renewed after the run) | `make signoff`, r16 |
+| power at the workload (estimate, SRAMs' typical view) | none | 126.7 mW, of which SRAMs 107.9 mW | sign-off power, r17 |
+| parasitics | pass | pass | sign-off, r17 |
+| hand-off models against flat timing | within 2 ps (setup, hold), 6 ps (clock to output) | pass at SS and FF | `make check-models`, r17 |
 
 What is closed: the RTL at full size with the testbench and the four-state
 reset simulation; coverage and the mutant check; the constraints of the three
-modes; the RTL against the final netlist (the spill buffer's rows are
-registers; the recoded command state machine is listed under `[[retimed]]`);
-hold in every mode; slew at every pin, closed by the third ECO round's
-buffers on the nets that extraction shows within 10 ps of the limit; the
-clock-pin slew; the static IR drop on r15's layout (r16's check stopped,
-below), with the grid derived from the current in doc/spec.rst (M8/M9 2 um
-at 4.4 um, M7 under every M9 pair, the pointer SRAMs' own M5/M6); every own
-check of `make check-final check-faults` in r16, each seen to fail on its
-planted fault; structure, crossings, equivalence, gate-level
-simulation, drc, lvs and routing; the hand-off views with their own check
-against flat timing (`make check-models`, within 5.3 ps on r16; the 13 clock
-nets named below are timed there without their wires); the whole flow repeats exactly
-from a clean checkout (r16 gave r15's figures stage by stage up to the
-second ECO round).
+modes; the RTL against the final netlist; hold in every mode; slew at every
+pin; the clock-pin slew; the parasitics of every net, power and the static
+IR drop (r17: the third ECO round's clock delay buffers now have plain
+names, which the SPEF reader matches), with the grid derived from the current
+in doc/spec.rst (M8/M9 2 um at 4.4 um, M7 under every M9 pair, the pointer
+SRAMs' own M5/M6); every own check of `make check-final check-faults`, each
+seen to fail on its planted fault; structure, crossings, equivalence,
+gate-level simulation, drc, lvs and routing; the hand-off views of r17 with
+their own check against flat timing; the whole flow repeats exactly from a
+clean checkout at 8 threads (r16 gave r15's figures stage by stage, and r17
+gave r16's third round again).
 
-What is open, each in [signoff/pending](signoff/pending) or below: setup at
-SS in func and bist, -5.7 ps (TNS -12.3 ps, 3 endpoints), after three ECO rounds, each with its
-cause in runs/runs.rst: -26.7 ps after the first (r15), -36.0 ps after the
-second (r15), and -5.7 ps after the third (r16), whose clock delays
-took the spill gather's column addresses from -36 ps to over +20 ps; the
-three endpoints left sit behind select nets of the spill packer whose wires
-reach their far loads about 70 ps late, and hold at their D pins leaves no
-room for a clock delay. A fourth round that buffers such wires is drafted on
-the branch `eco-long-wires` and has not been tried on a routed database.
-The sign-off of r16 also failed three checks on one fault of the third round: the delay buffers ahead of the 13 `l2_spill_data` registers and their nets take their names from the register names, brackets and all, and the SPEF reader matches none of them, so `parasitics` finds 19 clock nets without or with partial parasitics and `power` and `ir` stop on "the parasitics do not fit the layout" (no power or IR figure for r16; r15 read 126.6 mW and 2.02% / 1.21%). Plain names are on the branch `eco-long-wires`, not yet run; the three rows are in signoff/pending. `rebuilt` and `record` failed because the committed views and record were r15's: the views are now r16's (`make views-commit VIEWS_RUN=r16`) and the record's timing figures were renewed from r16's build by `signoff run --only slack --record` (power_mw stays r15's). One spill case is over the single-command bound, which the
-interface holds only summed over the workload (`spill_per_command`, one
-attempt); four mutant survivors with no port effect are listed in
-runs/runs.rst. Release 1.0 is not made: it needs a run that signs off, or
-one whose open rows the README states, from a clean checkout at the
-release commit.
+What is open, each in [signoff/pending](signoff/pending) with its figure and
+cause:
+- `slack`: setup -5.4 ps at SS in func and bist (TNS -11.3 ps) on
+  `l2_spill_data[101]`, `[100]` and `[98]`, after four ECO attempts, each
+  with its cause in runs/runs.rst: -26.7 ps after the first round and
+  -36.0 ps after the second (r15), -5.7 ps after the third (r16; -5.4 ps
+  with the plain names in r17), and a fourth round for long wires tried in
+  r17 (-5.7 ps, TNS -61.6 ps) and not kept. The three endpoints sit behind a
+  select net of the spill packer (107 loads along the spill data registers)
+  whose wire reaches the far loads about 70 ps late; hold at their D pins
+  leaves no room for a clock delay, and one buffer for the far loads slowed
+  other loads of the net. A buffer tree for that net, judged on all its
+  loads, is the next step and is not written.
+- `spill_per_command` (own target): the case spill_random_order takes 374
+  cycles from the command handshake against 352 for one command; the
+  interface holds spills to the bound only summed over the workload, which
+  passes (-43). A second attempt, on the branch `spill-gather-2` and not in
+  this release's RTL (bench only, no layout), gives 369 with a fifth window
+  row; the reference model shows that the 8 beat credits of the assembly
+  buffer hold this tile (349 cycles with any window, 329 with 12 credits).
+- Four mutant survivors with no port effect are listed in runs/runs.rst.
+
+The layout picture of r17's final database is byte for byte the picture of
+r16's (above): the third round's names do not show in it.
 
 ## Tools
 
@@ -102,6 +115,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make final       # three ECO rounds on the routed database, then the final
                      # database, GDS, parasitics, layout picture and timing of
                      # every mode
+    make eco-fourth  # the fourth ECO round (long wires) on the third's
+                     # database, tried in r17 and not in the chain
     make final-skew  # clock insertion delay of the final layout by kind of
                      # sink, one session per corner
     make worst-paths # worst setup and hold path of each path group, every mode
