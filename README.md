@@ -32,7 +32,9 @@ parasitics,power,ir,slack` on its final database; the other checks' figures
 are r16's, on the same stages up to the second ECO round. The release run,
 one `make signoff` from a clean checkout of the release commit, is run r18;
 its verdict, duration and figures are in runs/runs.rst and
-`runs/r18_signoff.txt`. See [runs/runs.rst](runs/runs.rst).
+`runs/r18_signoff.txt`. See [runs/runs.rst](runs/runs.rst); the worst path of
+every group, mode and corner of r17's final layout is in
+`runs/r17_paths.txt`.
 
 | target | required | measured | run |
 |---|---|---|---|
