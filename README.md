@@ -91,10 +91,11 @@ cause:
 - `spill_per_command` (own target): the case spill_random_order takes 374
   cycles from the command handshake against 352 for one command; the
   interface holds spills to the bound only summed over the workload, which
-  passes (-43). A second attempt, on the branch `spill-gather-2` and not in
-  this release's RTL (bench only, no layout), gives 369 with a fifth window
-  row; the reference model shows that the 8 beat credits of the assembly
-  buffer hold this tile (349 cycles with any window, 329 with 12 credits).
+  passes (-43). Two more attempts are on the branch `spill-gather-2`, not
+  in this release's RTL (bench only, no layout): a fifth window row gives
+  369; an assembly buffer of 16 beat rows with five rows in the choice of
+  reads gives 346, within the bound, for about 2,340 flops more (generic
+  count), whose area and setup are not yet measured.
 - Four mutant survivors with no port effect are listed in runs/runs.rst.
 
 The layout picture of r17's final database is byte for byte the picture of
