@@ -1,15 +1,12 @@
 # Stages after placement: scan, clock trees, routing and the final views.
 # Included by the Makefile, whose openroad_stage rule and stamps they use.
 
-.PHONY: scan cts global_route route eco eco-fourth final
+.PHONY: scan cts global_route route eco final
 scan: $(FLOW_BUILD)/4_1_scan.odb
 cts: $(FLOW_BUILD)/4_2_cts.odb
 global_route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_4_eco.odb
-# The fourth ECO round (long wires), tried in run r17 and not kept: the
-# final database reads the third round's (runs/runs.rst, run r17)
-eco-fourth: $(FLOW_BUILD)/5_5_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 # Worst paths of the final layout in every mode at both corners, one
@@ -28,7 +25,7 @@ $(eval $(call openroad_stage,5_2_eco,$(FLOW_BUILD)/5_route.odb,eco,flow/eco_roun
 $(eval $(call openroad_stage,5_3_eco,$(FLOW_BUILD)/5_2_eco.odb,eco_second,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,5_4_eco,$(FLOW_BUILD)/5_3_eco.odb,eco_third,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,5_5_eco,$(FLOW_BUILD)/5_4_eco.odb,eco_fourth,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
-$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_4_eco.odb,finish,\
+$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_5_eco.odb,finish,\
   flow/corners.tcl flow/clock_report.tcl flow/final_timing.tcl,$(call final_timing)))
 
 # Clock insertion delay of the final layout by kind of sink, one session

@@ -16,6 +16,11 @@
 #   eco_wire_limit           ps; 0: none. Otherwise a net whose wire
 #                            delays a setup path under eco_skew_margin by
 #                            more than this gets a buffer for its far loads
+#   eco_split_limit          ps; 0: none. Otherwise a buffer-driven net
+#                            whose wire delays a setup path under
+#                            eco_skew_margin by more than this gets copies
+#                            of its driver, one for each group of at most
+#                            eco_split_loads loads by place
 #   eco_slew_margin          ps; 0: none. Otherwise each net with a pin
 #                            within this margin of its slew limit on the
 #                            extracted wires gets a buffer (below)
@@ -33,7 +38,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-foreach { name value } { eco_skew_margin 0 eco_slew_margin 0 eco_wire_limit 0 } {
+foreach { name value } { eco_skew_margin 0 eco_slew_margin 0 eco_wire_limit 0 eco_split_limit 0 eco_split_loads 32 } {
   if { ![info exists $name] } {
     set $name $value
   }
@@ -313,9 +318,9 @@ proc eco_useful_skew { margin hold_margin } {
 proc eco_point_pin { point } {
   return [get_property $point pin]
 }
-proc eco_long_wires { margin wire_limit } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# Nets whose wire delays a setup path under the margin by more than the
+# limit: a dictionary from net name to the late load pins on such paths
+proc eco_slow_wire_nets { margin wire_limit } {
   set far_pins [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $margin] {
@@ -333,6 +338,10 @@ proc eco_long_wires { margin wire_limit } {
       set previous_arrival $arrival
     }
   }
+  return $far_pins
+}
+proc eco_long_wires { margin wire_limit } {
+  set far_pins [eco_slow_wire_nets $margin $wire_limit]
   set buffers 0
   set index 0
   dict for { net_name late } $far_pins {
@@ -373,6 +382,156 @@ proc eco_long_wires { margin wire_limit } {
   }
   return "long wires: [dict size $far_pins] nets with a wire over $wire_limit ps on a path under $margin ps, $buffers buffers"
 }
+# Split drivers of wide nets
+# Run r17 tried one buffer for the far loads of such nets (above): the
+# three endpoints gained 6 ps and other loads lost more, since the loads of
+# the spill packer's select nets lie in a compact area (net5844: 107 loads
+# in 28 x 18 um, 68 fF) and the delay is the routed tree's resistance on
+# the low layers, not the distance. This step gives each such net, driven
+# by a buffer, copies of its driver: the loads are grouped by place into
+# groups of at most max_loads, the driver keeps the group nearest to it,
+# and each other group gets a copy of the driver at its centre, fed from
+# the driver's input net. No load gets a stage more; the driver's input
+# net gets one load a copy. The changed nets are returned in
+# ::eco_split_nets, since their load cells do not move and the router
+# must still connect them again.
+proc eco_split_drivers { margin wire_limit max_loads } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::eco_split_nets {}
+  set copies 0
+  set index 0
+  dict for { net_name late } [eco_slow_wire_nets $margin $wire_limit] {
+    set net [$block findNet $net_name]
+    set driver_pin [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    if { [llength $driver_pin] != 1 || [llength [get_property $driver_pin clocks]] > 0 } {
+      puts "split: net $net_name has [llength $driver_pin] drivers or is a clock net, left alone"
+      continue
+    }
+    set driver [sta::sta_to_db_inst [$driver_pin instance]]
+    set master [$driver getMaster]
+    if { ![string match BUF* [$master getName]] } {
+      puts "split: net $net_name is driven by [$master getName], not a buffer, left alone"
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set groups [expr { int(ceil([llength $loads] / double($max_loads))) }]
+    if { $groups < 2 } {
+      puts "split: net $net_name has [llength $loads] loads, at most $max_loads, left alone"
+      continue
+    }
+    # Groups by place: k-means on the load cells' centres, seeded by the
+    # loads in order of x
+    set points {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+                           [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+    }
+    set order [lsort -real -indices [lmap point $points { lindex $point 0 }]]
+    set centres {}
+    for { set g 0 } { $g < $groups } { incr g } {
+      lappend centres [lindex $points [lindex $order [expr { int(($g + 0.5) * [llength $order] / $groups) }]]]
+    }
+    for { set pass 0 } { $pass < 20 } { incr pass } {
+      set member {}
+      foreach point $points {
+        set best 0
+        set best_distance Inf
+        for { set g 0 } { $g < $groups } { incr g } {
+          lassign [lindex $centres $g] cx cy
+          lassign $point x y
+          set distance [expr { abs($x - $cx) + abs($y - $cy) }]
+          if { $distance < $best_distance } {
+            set best $g
+            set best_distance $distance
+          }
+        }
+        lappend member $best
+      }
+      set new_centres {}
+      for { set g 0 } { $g < $groups } { incr g } {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach point $points m $member {
+          if { $m == $g } {
+            set sum_x [expr { $sum_x + [lindex $point 0] }]
+            set sum_y [expr { $sum_y + [lindex $point 1] }]
+            incr count
+          }
+        }
+        if { $count == 0 } {
+          lappend new_centres [lindex $centres $g]
+        } else {
+          lappend new_centres [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+        }
+      }
+      set centres $new_centres
+    }
+    # The driver keeps the group whose centre is nearest to it
+    set box [$driver getBBox]
+    set dx [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set dy [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set kept 0
+    set kept_distance Inf
+    for { set g 0 } { $g < $groups } { incr g } {
+      lassign [lindex $centres $g] cx cy
+      set distance [expr { abs($dx - $cx) + abs($dy - $cy) }]
+      if { $distance < $kept_distance } {
+        set kept $g
+        set kept_distance $distance
+      }
+    }
+    set input_iterm ""
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input_iterm $iterm
+      }
+    }
+    set input_net [$input_iterm getNet]
+    lappend ::eco_split_nets $net $input_net
+    for { set g 0 } { $g < $groups } { incr g } {
+      if { $g == $kept } {
+        continue
+      }
+      set copy [odb::dbInst_create $block $master eco_split_$index]
+      set copy_net [odb::dbNet_create $block eco_split_net_$index]
+      $copy_net setSigType SIGNAL
+      foreach iterm [$copy getITerms] {
+        set mterm [$iterm getMTerm]
+        if { [$mterm getName] == [[$input_iterm getMTerm] getName] } {
+          $iterm connect $input_net
+        } elseif { [$mterm getIoType] == "OUTPUT" } {
+          $iterm connect $copy_net
+        }
+      }
+      set count 0
+      foreach iterm $loads m $member {
+        if { $m == $g } {
+          $iterm disconnect
+          $iterm connect $copy_net
+          incr count
+        }
+      }
+      lassign [lindex $centres $g] cx cy
+      $copy setLocation [expr { round($cx * $dbu) }] [expr { round($cy * $dbu) }]
+      $copy setPlacementStatus PLACED
+      lappend ::eco_split_nets $copy_net
+      puts [format "split %s: copy eco_split_%d of %s drives %d of %d loads from (%.1f, %.1f)" \
+        $net_name $index [$master getName] $count [llength $loads] $cx $cy]
+      incr copies
+      incr index
+    }
+  }
+  return "split drivers: $copies copies on nets with a wire over $wire_limit ps on a path under $margin ps"
+}
+
 # Centre of a pin's instance, in um
 proc eco_pin_place { pin } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -508,6 +667,10 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
     lappend timing_lines [format "%-22s %s" "" [eco_long_wires $eco_skew_margin $eco_wire_limit]]
     puts [lindex $timing_lines end]
   }
+  if { $eco_split_limit > 0 && [corner_slack slow max] < $eco_skew_margin } {
+    lappend timing_lines [format "%-22s %s" "" [eco_split_drivers $eco_skew_margin $eco_split_limit $eco_split_loads]]
+    puts [lindex $timing_lines end]
+  }
   if { $slew_pins > 0 } {
     lappend timing_lines [format "%-22s %s" "" [eco_repair_signal_slew $eco_slew_margin]]
     puts [lindex $timing_lines end]
@@ -558,6 +721,11 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
+    }
+  }
+  if { [info exists ::eco_split_nets] } {
+    foreach net $::eco_split_nets {
+      dict set touched [$net getName] $net
     }
   }
   set changed_nets [dict size $touched]

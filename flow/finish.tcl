@@ -3,7 +3,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_stage_db 5_4_eco
+read_stage_db 5_5_eco
 set block [ord::get_db_block]
 
 # The router's patches are lost by extraction, so the database and the
@@ -75,7 +75,7 @@ set side [expr { double([[$block getDieArea] dx]) / $dbu }]
 set outline_area [expr { 0.75 * $side * $side }]
 # The router's markers of the last ECO round; a missing report is an error
 set drc_markers 0
-set drc_report $reports/5_4_eco_drc.rpt
+set drc_report $reports/5_5_eco_drc.rpt
 if { ![file exists $drc_report] } {
   error "finish: no router report $drc_report"
 }
