@@ -1,8 +1,10 @@
 """Copy hand-off views from build/views/ into the committed views/ folder,
-each with a header that names the run, the database and the commit that
-made it, and the make target that wrote it, and name the run in the
-folder's README.md. The header goes into the built file too, so that the
-committed and the built file stay equal.
+and name the run, the database and the commit that made them in the
+folder's README.md. The Liberty files also get that header as a comment,
+which sign-off's comparison of Liberty figures reads past; the LEF abstract
+gets none, since sign-off compares it as text with the one that a clean
+checkout's make views writes, which has no header (run r18 failed its
+rebuilt check on the header alone).
 
 Only views of a final database (6_final.odb) are committed, and only while
 the database still has the hash that the views were made from.
@@ -95,7 +97,9 @@ def main():
             f"Run {options.run}, database {database} (sha256 {digest[:16]}),",
             f"copied at commit {commit}. Do not edit; see views/README.md.",
         ]
-        text = comment(name, lines) + without_header(name, text)
+        text = without_header(name, text)
+        if not name.endswith(".lef"):
+            text = comment(name, lines) + text
         for path in (built, os.path.join(options.committed, name)):
             with open(path, "w") as stream:
                 stream.write(text)

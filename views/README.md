@@ -3,11 +3,12 @@
 The abstract and the timing models that the parent's flow reads. They are
 generated, never edited: `make views` writes every view of a run's final
 database into `build/views/`, and `make views-commit VIEWS_RUN=rNN` copies
-the three below into this folder with a header that names the run, the
-database's hash and the commit. Sign-off's `[[rebuilt]]` entries
-(signoff/realgar_msu.toml) compare them with `build/views/`; views-commit
-writes the same header into both copies, so after a fresh `make views`
-run views-commit again.
+the three below into this folder and names the run, the database's hash
+and the commit in the line below. The two Liberty files also carry that
+header as a comment; the LEF abstract carries none, since sign-off's
+`[[rebuilt]]` entries (signoff/realgar_msu.toml) compare it as text with
+the one that `make views` writes in `build/views/`, and a clean checkout's
+has no header.
 
 Committed from: run r17, database build/flow/6_final.odb (sha256 3cb6eb38213f323a), copied at commit 65e67b55fee2.
 
