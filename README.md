@@ -21,20 +21,28 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ## Status
 
-Release 1.0. The design is **not signed off**: setup at SS misses by 5.4 ps
-on three endpoints after four ECO attempts, and one own throughput target is
-missed on one case; every other check of the sign-off command and every own
-check passes. The figures below come from run r17: the stages from the third
-ECO round on, run on a copy of r16's build at the flow of commit 65e67b5
-(8 threads; r16 was one `make signoff` from a clean checkout of e8bde92,
-RTL of 443dca8, unchanged since r13), and `signoff run --only
-parasitics,power,ir,slack` on its final database; the other checks' figures
-are r16's, on the same stages up to the second ECO round. The release run,
-one `make signoff` from a clean checkout of the release commit, is run r18;
-its verdict, duration and figures are in runs/runs.rst and
-`runs/r18_signoff.txt`. See [runs/runs.rst](runs/runs.rst); the worst path of
-every group, mode and corner of r17's final layout is in
-`runs/r17_paths.txt`.
+Release 1.0 is commit 4e063a0. The design is **not signed off**: setup at
+SS misses by 5.4 ps on three endpoints after four ECO attempts, and one own
+throughput target is missed on one case.
+
+The release run, r18, is one `make signoff` from a clean checkout of
+4e063a0 with build/ empty (8 threads, 11:31:58 to 14:45:27 UTC on
+2026-12-23, 3 h 13 min; RTL of 443dca8, unchanged since r13): SIGNOFF FAIL,
+29 checks passed, `slack` open on its pending row, and `rebuilt` failed
+because the committed LEF abstract carried a three-line run header that a
+clean checkout's abstract does not have; nothing else in it differed
+(`runs/r18_signoff.txt`). Commit a2afce9 takes the header out of the
+committed LEF and out of `make views-commit`. Run r18b is sign-off alone
+(`signoff run`, no stage redone) at that commit on r18's build, see below
+and runs/runs.rst; a clean-checkout `make signoff` at a commit after 4e063a0
+has not been run. r18b ended in SIGNOFF OPEN: 30 checks passed, rebuilt
+among them, and only `slack` failed, on its pending row
+(`runs/r18b_signoff.txt`). r18 gave, stage by stage, the figures of run r17 (the
+third ECO round run again with plain buffer names on a copy of r16's build,
+which this table quotes where r18's log is not excerpted). The worst path of
+every group, mode and corner is in `runs/r17_paths.txt` (r17's final
+database, equal to r18's in every report compared). See
+[runs/runs.rst](runs/runs.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -52,7 +60,7 @@ every group, mode and corner of r17's final layout is in
 | global route overflow | 0 | 0 (31.8% of the resources) | r16 global route |
 | detailed route, router violations | 0 | 0 after 6 passes; 0 after each of the three ECO rounds | r16, r17 |
 | setup, SS, final, func / bist / shift | >= 0 | -5.4 (TNS -11.3, 3 endpoints) / -5.4 / +4,517 ps | r17 final timing and sign-off slack |
-| hold, FF, final, func / bist / shift | >= 0 | +3.4 / +3.4 / +5.2 ps | r17 final timing and sign-off slack |
+| hold, FF, final, func / bist / shift | >= 0 | +3.4 / +3.4 / +3.4 ps | r17 final timing and sign-off slack |
 | clock-pin slew, final | <= 60 ps at TT | 58.6 ps (sign-off, r16); 86.1 / 45.2 ps at SS / FF (flow, r17) | r16, r17 |
 | slew at every pin | <= 320 ps | 0 pins over in every mode and corner | sign-off electrical, r16 |
 | static IR drop per rail (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | VDD 2.02%, VSS 1.21% | sign-off ir, r17 |
@@ -60,6 +68,7 @@ every group, mode and corner of r17's final layout is in
 | power at the workload (estimate, SRAMs' typical view) | none | 126.7 mW, of which SRAMs 107.9 mW | sign-off power, r17 |
 | parasitics | pass | pass | sign-off, r17 |
 | hand-off models against flat timing | within 2 ps (setup, hold), 6 ps (clock to output) | pass at SS and FF | `make check-models`, r17 |
+| whole sign-off run | SIGNOFF PASS | r18: SIGNOFF FAIL (29 pass; slack open; rebuilt failed on the LEF header); r18b: SIGNOFF OPEN (30 pass; only slack open, on its pending row) | `make signoff`, r18 at 4e063a0; `signoff run`, r18b at a2afce9 |
 
 What is closed: the RTL at full size with the testbench and the four-state
 reset simulation; coverage and the mutant check; the constraints of the three
