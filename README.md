@@ -81,8 +81,8 @@ SRAMs' own M5/M6); every own check of `make check-final check-faults`, each
 seen to fail on its planted fault; structure, crossings, equivalence,
 gate-level simulation, drc, lvs and routing; the hand-off views of r17 with
 their own check against flat timing; the whole flow repeats exactly from a
-clean checkout at 8 threads (r16 gave r15's figures stage by stage, and r17
-gave r16's third round again).
+clean checkout at 8 threads (r16 gave r15's figures stage by stage, r17
+gave r16's third round again, and r18 gave r17's).
 
 What is open, each in [signoff/pending](signoff/pending) with its figure and
 cause:
@@ -92,11 +92,16 @@ cause:
   -36.0 ps after the second (r15), -5.7 ps after the third (r16; -5.4 ps
   with the plain names in r17), and a fourth round for long wires tried in
   r17 (-5.7 ps, TNS -61.6 ps) and not kept. The three endpoints sit behind a
-  select net of the spill packer (107 loads along the spill data registers)
-  whose wire reaches the far loads about 70 ps late; hold at their D pins
-  leaves no room for a clock delay, and one buffer for the far loads slowed
-  other loads of the net. A buffer tree for that net, judged on all its
-  loads, is the next step and is not written.
+  select net of the spill packer (107 loads in about 28 x 18 um, 68 fF)
+  whose routed tree reaches the far loads about 70 ps late; hold at their
+  D pins leaves no room for a clock delay, and one buffer for the far loads
+  slowed other loads of the net. A round that copies the driver for each
+  group of at most 32 loads by place is drafted on the branch `eco-clone`;
+  its steps before the detailed route ran on r17's database (6 copies on
+  four select nets, placement legal), and it has not been routed.
+- The release run r18 failed `rebuilt` on the LEF header (fixed in a2afce9,
+  passing in r18b); a clean-checkout `make signoff` after a2afce9 has not
+  been run.
 - `spill_per_command` (own target): the case spill_random_order takes 374
   cycles from the command handshake against 352 for one command; the
   interface holds spills to the bound only summed over the workload, which
