@@ -4,12 +4,13 @@ Realgar-MSU integration notes
 
 Realgar-MSU is delivered as a hardened, flat ASAP7 block for the shader core.
 These notes give the top-level owner what is needed to place, clock, power,
-scan and test it. The figures come from run r17 (the third ECO round run
-again with plain buffer names on r16's build) and, for the stages before
-it, from run r16, one ``make signoff`` from a clean checkout (runs/runs.rst),
-as the README's status table states. The block is released as 1.0 but not
-signed off: setup at SS misses by 5.4 ps on three internal endpoints of the
-spill packer (no port path), see the README. The committed views are r17's;
+scan and test it. The figures come from run r19 (a fourth ECO round on a
+copy of r17's build), from run r17 (the third round, for the static IR
+drop) and, for the stages before it, from run r16, one ``make signoff``
+from a clean checkout (runs/runs.rst), as the README's status table states.
+Setup and hold meet sign-off's slack check in r19 (+0.5 ps and +0.2 ps);
+the release run of the release commit is recorded in the README. The
+committed views are r19's;
 ``make views`` rebuilds them from the final database of any run.
 
 Outline

@@ -5,7 +5,8 @@
 # tried in r17 as this round) gained 6 ps there and slowed other loads.
 # This round gives each such buffer-driven net copies of its driver, one
 # for each group of at most 32 loads by place, besides the steps of the
-# third round. Not yet run on a routed database.
+# third round. Run r19 (runs/runs.rst) ran it on r17's third-round
+# database: setup +0.5 ps at SS, hold +0.2 ps at FF.
 
 set eco_from 5_4_eco
 set eco_from_drc 5_4_eco_drc

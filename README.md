@@ -10,7 +10,7 @@ all 24 macros at once, and an AXI4-Lite register file on the 500 MHz register
 clock reads its results. The block is built flat in ASAP7 at 1.0 GHz on an L
 outline whose northeast quarter is left to the texture unit.
 
-![Routed design, run r16 (third ECO round); r17's picture is the same file](runs/r16_final.png)
+![Routed design, run r19 (fourth ECO round, copies of the select nets' drivers)](runs/r19_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the design review in
@@ -21,28 +21,23 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ## Status
 
-Release 1.0 is commit 4e063a0. The design is **not signed off**: setup at
-SS misses by 5.4 ps on three endpoints after four ECO attempts, and one own
-throughput target is missed on one case.
+Release 1.0 is the commit whose message begins "Release 1.0: the fourth
+ECO round"; its views, pending list and sign-off record come from run r19.
+The first release commit, 4e063a0 (tag moved from it), failed its
+clean-checkout run r18 on the LEF header (below). The release run of this
+commit, one `make signoff` from a clean checkout with build/ empty, is run
+r20; its verdict, duration and figures are recorded in runs/runs.rst and
+in this section by the commit after it.
 
-The release run, r18, is one `make signoff` from a clean checkout of
-4e063a0 with build/ empty (8 threads, 11:31:58 to 14:45:27 UTC on
-2026-12-23, 3 h 13 min; RTL of 443dca8, unchanged since r13): SIGNOFF FAIL,
-29 checks passed, `slack` open on its pending row, and `rebuilt` failed
-because the committed LEF abstract carried a three-line run header that a
-clean checkout's abstract does not have; nothing else in it differed
-(`runs/r18_signoff.txt`). Commit a2afce9 takes the header out of the
-committed LEF and out of `make views-commit`. Run r18b is sign-off alone
-(`signoff run`, no stage redone) at that commit on r18's build, see below
-and runs/runs.rst; a clean-checkout `make signoff` at a commit after 4e063a0
-has not been run. r18b ended in SIGNOFF OPEN: 30 checks passed, rebuilt
-among them, and only `slack` failed, on its pending row
-(`runs/r18b_signoff.txt`). r18 gave, stage by stage, the figures of run r17 (the
-third ECO round run again with plain buffer names on a copy of r16's build,
-which this table quotes where r18's log is not excerpted). The worst path of
-every group, mode and corner is in `runs/r17_paths.txt` (r17's final
-database, equal to r18's in every report compared). See
-[runs/runs.rst](runs/runs.rst).
+Run r19 is the fourth ECO round (copies of the drivers of the spill
+packer's select nets, one per group of at most 32 loads by place) on a copy
+of r17's third-round database, run as the round's, the final stage's and
+the final timing's OpenROAD sessions (runs/runs.rst): setup at SS +0.5 ps
+and hold at FF +0.2 ps in sign-off's slack check (54 of 54 items), so the
+pending row for `slack` is gone. The design is signed off only if r20
+repeats r19: one own throughput target is still missed on one case, and
+that row stays open. The worst path of every group, mode and corner is in
+`runs/r19_paths.txt`. See [runs/runs.rst](runs/runs.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -54,66 +49,54 @@ database, equal to r18's in every report compared). See
 | no control output unknown after each reset alone and both | 0 unknown | 0 of 14 outputs in 5 cases | `make check-reset-x`, r17 |
 | cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000); at most 150,000 | 59,587 | r16 synthesis |
 | die area (bounding box of the L) | <= 32,142 um2 | 32,141.3 um2 (S = 179.28 um) | r16 |
-| utilization over the L | 52% before repair | 49.1% placed, 56.7% final | r16, r17 |
+| utilization over the L | 52% before repair | 49.1% placed, 56.7% final | r16, r19 |
 | setup, SS, placed (ideal clocks) | >= 0 | +40.4 ps | r16 placement |
 | setup / hold SS / hold FF after the trees and repair | >= 0 | +4.9 / +11.7 / +6.3 ps | r16 clock tree stage |
 | global route overflow | 0 | 0 (31.8% of the resources) | r16 global route |
-| detailed route, router violations | 0 | 0 after 6 passes; 0 after each of the three ECO rounds | r16, r17 |
-| setup, SS, final, func / bist / shift | >= 0 | -5.4 (TNS -11.3, 3 endpoints) / -5.4 / +4,517 ps | r17 final timing and sign-off slack |
-| hold, FF, final, func / bist / shift | >= 0 | +3.4 / +3.4 / +3.4 ps | r17 final timing and sign-off slack |
-| clock-pin slew, final | <= 60 ps at TT | 58.6 ps (sign-off, r16); 86.1 / 45.2 ps at SS / FF (flow, r17) | r16, r17 |
+| detailed route, router violations | 0 | 0 after 6 passes; 0 after each of the four ECO rounds | r16, r17, r19 |
+| setup, SS, final, func / bist / shift | >= 0 | +0.5 / +0.5 / +4,517.7 ps (TNS 0) | r19 final timing and sign-off slack |
+| hold, FF, final, func / bist / shift | >= 0 | +0.2 / +0.2 / +8.9 ps | r19 final timing and sign-off slack |
+| clock-pin slew, final | <= 60 ps at TT | 58.6 ps (sign-off, r16); 77.6 / 41.3 ps at SS for clk / rclk (flow, r19) | r16, r19 |
 | slew at every pin | <= 320 ps | 0 pins over in every mode and corner | sign-off electrical, r16 |
 | static IR drop per rail (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | VDD 2.02%, VSS 1.21% | sign-off ir, r17 |
-| drc (65 of 324 windows), lvs, routing | pass | pass | sign-off, r16 |
-| power at the workload (estimate, SRAMs' typical view) | none | 126.7 mW, of which SRAMs 107.9 mW | sign-off power, r17 |
-| parasitics | pass | pass | sign-off, r17 |
-| hand-off models against flat timing | within 2 ps (setup, hold), 6 ps (clock to output) | pass at SS and FF | `make check-models`, r17 |
-| whole sign-off run | SIGNOFF PASS | r18: SIGNOFF FAIL (29 pass; slack open; rebuilt failed on the LEF header); r18b: SIGNOFF OPEN (30 pass; only slack open, on its pending row) | `make signoff`, r18 at 4e063a0; `signoff run`, r18b at a2afce9 |
+| drc (65 of 324 windows), lvs, routing | pass | pass | sign-off, r18b |
+| power at the workload (estimate, SRAMs' typical view) | none | 126.7 mW, of which SRAMs 107.9 mW | sign-off power, r17 and r19 |
+| parasitics | pass | pass | sign-off, r18b |
+| hand-off models against flat timing | within 2 ps (setup, hold), 6 ps (clock to output) | pass at SS and FF | `make check-models`, r19 |
+| whole sign-off run | SIGNOFF PASS | r18 (4e063a0): SIGNOFF FAIL (29 pass; slack open; rebuilt failed on the LEF header); r18b (a2afce9): SIGNOFF OPEN (30 pass; only slack open); r20 (this commit): not yet run | `make signoff`, r18, r20; `signoff run`, r18b |
 
 What is closed: the RTL at full size with the testbench and the four-state
 reset simulation; coverage and the mutant check; the constraints of the three
-modes; the RTL against the final netlist; hold in every mode; slew at every
-pin; the clock-pin slew; the parasitics of every net, power and the static
-IR drop (r17: the third ECO round's clock delay buffers now have plain
-names, which the SPEF reader matches), with the grid derived from the current
-in doc/spec.rst (M8/M9 2 um at 4.4 um, M7 under every M9 pair, the pointer
-SRAMs' own M5/M6); every own check of `make check-final check-faults`, each
-seen to fail on its planted fault; structure, crossings, equivalence,
-gate-level simulation, drc, lvs and routing; the hand-off views of r17 with
-their own check against flat timing; the whole flow repeats exactly from a
-clean checkout at 8 threads (r16 gave r15's figures stage by stage, r17
-gave r16's third round again, and r18 gave r17's).
+modes; the RTL against the final netlist; setup and hold in every mode and
+corner in r19 (sign-off slack); slew at every pin; the clock-pin slew; the
+parasitics of every net, power and the static IR drop, with the grid derived
+from the current in doc/spec.rst (M8/M9 2 um at 4.4 um, M7 under every M9
+pair, the pointer SRAMs' own M5/M6); every own check of `make check-final
+check-faults`, each seen to fail on its planted fault; structure, crossings,
+equivalence, gate-level simulation, drc, lvs and routing (r18b); the
+hand-off views of r19 with their own check against flat timing; the whole
+flow repeated exactly from a clean checkout at 8 threads up to r18 (r16 gave
+r15's figures stage by stage, r17 gave r16's third round again, and r18
+gave r17's).
 
 What is open, each in [signoff/pending](signoff/pending) with its figure and
-cause:
-- `slack`: setup -5.4 ps at SS in func and bist (TNS -11.3 ps) on
-  `l2_spill_data[101]`, `[100]` and `[98]`, after four ECO attempts, each
-  with its cause in runs/runs.rst: -26.7 ps after the first round and
-  -36.0 ps after the second (r15), -5.7 ps after the third (r16; -5.4 ps
-  with the plain names in r17), and a fourth round for long wires tried in
-  r17 (-5.7 ps, TNS -61.6 ps) and not kept. The three endpoints sit behind a
-  select net of the spill packer (107 loads in about 28 x 18 um, 68 fF)
-  whose routed tree reaches the far loads about 70 ps late; hold at their
-  D pins leaves no room for a clock delay, and one buffer for the far loads
-  slowed other loads of the net. A round that copies the driver for each
-  group of at most 32 loads by place is drafted on the branch `eco-clone`;
-  its steps before the detailed route ran on r17's database (6 copies on
-  four select nets, placement legal), and it has not been routed.
-- The release run r18 failed `rebuilt` on the LEF header (fixed in a2afce9,
-  passing in r18b); a clean-checkout `make signoff` after a2afce9 has not
-  been run.
+cause where it is a target:
+- The release run r20 of this commit: r19 is a trial on a copy of r17's
+  build, and its fourth round has not yet run from a clean checkout, nor
+  have the sign-off checks other than slack and power run on its layout.
+  Its margins (+0.5 ps setup, +0.2 ps hold at FF on two scan inputs of the
+  spill packer) are thin.
 - `spill_per_command` (own target): the case spill_random_order takes 374
   cycles from the command handshake against 352 for one command; the
   interface holds spills to the bound only summed over the workload, which
   passes (-43). Two more attempts are on the branch `spill-gather-2`, not
-  in this release's RTL (bench only, no layout): a fifth window row gives
-  369; an assembly buffer of 16 beat rows with five rows in the choice of
-  reads gives 346, within the bound, for about 2,340 flops more (generic
-  count), whose area and setup are not yet measured.
+  in this release's RTL: a fifth window row gives 369; an assembly buffer
+  of 16 beat rows with five rows in the choice of reads gives 346, within
+  the bound, for about 2,340 flops more. Run t-spill took that RTL through
+  global route in the frozen outline (53.8% placed utilization, 0 overflow,
+  setup -17.4 ps after repair at global route, as the release RTL's
+  -17.1 ps); it has not been routed or signed off.
 - Four mutant survivors with no port effect are listed in runs/runs.rst.
-
-The layout picture of r17's final database is byte for byte the picture of
-r16's (above): the third round's names do not show in it.
 
 ## Tools
 
@@ -129,11 +112,9 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
                      # scan with the early sign-off and own checks
     make place       # synthesis, floorplan, power grid, placement in build/flow/
     make route       # scan, clock trees and repair, global and detailed route
-    make final       # three ECO rounds on the routed database, then the final
+    make final       # four ECO rounds on the routed database, then the final
                      # database, GDS, parasitics, layout picture and timing of
                      # every mode
-    make eco-fourth  # the fourth ECO round (long wires) on the third's
-                     # database, tried in r17 and not in the chain
     make final-skew  # clock insertion delay of the final layout by kind of
                      # sink, one session per corner
     make worst-paths # worst setup and hold path of each path group, every mode
