@@ -21,8 +21,8 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ## Status
 
-Release 1.0 is the commit whose message begins "Release 1.0: the fourth
-ECO round"; its views, pending list and sign-off record come from run r19.
+Release 1.0 is commit 9412b60 (tag release-1.0), whose message begins
+"Release 1.0: the fourth ECO round"; its views, pending list and sign-off record come from run r19.
 The first release commit, 4e063a0 (tag moved from it), failed its
 clean-checkout run r18 on the LEF header (below). The release run of this
 commit, one `make signoff` from a clean checkout with build/ empty, is run
@@ -34,9 +34,11 @@ packer's select nets, one per group of at most 32 loads by place) on a copy
 of r17's third-round database, run as the round's, the final stage's and
 the final timing's OpenROAD sessions (runs/runs.rst): setup at SS +0.5 ps
 and hold at FF +0.2 ps in sign-off's slack check (54 of 54 items), so the
-pending row for `slack` is gone. The design is signed off only if r20
-repeats r19: one own throughput target is still missed on one case, and
-that row stays open. The worst path of every group, mode and corner is in
+pending row for `slack` is gone. The whole sign-off on r19's build at
+9412b60 ended in SIGNOFF PASS (31 checks passed; `runs/r19_signoff.txt`),
+but r19 is a trial build, not a clean-checkout run: the design is signed
+off when r20 repeats it. Besides, one own throughput target is still
+missed on one case, and that row stays open. The worst path of every group, mode and corner is in
 `runs/r19_paths.txt`. See [runs/runs.rst](runs/runs.rst).
 
 | target | required | measured | run |
@@ -56,14 +58,14 @@ that row stays open. The worst path of every group, mode and corner is in
 | detailed route, router violations | 0 | 0 after 6 passes; 0 after each of the four ECO rounds | r16, r17, r19 |
 | setup, SS, final, func / bist / shift | >= 0 | +0.5 / +0.5 / +4,517.7 ps (TNS 0) | r19 final timing and sign-off slack |
 | hold, FF, final, func / bist / shift | >= 0 | +0.2 / +0.2 / +8.9 ps | r19 final timing and sign-off slack |
-| clock-pin slew, final | <= 60 ps at TT | 58.6 ps (sign-off, r16); 77.6 / 41.3 ps at SS for clk / rclk (flow, r19) | r16, r19 |
-| slew at every pin | <= 320 ps | 0 pins over in every mode and corner | sign-off electrical, r16 |
-| static IR drop per rail (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | VDD 2.02%, VSS 1.21% | sign-off ir, r17 |
-| drc (65 of 324 windows), lvs, routing | pass | pass | sign-off, r18b |
-| power at the workload (estimate, SRAMs' typical view) | none | 126.7 mW, of which SRAMs 107.9 mW | sign-off power, r17 and r19 |
-| parasitics | pass | pass | sign-off, r18b |
+| clock-pin slew, final | <= 60 ps at TT | 54.2 ps (sign-off clocks); 77.6 / 41.3 ps at SS for clk / rclk (flow) | r19 |
+| slew at every pin | <= 320 ps | 0 pins over in every mode and corner | sign-off electrical, r19 |
+| static IR drop per rail (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | VDD 2.02%, VSS 1.21% | sign-off ir, r19 |
+| drc (65 of 324 windows), lvs, routing | pass | pass | sign-off, r19 |
+| power at the workload (estimate, SRAMs' typical view) | none | 126.7 mW, of which SRAMs 107.9 mW | sign-off power, r19 (SRAM share from r17) |
+| parasitics | pass | pass | sign-off, r19 |
 | hand-off models against flat timing | within 2 ps (setup, hold), 6 ps (clock to output) | pass at SS and FF | `make check-models`, r19 |
-| whole sign-off run | SIGNOFF PASS | r18 (4e063a0): SIGNOFF FAIL (29 pass; slack open; rebuilt failed on the LEF header); r18b (a2afce9): SIGNOFF OPEN (30 pass; only slack open); r20 (this commit): not yet run | `make signoff`, r18, r20; `signoff run`, r18b |
+| whole sign-off run | SIGNOFF PASS | r18 (4e063a0): SIGNOFF FAIL (29 pass; slack open; rebuilt failed on the LEF header); r18b (a2afce9): SIGNOFF OPEN (30 pass; only slack open); r19's build at 9412b60: SIGNOFF PASS (31 pass, 3 not applicable; a trial build); r20 (clean checkout of 9412b60): not yet recorded | `make signoff`, r18, r20; `signoff run`, r18b, r19 |
 
 What is closed: the RTL at full size with the testbench and the four-state
 reset simulation; coverage and the mutant check; the constraints of the three
