@@ -78,13 +78,12 @@ port and must come from the parent's divider of ``clk``: it rises 0 to 80 ps
 after every second ``clk`` edge at the slow corner and 0 to 50 ps at the fast
 corner, at the block's pins. The parent must meet that window; the block's
 constraints assume it (``constraints/common.tcl``). Both clocks enter at the
-middle of the west edge. On the final layout of r16 (``make final-skew``; r17 has the
-same clock cells,
-extracted wires, late arrivals at SS with the constraints' 5% derate) the
+middle of the west edge. On the final layout of r19 (the two sessions of ``make final-skew``,
+run directly on r19's build, extracted wires, late arrivals at SS with the constraints' 5% derate) the
 ``clk`` registers' mean insertion delay is about 335 ps and the ``rclk``
-registers' about 400 ps; at FF (early arrivals) 170 and 167 ps. The third ECO round delays the clocks of a few clock gates and
-registers on purpose, for setup (runs/runs.rst, r16), so the ``clk``
-registers spread from 286 to 423 ps at SS. The port registers of ``clk`` lie
+registers' about 400 ps; at FF (early arrivals) 170 and 167 ps. The third and fourth ECO rounds delay the clocks of a few clock gates and
+registers on purpose, for setup (runs/runs.rst, r16 and r19), so the
+``clk`` registers spread from 286 to 423 ps at SS. The port registers of ``clk`` lie
 within 35 ps of their mean (50 allowed) and those of ``rclk`` within 6 ps
 in sign-off's port-skew check, and the Liberty models carry these latencies
 in their arcs.
@@ -135,7 +134,7 @@ Power
 
 The block has one supply pair, VDD and VSS at 0.7 V. At the sustained
 workload at the typical corner it draws 126.7 mW (sign-off's power check on
-r17), 107.9 mW of it in the SRAMs, so about 180 mA per rail. The SRAM power
+r17 and r19), 107.9 mW of it in the SRAMs, so about 180 mA per rail. The SRAM power
 rests on the kit's typical SRAM view and is an estimate.
 
 The block's mesh fills M8 and M9 over the whole L, each rail taking 45% of
@@ -152,7 +151,7 @@ from the block's lower left corner, ten of each on the L and none over the
 notch. ``signoff/realgar_msu.bumps.toml`` lists the feed points. The block's
 static drop from bump to cell is its whole share of the IR budget, 3% per
 rail. With the grid derived from the current (specification, Grid from the
-current), sign-off's static drop on r17's final layout is 2.02% on VDD and
+current), sign-off's static drop on r19's final layout is 2.02% on VDD and
 1.21% on VSS, inside that share and the 2.5% aim.
 
 The parent must route nothing over the block on M8 and M9 except its
