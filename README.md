@@ -10,7 +10,7 @@ all 24 macros at once, and an AXI4-Lite register file on the 500 MHz register
 clock reads its results. The block is built flat in ASAP7 at 1.0 GHz on an L
 outline whose northeast quarter is left to the texture unit.
 
-![Routed design, run r19 (fourth ECO round, copies of the select nets' drivers)](runs/r19_final.png)
+![Routed design of the release run r20; the file is r19's picture, which r20's equals byte for byte](runs/r19_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the design review in
@@ -22,24 +22,22 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 ## Status
 
 Release 1.0 is commit 9412b60 (tag release-1.0), whose message begins
-"Release 1.0: the fourth ECO round"; its views, pending list and sign-off record come from run r19.
-The first release commit, 4e063a0 (tag moved from it), failed its
-clean-checkout run r18 on the LEF header (below). The release run of this
-commit, one `make signoff` from a clean checkout with build/ empty, is run
-r20; its verdict, duration and figures are recorded in runs/runs.rst and
-in this section by the commit after it.
-
-Run r19 is the fourth ECO round (copies of the drivers of the spill
-packer's select nets, one per group of at most 32 loads by place) on a copy
-of r17's third-round database, run as the round's, the final stage's and
-the final timing's OpenROAD sessions (runs/runs.rst): setup at SS +0.5 ps
-and hold at FF +0.2 ps in sign-off's slack check (54 of 54 items), so the
-pending row for `slack` is gone. The whole sign-off on r19's build at
-9412b60 ended in SIGNOFF PASS (31 checks passed; `runs/r19_signoff.txt`),
-but r19 is a trial build, not a clean-checkout run: the design is signed
-off when r20 repeats it. Besides, one own throughput target is still
-missed on one case, and that row stays open. The worst path of every group, mode and corner is in
-`runs/r19_paths.txt`. See [runs/runs.rst](runs/runs.rst).
+"Release 1.0: the fourth ECO round". The design is **signed off**: run r20,
+one `make signoff` from a clean checkout of 9412b60 with build/ empty
+(8 threads, 16:55:50 to 21:11:22 UTC on 2026-12-23, 4 h 15 min, exit
+status 0), ended in **SIGNOFF PASS** (31 checks passed; frozen, antenna
+and levels not applicable), and every own check of `make check-final
+check-faults` passed and failed on its planted fault
+(`runs/r20_signoff.txt`). `signoff run --release` on r20's build passed as well (SIGNOFF PASS under the release bars), and the CI of ca5d6cb passed in 803 s with an empty HOME. One own throughput target,
+which sign-off does not measure, stays open (below). The figures below are
+r20's, which equal those of r19, the trial of the fourth ECO round on a
+copy of r17's build that the release commit's views and record come from;
+earlier runs are named where a figure comes from a stage that r20 repeated
+line for line. The first release commit, 4e063a0 (the tag has moved from
+it), failed its clean-checkout run r18 on a header in the committed LEF.
+The worst path of every group, mode and corner is in `runs/r19_paths.txt`
+(r19's final database, equal to r20's in every report compared). See
+[runs/runs.rst](runs/runs.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -48,46 +46,43 @@ missed on one case, and that row stays open. The worst path of every group, mode
 | spill cycles of one command against its bound (own target) | <= 352 on every case | 374 on spill_random_order | bench, r16 |
 | back-end read latency | <= 5 cycles | 5 | sign-off bench, r16 |
 | March C- over all 24 macros | <= 6,000 cycles | 2,565 | sign-off bench, r16 |
-| no control output unknown after each reset alone and both | 0 unknown | 0 of 14 outputs in 5 cases | `make check-reset-x`, r17 |
+| no control output unknown after each reset alone and both | 0 unknown | 0 of 14 outputs in 5 cases | `make check-reset-x`, r20 |
 | cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000); at most 150,000 | 59,587 | r16 synthesis |
 | die area (bounding box of the L) | <= 32,142 um2 | 32,141.3 um2 (S = 179.28 um) | r16 |
-| utilization over the L | 52% before repair | 49.1% placed, 56.7% final | r16, r19 |
-| setup, SS, placed (ideal clocks) | >= 0 | +40.4 ps | r16 placement |
-| setup / hold SS / hold FF after the trees and repair | >= 0 | +4.9 / +11.7 / +6.3 ps | r16 clock tree stage |
-| global route overflow | 0 | 0 (31.8% of the resources) | r16 global route |
-| detailed route, router violations | 0 | 0 after 6 passes; 0 after each of the four ECO rounds | r16, r17, r19 |
-| setup, SS, final, func / bist / shift | >= 0 | +0.5 / +0.5 / +4,517.7 ps (TNS 0) | r19 final timing and sign-off slack |
-| hold, FF, final, func / bist / shift | >= 0 | +0.2 / +0.2 / +8.9 ps | r19 final timing and sign-off slack |
-| clock-pin slew, final | <= 60 ps at TT | 54.2 ps (sign-off clocks); 77.6 / 41.3 ps at SS for clk / rclk (flow) | r19 |
-| slew at every pin | <= 320 ps | 0 pins over in every mode and corner | sign-off electrical, r19 |
+| utilization over the L | 52% before repair | 49.1% placed, 56.7% final | r20 |
+| setup, SS, placed (ideal clocks) | >= 0 | +40.4 ps | r20 placement |
+| setup / hold SS / hold FF after the trees and repair | >= 0 | +4.9 / +11.7 / +6.3 ps | r20 clock tree stage |
+| global route overflow | 0 | 0 (31.8% of the resources) | r20 global route |
+| detailed route, router violations | 0 | 0 after 6 passes; 0 after each of the four ECO rounds | r20 |
+| setup, SS, final, func / bist / shift | >= 0 | +0.5 / +0.5 / +4,517.7 ps (TNS 0) | r20 final timing and sign-off slack |
+| hold, FF, final, func / bist / shift | >= 0 | +0.2 / +0.2 / +8.9 ps | r20 final timing and sign-off slack |
+| clock-pin slew, final | <= 60 ps at TT | 54.2 ps (sign-off clocks, r19); 77.6 / 41.3 ps at SS for clk / rclk (flow) | r19, r20 |
+| slew at every pin | <= 320 ps | 0 pins over in every mode and corner | sign-off electrical, r20 |
 | static IR drop per rail (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | VDD 2.02%, VSS 1.21% | sign-off ir, r19 |
-| drc (65 of 324 windows), lvs, routing | pass | pass | sign-off, r19 |
-| power at the workload (estimate, SRAMs' typical view) | none | 126.7 mW, of which SRAMs 107.9 mW | sign-off power, r19 (SRAM share from r17) |
-| parasitics | pass | pass | sign-off, r19 |
-| hand-off models against flat timing | within 2 ps (setup, hold), 6 ps (clock to output) | pass at SS and FF | `make check-models`, r19 |
-| whole sign-off run | SIGNOFF PASS | r18 (4e063a0): SIGNOFF FAIL (29 pass; slack open; rebuilt failed on the LEF header); r18b (a2afce9): SIGNOFF OPEN (30 pass; only slack open); r19's build at 9412b60: SIGNOFF PASS (31 pass, 3 not applicable; a trial build); r20 (clean checkout of 9412b60): not yet recorded | `make signoff`, r18, r20; `signoff run`, r18b, r19 |
+| drc (65 of 324 windows), lvs, routing | pass | pass | sign-off, r20 |
+| power at the workload (estimate, SRAMs' typical view) | none | 126.7 mW, of which SRAMs 107.9 mW | sign-off power, r20 (SRAM share from r17) |
+| parasitics | pass | pass | sign-off, r20 |
+| hand-off models against flat timing | within 2 ps (setup, hold), 6 ps (clock to output) | pass at SS and FF | `make check-models`, r19, r20 |
+| whole sign-off run | SIGNOFF PASS | r18 (4e063a0): SIGNOFF FAIL (29 pass; slack open; rebuilt failed on the LEF header); r18b (a2afce9): SIGNOFF OPEN (30 pass; only slack open); r19's build at 9412b60: SIGNOFF PASS (31 pass; a trial build); **r20 (clean checkout of 9412b60, the release commit): SIGNOFF PASS (31 pass, 3 not applicable)** | `make signoff`, r18, r20; `signoff run`, r18b, r19 |
 
-What is closed: the RTL at full size with the testbench and the four-state
-reset simulation; coverage and the mutant check; the constraints of the three
+What is closed: everything that sign-off judges, in r20 from a clean
+checkout: the RTL at full size with the testbench and the four-state reset
+simulation; coverage and the mutant check; the constraints of the three
 modes; the RTL against the final netlist; setup and hold in every mode and
-corner in r19 (sign-off slack); slew at every pin; the clock-pin slew; the
-parasitics of every net, power and the static IR drop, with the grid derived
-from the current in doc/spec.rst (M8/M9 2 um at 4.4 um, M7 under every M9
-pair, the pointer SRAMs' own M5/M6); every own check of `make check-final
-check-faults`, each seen to fail on its planted fault; structure, crossings,
-equivalence, gate-level simulation, drc, lvs and routing (r18b); the
-hand-off views of r19 with their own check against flat timing; the whole
-flow repeated exactly from a clean checkout at 8 threads up to r18 (r16 gave
-r15's figures stage by stage, r17 gave r16's third round again, and r18
-gave r17's).
+corner (after four ECO rounds, the fourth copying the drivers of the spill
+packer's select nets); slew at every pin; the clock-pin slew; the
+parasitics of every net, power and the static IR drop, with the grid
+derived from the current in doc/spec.rst (M8/M9 2 um at 4.4 um, M7 under
+every M9 pair, the pointer SRAMs' own M5/M6); structure, crossings,
+equivalence, gate-level simulation, drc, lvs and routing; the hand-off
+views (r19's, rebuilt equal in r20) with their own check against flat
+timing; every own check of `make check-final check-faults`, each seen to
+fail on its planted fault. The whole flow repeats exactly from a clean
+checkout at 8 threads (r16 gave r15's figures stage by stage, r18 gave
+r17's, and r20 gave r18's first three rounds and r19's fourth).
 
-What is open, each in [signoff/pending](signoff/pending) with its figure and
-cause where it is a target:
-- The release run r20 of this commit: r19 is a trial on a copy of r17's
-  build, and its fourth round has not yet run from a clean checkout, nor
-  have the sign-off checks other than slack and power run on its layout.
-  Its margins (+0.5 ps setup, +0.2 ps hold at FF on two scan inputs of the
-  spill packer) are thin.
+What is open, in [signoff/pending](signoff/pending) with its figure and
+cause:
 - `spill_per_command` (own target): the case spill_random_order takes 374
   cycles from the command handshake against 352 for one command; the
   interface holds spills to the bound only summed over the workload, which
@@ -99,6 +94,12 @@ cause where it is a target:
   setup -17.4 ps after repair at global route, as the release RTL's
   -17.1 ps); it has not been routed or signed off.
 - Four mutant survivors with no port effect are listed in runs/runs.rst.
+- A weakness, not a failure: the final margins are thin (setup +0.5 ps at
+  SS on the spill packer's output registers, hold +0.2 ps at FF on two of
+  their scan inputs, which the clock delay step of the ECO rounds delays
+  for setup and bounds for hold at the D pins only). The flow repeats them
+  exactly at 8 threads; another thread count, tool version or any flow
+  change can lose them.
 
 ## Tools
 
