@@ -22,7 +22,10 @@ export OUTLINE_SIDE ?= 179.28
 
 # Sources as design.json lists them, else every file in rtl/
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
-FUNC_SDC ?= constraints/func.sdc
+# The flow builds with the 1,100 MHz grade's constraints; the layout is signed off at both
+# grades, the 1.0 GHz grade with the constraints in constraints/ itself
+GRADE_SDC_DIR ?= constraints/grade_1100
+FUNC_SDC ?= $(GRADE_SDC_DIR)/func.sdc
 
 # The platform sets its own list, so ours goes on make's command line.
 # DFFHQx4 has no scan twin.
@@ -77,8 +80,8 @@ $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/synth.stamp
 # Own OpenROAD stages: $(1) stage, $(2) previous database, $(3) script,
 # $(4) further scripts that it reads, $(5) reports run after it. The
 # constraints of every mode count, since the reports read them all.
-CONSTRAINTS = $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
-MODE_SDCS ?= $(wildcard constraints/*.sdc)
+CONSTRAINTS = $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc constraints/*.tcl constraints/*/*.sdc))
+MODE_SDCS ?= $(wildcard $(GRADE_SDC_DIR)/*.sdc)
 
 define openroad_stage
 $(FLOW_BUILD)/$(1).stamp: $(2) flow/setup.tcl flow/view.tcl flow/$(3).tcl $(4) $(CONSTRAINTS) FORCE

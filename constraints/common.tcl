@@ -1,4 +1,13 @@
-# Clocks, derates and port budgets of every mode, in ps and fF (the mode sets the periods and case analysis first)
+# Clocks, derates and port budgets of every mode and grade, in ps and fF. The grade's file sets
+# grade_clk_period (1,000 or 909 ps), and the mode's file the periods of its clocks and its case
+# analysis, before this file is read.
+
+# Shares of a period, in percent. Each is computed as a whole number of percent times the
+# period divided by 100, so that 3% of 909 ps gives 27.27 ps exactly as written, not a
+# value a rounding step below it.
+proc period_share { percent period } {
+  return [expr {$percent * $period / 100.0}]
+}
 
 # Corner
 # signoff names the corner's role in each session. The flow repairs slow and fast in one
@@ -13,7 +22,7 @@ if {[info exists ::SIGNOFF_ROLE]} {
 
 # Core clock
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
+set_clock_uncertainty -setup [period_share 3 $clk_period] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Register clock
@@ -28,7 +37,7 @@ if {$corner_role eq "fast"} {
 create_clock -name rclk -period $rclk_period [get_ports rclk]
 set_clock_latency -source -early 0 [get_clocks rclk]
 set_clock_latency -source -late $rclk_lag [get_clocks rclk]
-set_clock_uncertainty -setup [expr {0.03 * $rclk_period}] [get_clocks rclk]
+set_clock_uncertainty -setup [period_share 3 $rclk_period] [get_clocks rclk]
 set_clock_uncertainty -hold 8 [get_clocks rclk]
 
 # On-chip variation
@@ -45,7 +54,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers
+# Port budgets count from the mean clock arrival at the registers. In every mode, shift
+# included, they are the same share of the grade's periods: at 1.0 GHz 350, 500 and 450 ps
+# of clk and 900 ps of rclk; at 1.1 GHz 318.15, 454.5, 409.05 and 818.1 ps.
+set grade_rclk_period [expr {2 * $grade_clk_period}]
+set be_budget [period_share 35 $grade_clk_period]
+set l2_budget [period_share 50 $grade_clk_period]
+set cmd_budget [period_share 45 $grade_clk_period]
+set axi_budget [period_share 45 $grade_rclk_period]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival rclk]
@@ -53,31 +69,31 @@ set register_clock [at_mean_arrival rclk]
 # Back-end port
 set be_inputs [get_ports -filter "direction == input" be_*]
 set be_outputs [get_ports -filter "direction == output" be_*]
-set_input_delay {*}$core_clock -max 350 $be_inputs
+set_input_delay {*}$core_clock -max $be_budget $be_inputs
 set_input_delay {*}$core_clock -min 0 $be_inputs
-set_output_delay {*}$core_clock -max 350 $be_outputs
+set_output_delay {*}$core_clock -max $be_budget $be_outputs
 set_output_delay {*}$core_clock -min 0 $be_outputs
 
 # L2 port
 set l2_inputs [get_ports -filter "direction == input" l2_*]
 set l2_outputs [get_ports -filter "direction == output" l2_*]
-set_input_delay {*}$core_clock -max 500 $l2_inputs
+set_input_delay {*}$core_clock -max $l2_budget $l2_inputs
 set_input_delay {*}$core_clock -min 0 $l2_inputs
-set_output_delay {*}$core_clock -max 500 $l2_outputs
+set_output_delay {*}$core_clock -max $l2_budget $l2_outputs
 set_output_delay {*}$core_clock -min 0 $l2_outputs
 
 # Command port
 set cmd_inputs [get_ports -filter "direction == input" cmd_*]
 set cmd_outputs [get_ports -filter "direction == output" cmd_*]
-set_input_delay {*}$core_clock -max 450 $cmd_inputs
+set_input_delay {*}$core_clock -max $cmd_budget $cmd_inputs
 set_input_delay {*}$core_clock -min 0 $cmd_inputs
-set_output_delay {*}$core_clock -max 450 $cmd_outputs
+set_output_delay {*}$core_clock -max $cmd_budget $cmd_outputs
 set_output_delay {*}$core_clock -min 0 $cmd_outputs
 
 # Scan data
 # The chains shift at the test clock on clk, and the tester's side takes 30% of the period.
 # The same share holds in the at-speed modes, where these paths carry no data.
-set scan_budget [expr {0.3 * $clk_period}]
+set scan_budget [period_share 30 $clk_period]
 set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
@@ -86,9 +102,9 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # AXI4-Lite port
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$register_clock -max 900 $axi_inputs
+set_input_delay {*}$register_clock -max $axi_budget $axi_inputs
 set_input_delay {*}$register_clock -min 0 $axi_inputs
-set_output_delay {*}$register_clock -max 900 $axi_outputs
+set_output_delay {*}$register_clock -max $axi_budget $axi_outputs
 set_output_delay {*}$register_clock -min 0 $axi_outputs
 
 # Asynchronous resets

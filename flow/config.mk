@@ -7,9 +7,10 @@ export PLATFORM        = asap7
 
 # Sources and the func constraints come from the top Makefile.
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
-export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/grade_1100/func.sdc
 export SYNTH_HDL_FRONTEND = slang
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# ABC maps for the 1,100 MHz grade's core clock
+export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # Map at the slow corner. LVT comes first, so flops and tie cells are LVT,
 # and ABC may take RVT or SLVT gates where they serve.

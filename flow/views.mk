@@ -70,7 +70,7 @@ $(eval $(call views_corner,ff,fast))
 
 # The constraints of each mode as read on the database
 views-sdc: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(mode).sdc)
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(VIEWS_DESIGN)_ss.spef flow/views.tcl $(CONSTRAINTS)
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc: $(GRADE_SDC_DIR)/%.sdc $(VIEWS_DIR)/$(VIEWS_DESIGN)_ss.spef flow/views.tcl $(CONSTRAINTS)
 	$(call views_session,sdc,sdc_$*,CORNERS=slow MODE_SDC=$< VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_DESIGN)_ss.spef)
 
 # The committed abstract and timing models, from the views of a final
