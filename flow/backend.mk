@@ -20,6 +20,24 @@ $(eval $(call openroad_stage,4_1_scan,$(FLOW_BUILD)/4_place.odb,scan))
 $(eval $(call openroad_stage,4_2_cts_tree,$(FLOW_BUILD)/4_1_scan.odb,cts,flow/corners.tcl flow/clock_report.tcl))
 $(eval $(call openroad_stage,4_2_cts,$(FLOW_BUILD)/4_2_cts_tree.odb,cts_repair,flow/corners.tcl flow/clock_report.tcl))
 $(eval $(call openroad_stage,5_1_global_route,$(FLOW_BUILD)/4_2_cts.odb,global_route,flow/corners.tcl))
+
+# The gate before routing (flow/placement_gate.tcl): the scan-stitched
+# placement, with ideal clocks at the slow corner, must meet setup by the
+# margin in the func and bist modes, or routing does not start. The margin
+# is release 1.0's loss from placement to the final layout, 40 ps. A trial
+# that routes from a placement under it sets PLACEMENT_GATE_MARGIN on the
+# command line, and its record says so.
+PLACEMENT_GATE_MARGIN ?= 40
+GATE_MODES = func bist
+$(FLOW_BUILD)/placement_gate.txt: $(FLOW_BUILD)/4_1_scan.odb flow/placement_gate.tcl $(CONSTRAINTS)
+	rm -f $@.new
+	for mode in $(GATE_MODES); do STAGE=4_1_scan MODE_SDC=$(GRADE_SDC_DIR)/$$mode.sdc \
+	  GATE_MARGIN=$(PLACEMENT_GATE_MARGIN) GATE_REPORT=$@.new $(OPENROAD) \
+	  -log $(FLOW_BUILD)/logs/placement_gate_$$mode.log flow/placement_gate.tcl; done
+	mv $@.new $@
+$(FLOW_BUILD)/5_1_global_route.stamp: $(FLOW_BUILD)/placement_gate.txt
+.PHONY: placement-gate
+placement-gate: $(FLOW_BUILD)/placement_gate.txt
 $(eval $(call openroad_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,route,flow/corners.tcl))
 $(eval $(call openroad_stage,5_2_eco,$(FLOW_BUILD)/5_route.odb,eco,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,5_3_eco,$(FLOW_BUILD)/5_2_eco.odb,eco_second,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))

@@ -169,19 +169,25 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# Only the two clock ports are roots, so the gated nets get no tree. The
-# builder puts the gates on a tree of their own beside the registers', and
-# clusters them like macros, by default four to a buffer over up to 84 um,
-# which put gates of one path up to 55 ps apart (run r07). Smaller
-# clusters keep them closer.
+# Only the two clock ports are roots, so the gated nets get no tree below
+# their gates. The builder would put the gates on a tree of their own
+# beside the registers', parting from it at the clock port, as it does
+# for any sink with an insertion delay: on release 1.0's worst path the
+# launch register sat under a gate on that tree (331 ps) and the capture
+# register on the register tree (298 ps), so pessimism removal credited
+# nothing and the 5% derate acted on the whole of both. Without insertion
+# delays (-no_insertion_delay) the gates are sinks of the register tree,
+# clustered with the registers near them, so that gated and ungated
+# registers share one trunk from the port down to the leaf clusters where
+# they part; the gated registers then come a gate's delay after the
+# ungated ones, which the steps below even out.
 # Register clusters of at most 16 sinks within 25 um: with the builder's
 # 50 um, 51 leaf buffers of run r12 left their registers' clock pins over
 # 60 ps of slew at the typical corner, on wire alone (BUFx12 at 3 to 11
 # sinks).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
-  -repair_clock_nets -clk_nets {clk rclk} \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 20
+  -repair_clock_nets -clk_nets {clk rclk} -no_insertion_delay
 
 # The trees are matched on the latency inside the block. The parent's
 # divider lag of rclk is left out until the constraints are read again.
@@ -263,60 +269,62 @@ proc centre { box } {
 }
 
 
-# Gate tree matched to the register tree
-# The builder balances the gates' tree on its own, and it comes out early.
-# A chain of buffers ahead of its root delays it until the gated registers
-# are clocked with the ungated ones, on the mean at the slow corner.
-proc gate_tree_root { clock } {
-  set block [ord::get_db_block]
-  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-    set inst [$iterm getInst]
-    set queue [list [[$inst findITerm Y] getNet]]
-    while { [llength $queue] > 0 } {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      # The builder's dummy loads drive nothing
-      if { $net == "NULL" } {
+# Ungated registers matched to the gated ones
+# The ungated registers of a leaf cluster come a gate's delay before the
+# gated registers of the same tree level. Buffers ahead of each cluster's
+# ungated registers delay them, with nothing else, to their clock's mean
+# at the slow corner. Two rounds: the first takes 30 ps a buffer (a
+# BUFx4 driving a cluster's registers; 18 ps overshot by half on the
+# trial tree of this step), the second the delay that the first measured.
+proc ungated_groups { clock } {
+  set groups [dict create]
+  foreach pin [clock_registers $clock 0] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend groups [$net getName] $pin
+  }
+  return $groups
+}
+set ungated_buffers 0
+set stage_delay 30.0
+for { set round 0 } { $round < 2 } { incr round } {
+  set delayed {}
+  foreach clock {clk rclk} {
+    set clock_mean [mean_latency [concat [clock_registers $clock 0] [clock_registers $clock 1]]]
+    dict for { net_name pins } [ungated_groups $clock] {
+      set before [mean_latency $pins]
+      set stages [expr { int(round(($clock_mean - $before) / $stage_delay)) }]
+      if { $stages < 1 } {
         continue
       }
-      foreach load [$net getITerms] {
-        set master [[[$load getInst] getMaster] getName]
-        if { [string match ICG* $master] && [[$load getMTerm] getName] == "CLK" } {
-          return $iterm
-        }
-        if { [string match BUF* $master] && [$load isInputSignal] } {
-          lappend queue [[[$load getInst] findITerm Y] getNet]
-        }
+      set xs 0.0
+      set ys 0.0
+      foreach pin $pins {
+        lassign [centre [[[sta::sta_to_db_pin $pin] getInst] getBBox]] x y
+        set xs [expr { $xs + $x }]
+        set ys [expr { $ys + $y }]
       }
+      set location [list [expr { $xs / [llength $pins] }] [expr { $ys / [llength $pins] }]]
+      regsub -all {[^A-Za-z0-9_]} $net_name _ plain
+      for { set stage 0 } { $stage < $stages } { incr stage } {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+          -buffer_name ${plain}_ungated_delay_${round}_$stage -net_name ${plain}_ungated_delayed_${round}_$stage
+        incr ungated_buffers
+      }
+      lappend delayed [list $pins $before $stages]
     }
   }
-  return ""
-}
-set gate_stages [dict create]
-foreach clock {clk rclk} {
-  set root [gate_tree_root $clock]
-  dict set gate_stages $clock 0
-  if { $root == "" } {
-    continue
+  estimate_parasitics -placement
+  set added 0.0
+  set count 0
+  foreach entry $delayed {
+    lassign $entry pins before stages
+    set added [expr { $added + ([mean_latency $pins] - $before) / $stages }]
+    incr count
   }
-  set root_pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
-  set ungated [clock_registers $clock 0]
-  set gated [clock_registers $clock 1]
-  set stage_delay 15.0
-  set gap [expr { [mean_latency $ungated] - [mean_latency $gated] }]
-  lassign [centre [[$root getInst] getBBox]] chain_x chain_y
-  while { $gap > $stage_delay / 2 && [dict get $gate_stages $clock] < 30 } {
-    set stage [dict get $gate_stages $clock]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root_pin \
-      -location [list $chain_x $chain_y] -buffer_name ${clock}_gate_delay_$stage \
-      -net_name ${clock}_gate_delayed_$stage
-    dict incr gate_stages $clock
-    estimate_parasitics -placement
-    set new_gap [expr { [mean_latency $ungated] - [mean_latency $gated] }]
-    set stage_delay [expr { max($gap - $new_gap, 5.0) }]
-    set gap $new_gap
+  if { $count > 0 } {
+    set stage_delay [expr { max($added / $count, 5.0) }]
   }
-  puts "$clock gate tree: [dict get $gate_stages $clock] delay buffers, gap [format %.1f $gap] ps"
+  puts "ungated registers, round $round: [llength $delayed] groups delayed, [format %.1f $stage_delay] ps a buffer"
 }
 
 # Gate groups matched to their clock's registers
@@ -497,9 +505,7 @@ for { set round 0 } { $round < 2 } { incr round } {
 set report [open $reports/cts_tree.txt w]
 puts $report "open clock gates removed   [llength $open_gates]"
 puts $report "clock gates split          $gates_before gates, $gates_added added"
-dict for { clock stages } $gate_stages {
-  puts $report "$clock gate tree delay      $stages buffers"
-}
+puts $report "ungated delay buffers      $ungated_buffers"
 puts $report "gate group delay buffers   $gate_buffers"
 puts $report "clock gate size steps      $gates_resized, [llength $gates_over] gates over $gate_slew_target ps at their registers"
 puts $report "rclk delay buffers         $rclk_stages"

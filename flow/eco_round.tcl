@@ -218,24 +218,30 @@ proc eco_worst { paths } {
   return [get_property [lindex $paths 0] slack]
 }
 # Setup slack into the unit, setup slack of the paths it launches, and
-# hold slack at either corner into the data pins that its setup paths end
-# on (D of each register, ENA of the gate), in ps. Hold at the scan inputs
-# is left out: the hold repair that follows buffers the scan path there
-# without touching the functional paths, whose setup in shift mode is
-# over 4 ns.
+# hold slack at either corner into every data pin of its cells: D, SI and
+# SE of each register, ENA and SE of the gate, in ps. The view times the
+# paths of every mode together (view.tcl: scan_en and the BIST select
+# free), so the scan inputs' hold in shift mode is bounded here with the
+# functional pins'. Release 1.0 left the scan inputs to the hold repair
+# that follows, and its worst hold at the fast corner (+0.2 ps, run r19)
+# was on the SI pins of two spill port registers that this step had
+# delayed.
+proc eco_data_pins { cell } {
+  return [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 0"]
+}
 proc eco_unit_slacks { unit } {
   set registers [eco_unit_registers $unit]
   set ends $registers
   set data_pins {}
   foreach register $registers {
-    set pin [get_pins -quiet "[get_full_name $register]/D"]
-    if { $pin != "" } {
-      lappend data_pins $pin
-    }
+    lappend data_pins {*}[eco_data_pins $register]
   }
   if { [string match ICG* [get_property $unit ref_name]] } {
     lappend ends $unit
-    lappend data_pins [get_pins "[get_full_name $unit]/ENA"]
+    lappend data_pins {*}[eco_data_pins $unit]
+  }
+  if { ![llength $data_pins] } {
+    error "eco: no data pin on the cells of clock unit [get_full_name $unit]"
   }
   set setup_in [eco_worst [find_timing_paths -to $ends -path_delay max]]
   set setup_out [eco_worst [find_timing_paths -from $registers -path_delay max]]
