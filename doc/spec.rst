@@ -270,17 +270,27 @@ The macro clock pins are tapped about 50 ps ahead of their collars' registers.
 The macro inputs need 50 ps of hold, and the early tap gives it to them and
 adds the same to the read path. The clock tree report states this skew.
 
-Each clock has two trees from its pin. One reaches the registers without a
-clock gate, the other reaches the clock gates, and each gate drives its own
-registers (16 at most) directly, with no buffer below it. A gate is then
-clocked only its own delay, about 50 ps at SS, ahead of its registers, and its
-enable, which comes from registers at the end of the tree, loses no more than
-that. Synthesis gives a large register group one gate, so the clock tree stage
-splits such a gate by location and puts each part beside its registers. The
-gate tree is delayed at its root where needed so that gated and ungated
-registers have the same mean insertion delay. The clock tree stage writes the
-insertion delay and spread of each kind of sink, registers, gates and macros,
-for each clock at both corners.
+Each clock has one tree from its pin. Its sinks are the registers without a
+clock gate and the clock gates, clustered together by location (at most 16 to a
+leaf buffer within 25 um), and each gate drives its own registers (16 at most)
+directly, with no buffer below it. Gated and ungated registers therefore share
+one trunk from the pin down to the leaf clusters where they part, so the
+common part of a path's two clock paths is credited by pessimism removal. A
+gated register is clocked a gate's delay after the gate, so the ungated
+registers of each leaf cluster are delayed by buffers to the clock's mean, and
+a gate whose registers still come early gets buffers ahead of its clock pin. A
+gate is clocked about its own delay, 48 ps at SS on trial g01 (the
+specification's runs are listed in the run records), ahead of its registers,
+and its enable, which comes from registers at the end of the tree, loses that
+much; placement times the gating checks with that lead as ideal latency on
+the gates' clock pins. Synthesis gives a large register group one gate, so
+placement splits such a gate by location and puts each part beside its
+registers, before its repairs, so that the enable's wires to the parts are
+buffered and timed there. Release 1.0 gave the gates a tree of their own
+beside the registers', which parted from it at the clock pin, so that no
+common path was credited between a gated and an ungated register. The clock
+tree stage writes the insertion delay and spread of each kind of sink,
+registers, gates and macros, for each clock at both corners.
 
 Resets
 ------
@@ -923,6 +933,100 @@ Scan
 
 About 9,500 flops in 16 chains give about 600 flops per chain. At 100 MHz one
 load takes about 6 us.
+
+The 1,100 MHz grade
+===================
+
+The block is built once and signed off at two grades: the 1.0 GHz grade of
+the requirements and a 1,100 MHz grade. One layout serves both, since a path
+that meets 909 ps meets 1,000 ps with about 88 ps more, hold does not depend on
+the period, and the 1.0 GHz port budgets leave the block more time than the
+scaled ones. The flow builds with the 1,100 MHz constraints
+(``constraints/grade_1100/``); sign-off reads the same build under
+``signoff/realgar_msu.toml`` and ``signoff/realgar_msu_1100.toml``.
+
+Clocks and budgets
+------------------
+
+``clk`` runs at 909 ps and ``rclk``, still ``clk`` divided by two in the
+parent, at 1,818 ps, in the ``func`` and ``bist`` modes. The ``shift`` mode
+keeps its 10 ns test clock. The parent's window for ``rclk`` behind ``clk``
+is unchanged (0 to 80 ps at SS, 0 to 50 ps at FF), as are the hold
+uncertainty (8 ps) and the derates (5%, and 10% on the SRAMs' typical view).
+
+Every figure that the 1.0 GHz grade states as a share of the period keeps its
+share. ``constraints/common.tcl`` computes each as a whole number of percent
+times the grade's period divided by 100, so that the constraints state the
+share exactly (3% of 909 ps is 27.27 ps, not a value a rounding step below
+it): the setup uncertainty is 3% of each clock's period, each port's outside
+delay the share below of the grade's period in every mode, ``shift``
+included, and the scan ports' 30% of the mode's ``clk`` period. A grade's
+file sets only the period (``constraints/func.sdc`` 1,000 ps,
+``constraints/grade_1100/func.sdc`` 909 ps) and reads the mode and the
+common file; the two grades' constraints differ in nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 22 22 22
+
+   * - Port
+     - Clock
+     - Share
+     - Outside delay, 1.0 / 1.1 GHz
+     - Uncertainty, 1.0 / 1.1 GHz
+     - Left inside, 1.0 / 1.1 GHz
+   * - ``be_``
+     - ``clk``
+     - 35%
+     - 350 / 318.15 ps
+     - 30 / 27.27 ps
+     - 620 / 563.58 ps
+   * - ``l2_``
+     - ``clk``
+     - 50%
+     - 500 / 454.5 ps
+     - 30 / 27.27 ps
+     - 470 / 427.23 ps
+   * - ``cmd_``
+     - ``clk``
+     - 45%
+     - 450 / 409.05 ps
+     - 30 / 27.27 ps
+     - 520 / 472.68 ps
+   * - ``axi_``
+     - ``rclk``
+     - 45%
+     - 900 / 818.1 ps
+     - 60 / 54.54 ps
+     - 1,040 / 945.36 ps
+   * - ``scan_``
+     - ``clk``
+     - 30%
+     - 300 / 272.7 ps (3,000 ps in ``shift``)
+     - 30 / 27.27 ps
+     - 670 / 609.03 ps
+
+The parent meets the same shares: it gives each input port its outside delay
+and takes each output within it, counted from the block's mean clock arrival
+at its registers, at the grade it runs.
+
+Cycle counts do not change with the grade: the back-end read latency stays 5
+cycles, the refill's slot base one cycle, and the spill, refill and March
+bounds are counted in cycles.
+
+Power
+-----
+
+The energy of an access is the same at both grades, so the macros' power at
+one access per cycle is 3.0 and 1.0 mW at 1.0 GHz and 3.3 and 1.1 mW at
+1.1 GHz (color and pointer SRAM), on top of their Liberty views' internal
+power, which scales with the clock as well. The logic's dynamic power scales
+with the clock. Release 1.0's sign-off measured 126.7 mW at the workload at
+1.0 GHz (run r20), of which 107.9 mW in the SRAMs; at 1.1 GHz the same
+activity comes to about 139 mW (126.7 mW times 1.1, leakage counted as
+dynamic, an estimate until a sign-off run of the grade measures it). The
+static drop follows the current: 2.02% of VDD at 1.0 GHz (run r19) gives
+about 2.2% at 1.1 GHz, inside the 3% limit, so the grid stays.
 
 Size
 ====

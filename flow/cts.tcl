@@ -42,119 +42,7 @@ foreach inst $open_gates {
   }
 }
 
-# Clock gates split by location
-# A gate drives its registers directly, with no tree below it, so that it
-# is clocked only its own delay ahead of them, and its enable, launched
-# from registers at the end of the tree, loses no more than that. Gates of
-# more than 16 registers, or whose registers spread over more than 20 um
-# on either side, are split in halves across the longer side of the spread
-# until each part fits both, and each part gets a gate of its own beside
-# it. The spread bounds the gate's wire: on run r12 a gate of 12 registers
-# over 67 by 88 um gave 146 ps of clock slew at the typical corner, and
-# even the largest gate left 100 ps, against 60.
-set gate_size 16
-set gate_span 20.0
-proc split_by_location { iterms size span } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set keyed {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend keyed [list [$box xMin] [$box yMin] $iterm]
-  }
-  set xs [lsort -integer -index 0 $keyed]
-  set ys [lsort -integer -index 1 $keyed]
-  set width [expr { [lindex $xs end 0] - [lindex $xs 0 0] }]
-  set height [expr { [lindex $ys end 1] - [lindex $ys 0 1] }]
-  if { [llength $iterms] <= $size && max($width, $height) <= $span * $dbu } {
-    return [list $iterms]
-  }
-  set ordered [expr { $width >= $height ? $xs : $ys }]
-  set half [expr { [llength $ordered] / 2 }]
-  set parts {}
-  foreach part [list [lrange $ordered 0 [expr { $half - 1 }]] [lrange $ordered $half end]] {
-    set members {}
-    foreach entry $part {
-      lappend members [lindex $entry 2]
-    }
-    lappend parts {*}[split_by_location $members $size $span]
-  }
-  return $parts
-}
-
-set gates_before 0
-set gates_added 0
-set clock_gates {}
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    lappend clock_gates $inst
-  }
-}
-foreach gate $clock_gates {
-  incr gates_before
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend sinks $iterm
-    }
-  }
-  set parts [split_by_location $sinks $gate_size $gate_span]
-  if { [llength $parts] == 1 } {
-    continue
-  }
-
-  # The first part keeps the gate; each gate moves to its part's centre
-  set index 0
-  foreach part $parts {
-    if { $index == 0 } {
-      set part_gate $gate
-    } else {
-      set name "[$gate getName]_part$index"
-      set part_gate [odb::dbInst_create $block [$gate getMaster] $name]
-      foreach pin {CLK ENA SE} {
-        [$part_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set part_net [odb::dbNet_create $block "${name}_clock"]
-      [$part_gate findITerm GCLK] connect $part_net
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $part_net
-      }
-      incr gates_added
-    }
-    set x 0.0
-    set y 0.0
-    foreach iterm $part {
-      set box [[$iterm getInst] getBBox]
-      set x [expr { $x + [$box xMin] }]
-      set y [expr { $y + [$box yMin] }]
-    }
-    $part_gate setLocation [expr { round($x / [llength $part]) }] [expr { round($y / [llength $part]) }]
-    $part_gate setPlacementStatus PLACED
-    incr index
-  }
-}
-
-# Gate sizes by load, then buffers on the enables, which now reach
-# several gates
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set loads [expr { [llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1 }]
-  if { $loads <= 8 } {
-    set gate_master ICGx2_ASAP7_75t_R
-  } elseif { $loads <= 12 } {
-    set gate_master ICGx3_ASAP7_75t_R
-  } else {
-    set gate_master ICGx4_ASAP7_75t_R
-  }
-  $inst swapMaster [[ord::get_db] findMaster $gate_master]
-}
-global_connect
-estimate_parasitics -placement
-repair_design_all_nets
-detailed_placement
+# Clock gates were split by location and sized at placement (place.tcl)
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, unbalanced
@@ -504,7 +392,7 @@ for { set round 0 } { $round < 2 } { incr round } {
 # The structure that this stage built, read by the repair stage's report
 set report [open $reports/cts_tree.txt w]
 puts $report "open clock gates removed   [llength $open_gates]"
-puts $report "clock gates split          $gates_before gates, $gates_added added"
+puts $report "clock gates                [llength [get_cells -filter {ref_name =~ ICG*} *]] (split by location at placement)"
 puts $report "ungated delay buffers      $ungated_buffers"
 puts $report "gate group delay buffers   $gate_buffers"
 puts $report "clock gate size steps      $gates_resized, [llength $gates_over] gates over $gate_slew_target ps at their registers"

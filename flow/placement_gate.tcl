@@ -1,8 +1,9 @@
 # The gate before routing: the placed and scan-stitched database must meet
-# setup with ideal clocks, at the slow corner in one mode, with a margin
-# for what the layout loses after placement. Release 1.0 lost about 40 ps
-# from placement to its final layout, so a placement under that margin
-# would end in a certain miss.
+# setup with ideal clocks (the clock gates' lead of view.tcl included), at
+# the slow corner in one mode, with a margin for what the layout loses
+# after placement. Release 1.0 lost about 40 ps from placement to its
+# final layout, so a placement under that margin would end in a certain
+# miss.
 #
 # Environment: STAGE (the database, 4_1_scan), MODE_SDC, GATE_MARGIN (ps),
 # GATE_REPORT (a line is appended for the mode). The session ends with an
@@ -17,6 +18,7 @@ foreach name {STAGE MODE_SDC GATE_MARGIN GATE_REPORT} {
 }
 set mode [file rootname [file tail $::env(MODE_SDC)]]
 read_stage_db $::env(STAGE) $::env(MODE_SDC)
+model_clock_gate_lead
 estimate_parasitics -placement
 
 set path_ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]

@@ -5,11 +5,12 @@ source flow/setup.tcl
 set stage $::env(STAGE)
 set mode [file rootname [file tail $::env(MODE_SDC)]]
 read_stage_db $stage $::env(MODE_SDC)
+model_clock_gate_lead
 estimate_parasitics -placement
 
 set report $reports/${stage}_timing_$mode.txt
 sta::redirect_file_begin $report
-puts "$stage, mode $mode, slow corner, ideal clocks, placement parasitics (ps)"
+puts "$stage, mode $mode, slow corner, ideal clocks with the clock gates' lead, placement parasitics (ps)"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_checks -path_delay max -group_path_count 20 -format end

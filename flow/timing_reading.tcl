@@ -1,6 +1,7 @@
 # Reading of a stage's worst setup endpoints by unit and by cause, at the
 # slow corner in one mode, with the clocks as the stage has them (ideal
-# before the trees, propagated after) and the placement's wire estimate.
+# before the trees, with the clock gates' lead of view.tcl; propagated
+# after) and the placement's wire estimate.
 # Clock-gating checks (a clock gate's enable pin) are endpoints of their
 # clock's group and are read with the rest; they are also listed apart.
 #
@@ -40,6 +41,8 @@ if { $propagated } {
 read_stage_db $::env(STAGE) $::env(MODE_SDC)
 if { $propagated } {
   set_propagated_clock [all_clocks]
+} else {
+  model_clock_gate_lead
 }
 estimate_parasitics -placement
 
@@ -90,7 +93,7 @@ foreach path_end $path_ends {
 set keyed [lrange [lsort -real -index 0 $keyed] 0 [expr { $count - 1 }]]
 
 set report [open $::env(READING_REPORT) w]
-puts $report "Timing reading of $::env(STAGE), mode $mode, slow corner, [expr { $propagated ? {propagated} : {ideal} }] clocks, placement parasitics (ps)"
+puts $report "Timing reading of $::env(STAGE), mode $mode, slow corner, [expr { $propagated ? {propagated clocks} : {ideal clocks with the clock gates' lead} }], placement parasitics (ps)"
 puts $report "constraints $::env(MODE_SDC)"
 puts $report [format "%-3s %8s %-6s %-18s %-18s %6s %6s %4s %6s %6s %6s %4s  %s" \
   rank slack cause start_unit end_unit levels cells bufs buf_ps wires clock fan "startpoint -> endpoint"]
@@ -211,7 +214,7 @@ if { [llength $gate_enables] } {
     -endpoint_path_count 1 -sort_by_slack]
 }
 puts $report ""
-puts $report "clock-gating checks: [llength $gate_enables] gate enables, worst 10 (with ideal clocks the gate is clocked with its registers)"
+puts $report "clock-gating checks: [llength $gate_enables] gate enables, worst 10"
 if { ![llength $gate_enables] } {
   puts $report "  no clock gate in the design"
 }

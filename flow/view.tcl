@@ -72,3 +72,21 @@ proc design_rule_violations { } {
   set_case_analysis 0 [get_ports scan_mode]
   return $count
 }
+
+# Clock gates before the trees
+# With ideal clocks a clock gate is clocked with its registers, but after
+# the trees it is clocked its own delay ahead of them: on trial g01's
+# trunk 48 ps at the slow corner (the gates at 313.6 ps, their registers
+# at 362.0 ps, on the mean), which the gate's enable loses. Before the
+# trees, every register's clock pin gets no ideal latency and every gate's
+# clock pin that lead, early, so that the gating checks read at placement
+# what they will meet after the trees.
+set clock_gate_lead 48
+proc model_clock_gate_lead { } {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if { [llength $gates] == 0 } {
+    error "view: no clock gate to give its lead"
+  }
+  set_clock_latency 0 [all_registers -clock_pins]
+  set_clock_latency [expr { -$::clock_gate_lead }] [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]
+}
