@@ -202,3 +202,60 @@ pitches on every edge, the port budgets, the far-bank read over 280 um, the
 refill loop, macro hold with the early tap, power of about 60 to 65 mW, static
 IR drop within 3% with each rail on about a third of M8 and M9, the March
 length and scan chains of about 600 flops.
+
+The 1,100 MHz grade
+-------------------
+
+The plan's section on the 1,100 MHz grade was reviewed by one reviewer after
+release 1.0, who found three faults (G1 to G3). The last column names the run
+or check that shows each closed, or says that it is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Locked uncertainty and port budgets rounded past their share: limits
+       of 27.3 and 54.6 ps against constraints that set 3% (27.27 and
+       54.54 ps) fail sign-off's sdc check, which allows no rounding below the
+       bar, and budgets of 318.2, 409.1 and 818.2 ps pass only by the budget
+       check's tolerance.
+     - Serious
+     - The limits lock 27.27 and 54.54 ps and the budgets exactly (318.15,
+       454.5, 409.05, 818.1 ps); ``constraints/common.tcl`` computes each as
+       a whole number of percent times the grade's period over 100, so the
+       constraints state the same values.
+     - Closed: sign-off's sdc (30 of 30), constrained (26 of 26) and
+       exceptions checks of ``realgar_msu_1100`` pass on run g01's placed
+       database (``signoff run --early``, runs.rst, trial g01); on the final
+       layout, the release run of the grade.
+   * - G2
+     - Two L2 port paths are short by the scaled budget: ``l2_spill_ready``
+       selects the 256 packer output registers (+7.7 ps at 1.0 GHz, so about
+       -35 ps at 909 ps; port registers cannot take clock delay), and
+       ``l2_fill_valid`` reaches the refill's clock-gate enable, a gating
+       check in no register path group.
+     - Serious
+     - The ready drives a few flops only; the fill valid is registered before
+       the gate or its gating check is met at SS; the placed reading covers
+       the gating checks.
+     - Open. The placed reading (``flow/timing_reading.tcl``) lists the port
+       groups and the gating checks, with the gates' lead (run g02:
+       ``l2_spill_ready`` -4.5 ps, ``l2_fill_valid`` to its gate +18.6 ps
+       at placement); the RTL changes are on the grade's branch.
+   * - G3
+     - The placement gate lets a run go on to a certain miss: release 1.0 lost
+       about 40 ps after placement, so a placement at -45.5 ps (5% of 909)
+       would end near -85 ps.
+     - Serious
+     - Route only from a placement at +40 ps or more with ideal clocks, or at
+       the loss that a trial tree of the new trunk measures plus 10 ps.
+     - ``flow/placement_gate.tcl`` stops the flow before global routing below
+       +40 ps (it failed on run g01 at -25.2 ps). Trial g01's trunk lost
+       20.7 ps from placement to the repaired trees; the gate stays at 40 ps
+       until a layout of the trunk has been measured to the end.
