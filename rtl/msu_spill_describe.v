@@ -1,7 +1,9 @@
 // Descriptor reader of the spill engine. It reads each group's entries a second time, a few
 // groups ahead of the output, into three entries; in order it adds up each group's colors to
 // find where the group's eight descriptor words fall in the stream (first beat and word offset).
-// The entry at the head gives the output its descriptor words, already in word position order.
+// The entry at the head gives the output its descriptor words, already in word position order,
+// and the output its first beat and word offset as they stand in the next cycle if the head stays,
+// so that the output decodes its word positions a cycle ahead.
 module msu_spill_describe #(
   parameter P = 16
 ) (
@@ -17,9 +19,9 @@ module msu_spill_describe #(
   input  wire             arrive_bank_half,
   input  wire [16*21-1:0] ptr_rdata,
 
-  output wire             head_valid,
-  output wire [9:0]       head_first_beat,
-  output wire [2:0]       head_offset,
+  output wire             head_next_valid,
+  output wire [9:0]       head_next_first_beat,
+  output wire [2:0]       head_next_offset,
   output wire [255:0]     head_words,
   input  wire             head_advance,
 
@@ -81,6 +83,7 @@ module msu_spill_describe #(
   end
 
   wire [12:0] colors_after = colors_before + 13'd16 + {7'd0, count_sum};
+  wire [9:0]  finish_first_beat = {4'd0, finish_group} + {1'b0, colors_before[12:3]};
 
   always @(posedge clk) begin : entry_states
     integer state_entry;
@@ -164,7 +167,7 @@ module msu_spill_describe #(
     integer finish_index;
     for (finish_index = 0; finish_index < 3; finish_index = finish_index + 1) begin
       if (finish && finish_entry == finish_index) begin
-        entry_first_beat[10*finish_index +: 10] <= {4'd0, finish_group} + {1'b0, colors_before[12:3]};
+        entry_first_beat[10*finish_index +: 10] <= finish_first_beat;
         entry_offset[3*finish_index +: 3] <= colors_before[2:0];
         entry_y[2*finish_index +: 2] <= finish_group[2:1];
       end
@@ -174,12 +177,18 @@ module msu_spill_describe #(
     end
   end
 
+  // head entry as it stands in the next cycle if it stays at the head: an entry that finishes
+  // now takes its first beat and offset at this edge, and a ready entry keeps them
+  wire         head_valid = (entry_state[2*head_entry +: 2] == READY);
+  wire         head_finish = finish && (finish_entry == head_entry);
+  wire [2:0]   head_offset = entry_offset[3*head_entry +: 3];
+  assign head_next_valid = head_valid || head_finish;
+  assign head_next_first_beat = head_finish ? finish_first_beat : entry_first_beat[10*head_entry +: 10];
+  assign head_next_offset = head_finish ? colors_before[2:0] : head_offset;
+
   // head entry in word position order
   wire [159:0] head_data = head_entry[1] ? data_2 : (head_entry[0] ? data_1 : data_0);
   wire [1:0]   head_y = entry_y[2*head_entry +: 2];
-  assign head_valid = (entry_state[2*head_entry +: 2] == READY);
-  assign head_first_beat = entry_first_beat[10*head_entry +: 10];
-  assign head_offset = entry_offset[3*head_entry +: 3];
 
   // pixel i of the group sits in bank {i[3:2] ^ y, i[1:0]}; the swap undoes y[0], and y[1]
   // joins the rotation because flipping bit 3 of a pixel index is a rotation by eight pixels

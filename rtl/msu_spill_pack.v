@@ -2,8 +2,10 @@
 // registers and is routed by two crossbars, one for the even and one for the odd beat rows, to its
 // word position in one of eight beat rows. A beat leaves for the output once its color words,
 // descriptor words and zero fill are all in place; words arriving for the head beat in that cycle
-// pass straight on. The output is the port register and a spare register behind it, so that a
-// beat leaves the assembly whenever the spare is free and l2_spill_ready reaches only the port side.
+// pass straight on. The descriptor and zero-fill positions of the head beat are decoded a cycle
+// ahead into registers, so that the word select starts from flops. The output is the port
+// register and a spare register behind it, so that a beat leaves the assembly whenever the spare
+// is free and l2_spill_ready reaches only the port side.
 module msu_spill_pack (
   input  wire           clk,
   input  wire           reset,
@@ -15,9 +17,9 @@ module msu_spill_pack (
   input  wire [16*2-1:0] arrive_row,
   input  wire [8*32-1:0] col_rdata,
 
-  input  wire           describe_valid,
-  input  wire [9:0]     describe_first_beat,
-  input  wire [2:0]     describe_offset,
+  input  wire           describe_next_valid,
+  input  wire [9:0]     describe_next_first_beat,
+  input  wire [2:0]     describe_next_offset,
   input  wire [255:0]   describe_words,
   output wire           describe_advance,
 
@@ -60,29 +62,107 @@ module msu_spill_pack (
 
   // head beat state
   wire [2:0] head_row = beat[2:0];
-  wire [9:0] last_beat = 10'd63 + fragments[12:3] + {9'd0, fragments[2:0] != 3'd0};
   wire       fire = out_valid && !port_close && l2_spill_ready;
-  wire       first_describe = describe_valid && (beat == describe_first_beat);
-  wire       second_describe = describe_valid && (describe_offset != 3'd0) && (beat == describe_first_beat + 10'd1);
-  wire       last = fragments_valid && (beat == last_beat);
   wire [7:0] head_written = written[8*head_row +: 8];
-
-  reg  [7:0] describe_position;
-  reg  [7:0] zero_position;
   reg  [7:0] incoming;
 
-  always @(*) begin : position_kinds
+  always @(*) begin : incoming_words
     integer p;
     for (p = 0; p < 8; p = p + 1) begin
-      describe_position[p] = (first_describe && p >= describe_offset) || (second_describe && p < describe_offset);
-      zero_position[p] = last && (fragments[2:0] != 3'd0) && (p >= fragments[2:0]);
       incoming[p] = arrive_valid[8*head_row[0]+p] && (arrive_row[2*(8*head_row[0]+p) +: 2] == head_row[2:1]);
     end
   end
 
+  // Word positions of the head beat, decoded a cycle ahead
+  // describe_position marks the head descriptor's words in the head beat, describe_last that the
+  // head beat holds the descriptor's last word (the head advances when it leaves), zero_position
+  // the zero words past the last color, and head_last that the head beat is the stream's last.
+  // The next cycle's flags are decoded from registers for the head beat staying and for it
+  // leaving; pop only picks one of the two.
+  reg  [7:0] describe_position;
+  reg        describe_last;
+  reg  [7:0] zero_position;
+  reg        head_last;
+  reg  [9:0] last_beat;
+  reg        last_known;
+
   wire complete = &(head_written | incoming | describe_position | zero_position);
   wire pop = complete && !spare_valid;
-  assign describe_advance = pop && (second_describe || (first_describe && describe_offset == 3'd0));
+  assign describe_advance = pop && describe_last;
+
+  // The head descriptor as it stands next cycle if it stays: its first beat is the head beat
+  // (stay_first) or the beat after it (move_first), or its second beat is the head beat
+  // (stay_second); when the head beat leaves, the second beat is the next one exactly when
+  // stay_first holds.
+  wire [9:0] beat_next = beat + 10'd1;
+  wire [2:0] next_offset = describe_next_offset;
+  wire       stay_first = describe_next_valid && (beat == describe_next_first_beat);
+  wire       stay_second = describe_next_valid && (beat == describe_next_first_beat + 10'd1);
+  wire       move_first = describe_next_valid && (beat_next == describe_next_first_beat);
+  wire       stay_describe_last = (stay_second && next_offset != 3'd0) || (stay_first && next_offset == 3'd0);
+  wire       move_describe_last = (stay_first && next_offset != 3'd0) || (move_first && next_offset == 3'd0);
+  reg  [7:0] stay_describe;
+  reg  [7:0] move_describe;
+
+  always @(*) begin : describe_kinds
+    integer p;
+    for (p = 0; p < 8; p = p + 1) begin
+      stay_describe[p] = (stay_first && p >= next_offset) || (stay_second && p < next_offset);
+      move_describe[p] = (move_first && p >= next_offset) || (stay_first && p < next_offset);
+    end
+  end
+
+  // When the head descriptor's last beat leaves, the head advances and the next beat holds no
+  // descriptor word: every group has at least 16 colors after its 8 descriptor words, so the
+  // next group's first beat is at least three beats past this group's first beat, while the
+  // next head beat is at most two past it.
+  always @(posedge clk) begin
+    if (reset || start) begin
+      describe_position <= 8'd0;
+      describe_last <= 1'b0;
+    end else if (pop && describe_last) begin
+      describe_position <= 8'd0;
+      describe_last <= 1'b0;
+    end else if (pop) begin
+      describe_position <= move_describe;
+      describe_last <= move_describe_last;
+    end else begin
+      describe_position <= stay_describe;
+      describe_last <= stay_describe_last;
+    end
+  end
+
+  // The last beat is known one cycle after the fragment count, and the head beat's flag one more
+  // cycle later. No cycle is lost: the count becomes valid in the same cycle as the last group's
+  // descriptor, which the head beat needs before it can pass that group's first beat, and the
+  // last beat is at least two beats past it, since 16 colors or more follow the descriptor.
+  wire [7:0] zero_fill;
+  wire       stay_last = last_known && (beat == last_beat);
+  wire       move_last = last_known && (beat_next == last_beat);
+  wire       next_last = pop ? move_last : stay_last;
+
+  genvar z;
+  generate
+    for (z = 0; z < 8; z = z + 1) begin : g_zero_fill
+      assign zero_fill[z] = (fragments[2:0] != 3'd0) && (z >= fragments[2:0]);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    last_beat <= 10'd63 + fragments[12:3] + {9'd0, fragments[2:0] != 3'd0};
+  end
+
+  always @(posedge clk) begin
+    if (reset || start) begin
+      last_known <= 1'b0;
+      head_last <= 1'b0;
+      zero_position <= 8'd0;
+    end else begin
+      last_known <= fragments_valid;
+      head_last <= next_last;
+      zero_position <= zero_fill & {8{next_last}};
+    end
+  end
   assign head_beat = beat[3:0];
   assign head_pop = pop;
 
@@ -171,7 +251,7 @@ module msu_spill_pack (
       if (fire) begin
         sent <= sent + 10'd1;
       end
-      done <= fire && fragments_valid && (sent == last_beat);
+      done <= fire && last_known && (sent == last_beat);
     end
   end
 
