@@ -29,8 +29,11 @@ export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
 
-# The L2 spill port's output register, which loads on l2_spill_ready
-export CLOCK_GATE_EXCLUDE = u_spill.u_pack.l2_spill_data*
+# Registers that load on a port's ready, listed by name, keep their enable as
+# a multiplexer. None does at present: the L2 spill port's two registers load
+# from the packer's register state, and l2_spill_ready reaches only a few
+# flops of the output state.
+export CLOCK_GATE_EXCLUDE =
 
 # Kit SRAMs: 16 pointer banks and 8 color banks
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x21.lef \

@@ -3,9 +3,9 @@
 // word position in one of eight beat rows. A beat leaves for the output once its color words,
 // descriptor words and zero fill are all in place; words arriving for the head beat in that cycle
 // pass straight on. The descriptor and zero-fill positions of the head beat are decoded a cycle
-// ahead into registers, so that the word select starts from flops. The output is the port
-// register and a spare register behind it, so that a beat leaves the assembly whenever the spare
-// is free and l2_spill_ready reaches only the port side.
+// ahead into registers, so that the word select starts from flops. The output holds two beats in
+// two port registers, which drive the port through one multiplexer; a beat leaves the assembly
+// whenever one of them is free, and l2_spill_ready reaches only the few flops of the output state.
 module msu_spill_pack (
   input  wire           clk,
   input  wire           reset,
@@ -37,12 +37,14 @@ module msu_spill_pack (
 
   reg  [63:0]   written;
   reg  [9:0]    beat;
-  reg  [9:0]    sent;
   reg           out_valid;
-  reg  [255:0]  out_data;
-  reg           spare_valid;
-  reg  [255:0]  spare_data;
-
+  reg           out_full;
+  reg           out_read;
+  reg           out_write;
+  reg  [255:0]  out_data_0;
+  reg  [255:0]  out_data_1;
+  reg           out_last_0;
+  reg           out_last_1;
 
   // one crossbar per row parity
   wire [255:0] routed_even;
@@ -62,7 +64,6 @@ module msu_spill_pack (
 
   // head beat state
   wire [2:0] head_row = beat[2:0];
-  wire       fire = out_valid && !port_close && l2_spill_ready;
   wire [7:0] head_written = written[8*head_row +: 8];
   reg  [7:0] incoming;
 
@@ -87,7 +88,7 @@ module msu_spill_pack (
   reg        last_known;
 
   wire complete = &(head_written | incoming | describe_position | zero_position);
-  wire pop = complete && !spare_valid;
+  wire pop = complete && !out_full;
   assign describe_advance = pop && describe_last;
 
   // The head descriptor as it stands next cycle if it stays: its first beat is the head beat
@@ -197,7 +198,7 @@ module msu_spill_pack (
     end
   end
 
-  // output register
+  // word select
   // descriptor words, zero words past the last color, words arriving now, then the row
   wire [7:0]   fixed_position = describe_position | zero_position;
   reg  [255:0] merged;
@@ -216,46 +217,55 @@ module msu_spill_pack (
     end
   end
 
-  // port register, from the spare first
-  wire out_load = !out_valid || fire;
-
+  // Output
+  // Two port registers hold the beats for the port in order: out_read points at the one on the
+  // port, out_write at the one the next beat goes to. A free register takes the merged word
+  // select in every cycle, so that it holds the beat of a pop without a load from pop; it is free
+  // unless both hold a beat (out_full). out_last marks the stream's last beat, whose handshake
+  // gives done.
   always @(posedge clk) begin
-    if (out_load && spare_valid) begin
-      out_data <= spare_data;
-    end else if (out_load && pop) begin
-      out_data <= merged;
+    if (!out_full && !out_write) begin
+      out_data_0 <= merged;
+      out_last_0 <= head_last;
     end
   end
 
-  // spare register, written on every pop behind a full port register; valid
-  // only when the port register keeps its beat
   always @(posedge clk) begin
-    if (pop && out_valid) begin
-      spare_data <= merged;
+    if (!out_full && out_write) begin
+      out_data_1 <= merged;
+      out_last_1 <= head_last;
     end
   end
+
+  // The output state's next values are formed without and with a handshake, and the handshake,
+  // through l2_spill_ready, selects last.
+  wire fire = out_valid && !port_close && l2_spill_ready;
+  wire read_last = out_read ? out_last_1 : out_last_0;
+  wire keep_valid = out_full || pop || out_valid;
+  wire keep_full = out_full || (pop && out_valid);
+  wire fire_valid = out_full || pop;
 
   always @(posedge clk) begin
     if (reset || start) begin
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      out_full <= 1'b0;
+      out_read <= 1'b0;
+      out_write <= 1'b0;
       beat <= 10'd0;
-      sent <= 10'd0;
       done <= 1'b0;
     end else begin
-      out_valid <= spare_valid || pop || (out_valid && !fire);
-      spare_valid <= (spare_valid && !fire) || (pop && out_valid && !fire);
+      out_valid <= fire ? fire_valid : keep_valid;
+      out_full <= fire ? 1'b0 : keep_full;
+      out_read <= fire ? !out_read : out_read;
       if (pop) begin
+        out_write <= !out_write;
         beat <= beat + 10'd1;
       end
-      if (fire) begin
-        sent <= sent + 10'd1;
-      end
-      done <= fire && last_known && (sent == last_beat);
+      done <= fire ? read_last : 1'b0;
     end
   end
 
   assign l2_spill_valid = out_valid && !port_close;
-  assign l2_spill_data = out_data;
+  assign l2_spill_data = out_read ? out_data_1 : out_data_0;
 
 endmodule
