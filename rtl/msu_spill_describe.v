@@ -50,6 +50,12 @@ module msu_spill_describe #(
   reg  [1:0]  head_entry;
   reg  [12:0] colors_before;
 
+  // The head view's registers: head_entry again as one flag an entry, whether finish_entry is
+  // head_entry, and the first beat of the entry that finishes next
+  reg  [2:0]  head_one_hot;
+  reg         finish_at_head;
+  reg  [9:0]  finish_first_beat_q;
+
 
   function [1:0] next_entry;
     input [1:0] current;
@@ -70,17 +76,23 @@ module msu_spill_describe #(
   wire [159:0] data_0 = entry_data[0 +: 160];
   wire [159:0] data_1 = entry_data[160 +: 160];
   wire [159:0] data_2 = entry_data[320 +: 160];
-  wire [159:0] finish_data = finish_entry[1] ? data_2 : (finish_entry[0] ? data_1 : data_0);
   wire finish = (entry_state[2*finish_entry +: 2] == ARRIVED);
-  reg  [5:0] count_sum;
 
-  always @(*) begin : count_total
+  // Colors of an entry beyond one a pixel: the sum of its sixteen two-bit counts. The sum is
+  // formed as the entry's contents arrive and kept with the entry, so that finish only selects it.
+  function [5:0] count_total;
+    input [159:0] data;
     integer b;
-    count_sum = 6'd0;
-    for (b = 0; b < 16; b = b + 1) begin
-      count_sum = count_sum + {4'd0, finish_data[10*b +: 2]};
+    begin
+      count_total = 6'd0;
+      for (b = 0; b < 16; b = b + 1) begin
+        count_total = count_total + {4'd0, data[10*b +: 2]};
+      end
     end
-  end
+  endfunction
+
+  reg  [3*6-1:0] entry_count;
+  wire [5:0]     count_sum = finish_entry[1] ? entry_count[12 +: 6] : (finish_entry[0] ? entry_count[6 +: 6] : entry_count[0 +: 6]);
 
   wire [12:0] colors_after = colors_before + 13'd16 + {7'd0, count_sum};
   wire [9:0]  finish_first_beat = {4'd0, finish_group} + {1'b0, colors_before[12:3]};
@@ -163,6 +175,30 @@ module msu_spill_describe #(
     end
   end
 
+  // the arriving entry's contents after this cycle, and their count
+  wire [159:0] arrive_old = arrive_entry[1] ? data_2 : (arrive_entry[0] ? data_1 : data_0);
+  reg  [159:0] arrive_new;
+
+  always @(*) begin : arriving_contents
+    integer b;
+    for (b = 0; b < 16; b = b + 1) begin
+      if ((P == 16) || (b / 8) == arrive_bank_half) begin
+        arrive_new[10*b +: 10] = {ptr_rdata[21*b+13 +: 8], ptr_rdata[21*b +: 2]};
+      end else begin
+        arrive_new[10*b +: 10] = arrive_old[10*b +: 10];
+      end
+    end
+  end
+
+  always @(posedge clk) begin : entry_counts
+    integer e;
+    for (e = 0; e < 3; e = e + 1) begin
+      if (arrive && arrive_entry == e) begin
+        entry_count[6*e +: 6] <= count_total(arrive_new);
+      end
+    end
+  end
+
   always @(posedge clk) begin : entry_positions
     integer finish_index;
     for (finish_index = 0; finish_index < 3; finish_index = finish_index + 1) begin
@@ -177,18 +213,52 @@ module msu_spill_describe #(
     end
   end
 
-  // head entry as it stands in the next cycle if it stays at the head: an entry that finishes
-  // now takes its first beat and offset at this edge, and a ready entry keeps them
-  wire         head_valid = (entry_state[2*head_entry +: 2] == READY);
-  wire         head_finish = finish && (finish_entry == head_entry);
-  wire [2:0]   head_offset = entry_offset[3*head_entry +: 3];
-  assign head_next_valid = head_valid || head_finish;
-  assign head_next_first_beat = head_finish ? finish_first_beat : entry_first_beat[10*head_entry +: 10];
-  assign head_next_offset = head_finish ? colors_before[2:0] : head_offset;
+  // Head entry as it stands in the next cycle if it stays at the head: an entry that finishes
+  // now takes its first beat and offset at this edge, and a ready entry keeps them. It is formed
+  // from registers of its own, apart from head_entry, which selects the head's words.
+  // finish_first_beat_q is finish_first_beat one cycle late. It serves only when the head entry
+  // finishes, and no entry finished in the cycle before: that entry would be older than the
+  // head, so the head would have passed it, while it was ready for no cycle yet.
+  always @(posedge clk) begin
+    if (reset || start) begin
+      head_one_hot <= 3'b001;
+      finish_at_head <= 1'b1;
+      finish_first_beat_q <= 10'd0;
+    end else begin
+      if (head_advance) begin
+        head_one_hot <= {head_one_hot[1:0], head_one_hot[2]};
+      end
+      finish_at_head <= (finish ? next_entry(finish_entry) : finish_entry) == (head_advance ? next_entry(head_entry) : head_entry);
+      finish_first_beat_q <= finish_first_beat;
+    end
+  end
+
+  wire [2:0]   entry_ready;
+  wire         head_finish = finish && finish_at_head;
+  wire [9:0]   head_first_beat;
+  wire [2:0]   head_view_offset;
+
+  genvar v;
+  generate
+    for (v = 0; v < 3; v = v + 1) begin : g_view
+      assign entry_ready[v] = (entry_state[2*v +: 2] == READY);
+    end
+  endgenerate
+
+  assign head_first_beat = ({10{head_one_hot[0]}} & entry_first_beat[0 +: 10])
+                         | ({10{head_one_hot[1]}} & entry_first_beat[10 +: 10])
+                         | ({10{head_one_hot[2]}} & entry_first_beat[20 +: 10]);
+  assign head_view_offset = ({3{head_one_hot[0]}} & entry_offset[0 +: 3])
+                          | ({3{head_one_hot[1]}} & entry_offset[3 +: 3])
+                          | ({3{head_one_hot[2]}} & entry_offset[6 +: 3]);
+  assign head_next_valid = |(head_one_hot & entry_ready) || head_finish;
+  assign head_next_first_beat = head_finish ? finish_first_beat_q : head_first_beat;
+  assign head_next_offset = head_finish ? colors_before[2:0] : head_view_offset;
 
   // head entry in word position order
   wire [159:0] head_data = head_entry[1] ? data_2 : (head_entry[0] ? data_1 : data_0);
   wire [1:0]   head_y = entry_y[2*head_entry +: 2];
+  wire [2:0]   head_offset = entry_offset[3*head_entry +: 3];
 
   // pixel i of the group sits in bank {i[3:2] ^ y, i[1:0]}; the swap undoes y[0], and y[1]
   // joins the rotation because flipping bit 3 of a pixel index is a rotation by eight pixels

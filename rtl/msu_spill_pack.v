@@ -37,6 +37,7 @@ module msu_spill_pack (
 
   reg  [63:0]   written;
   reg  [9:0]    beat;
+  reg           head_even;
   reg           out_valid;
   reg           out_full;
   reg           out_read;
@@ -96,9 +97,10 @@ module msu_spill_pack (
   // (stay_second); when the head beat leaves, the second beat is the next one exactly when
   // stay_first holds.
   wire [9:0] beat_next = beat + 10'd1;
+  wire [9:0] beat_previous = beat - 10'd1;
   wire [2:0] next_offset = describe_next_offset;
   wire       stay_first = describe_next_valid && (beat == describe_next_first_beat);
-  wire       stay_second = describe_next_valid && (beat == describe_next_first_beat + 10'd1);
+  wire       stay_second = describe_next_valid && (beat_previous == describe_next_first_beat);
   wire       move_first = describe_next_valid && (beat_next == describe_next_first_beat);
   wire       stay_describe_last = (stay_second && next_offset != 3'd0) || (stay_first && next_offset == 3'd0);
   wire       move_describe_last = (stay_first && next_offset != 3'd0) || (move_first && next_offset == 3'd0);
@@ -140,7 +142,9 @@ module msu_spill_pack (
   wire [7:0] zero_fill;
   wire       stay_last = last_known && (beat == last_beat);
   wire       move_last = last_known && (beat_next == last_beat);
-  wire       next_last = pop ? move_last : stay_last;
+  // pop picks as an AND-OR rather than a multiplexer, so that synthesis keeps both compares
+  // ahead of pop instead of one compare behind a multiplexer of beat and beat_next
+  wire       next_last = (pop && move_last) || (!pop && stay_last);
 
   genvar z;
   generate
@@ -202,7 +206,9 @@ module msu_spill_pack (
   // descriptor words, zero words past the last color, words arriving now, then the row
   wire [7:0]   fixed_position = describe_position | zero_position;
   reg  [255:0] merged;
-  wire [255:0] routed_head = head_row[0] ? routed_odd : routed_even;
+  // head_even is the inverse of beat[0] in a register of its own, which drives only the
+  // 256 selects of the crossbars' outputs
+  wire [255:0] routed_head = head_even ? routed_even : routed_odd;
 
   always @(*) begin : word_merge
     integer p;
@@ -252,6 +258,7 @@ module msu_spill_pack (
       out_read <= 1'b0;
       out_write <= 1'b0;
       beat <= 10'd0;
+      head_even <= 1'b1;
       done <= 1'b0;
     end else begin
       out_valid <= fire ? fire_valid : keep_valid;
@@ -260,6 +267,7 @@ module msu_spill_pack (
       if (pop) begin
         out_write <= !out_write;
         beat <= beat + 10'd1;
+        head_even <= !head_even;
       end
       done <= fire ? read_last : 1'b0;
     end
