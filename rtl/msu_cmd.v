@@ -3,6 +3,8 @@
 // runs, and its completion is loaded into the output register before the
 // back-end owns the arrays again. A BIST start from the register clock is
 // handled between commands in the same way and runs only with an empty queue.
+// cmd_done_ready reaches only the last select of the few flops that a
+// completion handshake changes in its cycle.
 module msu_cmd (
   input  wire        clk,
   input  wire        reset,
@@ -122,6 +124,8 @@ module msu_cmd (
   wire [12:0] head_fragments;
   wire        head_valid;
   wire        head_refused;
+  wire        head_waiting;
+  wire        refuse_waiting;
   assign head_owner = entry_owner[read_pointer];
   assign head_tag = entry_tag[read_pointer];
   assign head_fragments = entry_fragments[read_pointer];
@@ -133,7 +137,9 @@ module msu_cmd (
   reg  [2:0] state;
   reg  [2:0] state_next;
   reg        bist_pending;
-  wire       done_free;
+  wire       take_empty;
+  wire       take_accept;
+  wire       take;
   wire       engine_done;
   wire       start_bist;
   wire       start_command;
@@ -144,11 +150,18 @@ module msu_cmd (
   wire       bist_finish;
   wire       command_finish;
   wire       pop;
-  assign done_free = ~done_valid_q | done_accept;
   assign engine_done = (owner == OWNER_SPILL) ? spill_done : refill_done;
   assign start_bist = (state == STATE_IDLE) & bist_pending;
-  assign start_command = (state == STATE_IDLE) & ~bist_pending & head_valid & done_free & ~head_refused;
-  assign refuse_command = (state == STATE_IDLE) & ~bist_pending & head_valid & done_free & head_refused;
+  // The head command is taken, started or refused, when the completion
+  // register is free: empty, or its completion accepted in this cycle. Both
+  // outcomes are formed from registers, and cmd_done_ready picks one.
+  assign head_waiting = (state == STATE_IDLE) & ~bist_pending & head_valid;
+  assign refuse_waiting = head_waiting & head_refused;
+  assign take_empty = head_waiting & ~done_valid_q;
+  assign take_accept = head_waiting & (~done_valid_q | ~port_close);
+  assign take = cmd_done_ready ? take_accept : take_empty;
+  assign start_command = take & ~head_refused;
+  assign refuse_command = take & head_refused;
   assign drained = ~be_busy;
   assign bist_run = (state == STATE_BIST_DRAIN) & drained & ~head_valid;
   assign bist_refuse = (state == STATE_BIST_DRAIN) & drained & head_valid;
@@ -195,11 +208,16 @@ module msu_cmd (
   end
 
   // Queue pointers and ready
-  // cmd_ready stays low from the start of a BIST request until its end.
+  // cmd_ready stays low from the start of a BIST request until its end. The
+  // count is formed with and without a pop, which selects last.
+  wire [1:0] count_kept;
+  wire [1:0] count_popped;
   wire [1:0] count_next;
   wire       bist_next;
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
-  assign bist_next = (state_next == STATE_BIST_DRAIN) | (state_next == STATE_BIST_RUN);
+  assign count_kept = count + {1'b0, push};
+  assign count_popped = count_kept - 2'd1;
+  assign count_next = pop ? count_popped : count_kept;
+  assign bist_next = start_bist | ((state == STATE_BIST_DRAIN) & ~bist_refuse) | ((state == STATE_BIST_RUN) & ~bist_done);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -278,9 +296,20 @@ module msu_cmd (
   assign finish_status = (owner == OWNER_SPILL) ? STATUS_DONE : refill_status;
   assign finish_fragments = (owner == OWNER_SPILL) ? spill_fragments : head_fragments;
 
-  // Completion register
-  reg [31:0] done_data_q;
-  assign cmd_done_data = done_data_q;
+  // Completion registers
+  // Two registers take turns: done_select points at the one on
+  // cmd_done_data, and a completion is written into the other one, which is
+  // shown from the next cycle, when pop turns done_select. Their write enable
+  // comes from registers only: a refusal is written whenever the head command
+  // waits to be refused, and shown only when it is taken.
+  reg  [31:0] done_data_0;
+  reg  [31:0] done_data_1;
+  reg         done_select;
+  wire [31:0] done_data_next;
+  wire        done_write;
+  assign done_data_next = refuse_waiting ? {STATUS_REFUSED, 13'd0, head_tag} : {finish_status, finish_fragments, head_tag};
+  assign done_write = refuse_waiting | command_finish;
+  assign cmd_done_data = done_select ? done_data_1 : done_data_0;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -291,10 +320,22 @@ module msu_cmd (
   end
 
   always @(posedge clk) begin
-    if (refuse_command) begin
-      done_data_q <= {STATUS_REFUSED, 13'd0, head_tag};
-    end else if (command_finish) begin
-      done_data_q <= {finish_status, finish_fragments, head_tag};
+    if (reset) begin
+      done_select <= 1'b0;
+    end else if (pop) begin
+      done_select <= ~done_select;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (done_write && done_select) begin
+      done_data_0 <= done_data_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (done_write && !done_select) begin
+      done_data_1 <= done_data_next;
     end
   end
 

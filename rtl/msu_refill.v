@@ -29,28 +29,35 @@ module msu_refill #(
   // Fill port
   // The beat counter follows the beat register, so no pin reaches it. The
   // ready register falls after the command's last beat whatever the
-  // descriptors say.
+  // descriptors say; its next value is formed with and without a beat from
+  // registers, and l2_fill_valid selects last. Whether the next beat is the
+  // last is known from two compares registered a cycle ahead, for the cases
+  // without and with a beat in that cycle, and beat0_fresh_q picks one.
   reg         ready_q;
   reg  [10:0] last_index_q;
   reg  [10:0] beat0_index_q;
   reg         beat0_fresh_q;
+  reg         last_stay_q;
+  reg         last_step_q;
   wire        accept;
   wire [10:0] beats_cmd;
   wire [10:0] next_index;
   wire        last;
+  wire        ready_kept;
+  wire        ready_after_beat;
   assign l2_fill_ready = ready_q & ~port_close;
   assign accept = l2_fill_valid & l2_fill_ready;
   assign beats_cmd = 11'd64 + {1'b0, fragments_cmd[12:3]} + {10'd0, |fragments_cmd[2:0]};
   assign next_index = beat0_index_q + {10'd0, beat0_fresh_q};
-  assign last = next_index == last_index_q;
+  assign last = beat0_fresh_q ? last_step_q : last_stay_q;
+  assign ready_kept = start | ready_q;
+  assign ready_after_beat = start | (ready_q & (port_close | ~last));
 
   always @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
-    end else if (start) begin
-      ready_q <= 1'b1;
-    end else if (accept & last) begin
-      ready_q <= 1'b0;
+    end else begin
+      ready_q <= l2_fill_valid ? ready_after_beat : ready_kept;
     end
   end
 
@@ -67,6 +74,17 @@ module msu_refill #(
       beat0_index_q <= 11'd0;
     end else begin
       beat0_index_q <= next_index;
+    end
+  end
+
+  // After start the next beat is beat 0, never the last one (64 or more)
+  always @(posedge clk) begin
+    if (reset | start) begin
+      last_stay_q <= 1'b0;
+      last_step_q <= 1'b0;
+    end else begin
+      last_stay_q <= next_index == last_index_q;
+      last_step_q <= next_index + 11'd1 == last_index_q;
     end
   end
 
