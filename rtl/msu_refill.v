@@ -89,15 +89,18 @@ module msu_refill #(
   end
 
   // Beat registers
-  // beat1 takes beat0 in the cycle after each new beat, so it holds the
-  // previous beat whenever beat0 is new.
+  // beat0 takes l2_fill_data in every cycle of the refill's ready, so that its
+  // clock gate is enabled from a register and no port reaches the gate; it is
+  // read only when beat0_fresh_q marks an accepted beat. beat1 takes beat0 in
+  // the cycle after each new beat, so it holds the previous beat whenever
+  // beat0 is new.
   reg [255:0] beat0_q;
   reg [255:0] beat1_q;
   reg [10:0]  beat1_index_q;
   reg         beat1_fresh_q;
 
   always @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       beat0_q <= l2_fill_data;
     end
   end
