@@ -1,7 +1,8 @@
 // Back-end port unit. The input register holds a request for one cycle while
 // its four lanes are steered to the pointer and color banks. A lane that
 // repeats a lower lane's pixel or slot stays idle, and a lane whose bank a
-// lower lane already has is dropped and counted as a conflict. A tag pipeline
+// lower lane already has is dropped and counted as a conflict; these checks
+// run before the input register, which keeps their outcome. A tag pipeline
 // runs beside the bank accesses and gathers each lane's read data into the
 // response register, or into the 8-entry queue behind it while that is held.
 module msu_be (
@@ -44,9 +45,92 @@ module msu_be (
   assign accept = be_req_valid & be_req_ready;
   assign accept_read = accept & (be_req_data[296] | be_req_data[297]);
 
+  // Lane checks of the incoming request
+  // The bank compares run on be_req_data before the input register, where
+  // the port budget leaves time, so that the input register already holds
+  // each lane's one-hot bank select and the conflict bit. A lane that repeats
+  // a lower lane's pixel also repeats its bank, so the bank compare alone
+  // decides which lanes access; the pixel compare only separates idle lanes
+  // from conflicts.
+  wire [9:0]  next_pixel [0:3];
+  wire [10:0] next_slot [0:3];
+  wire [3:0]  next_ptr_bank [0:3];
+  wire [2:0]  next_col_bank [0:3];
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_next_lane
+      assign next_pixel[lane] = be_req_data[74*lane +: 10];
+      assign next_slot[lane] = be_req_data[74*lane+10 +: 11];
+      assign next_ptr_bank[lane] = {next_pixel[lane][3:2] ^ next_pixel[lane][6:5], next_pixel[lane][1:0]};
+      assign next_col_bank[lane] = {next_slot[lane][2] ^ next_slot[lane][3], next_slot[lane][1:0]};
+    end
+  endgenerate
+
+  reg [3:0] pixel_repeat;
+  reg [3:0] ptr_bank_taken;
+  reg [3:0] slot_repeat;
+  reg [3:0] col_bank_taken;
+  integer upper;
+  integer lower;
+  always @(*) begin
+    pixel_repeat = 4'b0000;
+    ptr_bank_taken = 4'b0000;
+    slot_repeat = 4'b0000;
+    col_bank_taken = 4'b0000;
+    for (upper = 1; upper < 4; upper = upper + 1) begin
+      for (lower = 0; lower < upper; lower = lower + 1) begin
+        if (next_pixel[upper] == next_pixel[lower]) begin
+          pixel_repeat[upper] = 1'b1;
+        end
+        if (next_ptr_bank[upper] == next_ptr_bank[lower]) begin
+          ptr_bank_taken[upper] = 1'b1;
+        end
+        if (next_slot[upper] == next_slot[lower]) begin
+          slot_repeat[upper] = 1'b1;
+        end
+        if (next_col_bank[upper] == next_col_bank[lower]) begin
+          col_bank_taken[upper] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Bank selects: bit 16k + b (8k + b) is set when lane k keeps pointer bank
+  // b (color bank b). The conflict bit already holds the request's
+  // operation bits, so the input register's valid only qualifies it.
+  reg  [63:0] next_ptr_select;
+  reg  [31:0] next_col_select;
+  wire        next_conflict;
+  integer select_lane;
+  integer select_bank;
+  always @(*) begin
+    next_ptr_select = 64'd0;
+    next_col_select = 32'd0;
+    for (select_lane = 0; select_lane < 4; select_lane = select_lane + 1) begin
+      for (select_bank = 0; select_bank < 16; select_bank = select_bank + 1) begin
+        if (!ptr_bank_taken[select_lane] && next_ptr_bank[select_lane] == select_bank[3:0]) begin
+          next_ptr_select[16*select_lane + select_bank] = 1'b1;
+        end
+      end
+      for (select_bank = 0; select_bank < 8; select_bank = select_bank + 1) begin
+        if (!col_bank_taken[select_lane] && next_col_bank[select_lane] == select_bank[2:0]) begin
+          next_col_select[8*select_lane + select_bank] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign next_conflict = ((be_req_data[296] | be_req_data[298]) & |(ptr_bank_taken & ~pixel_repeat))
+                       | ((be_req_data[297] | be_req_data[299]) & |(col_bank_taken & ~slot_repeat));
+
   // Input register
   reg         request_valid;
   reg [299:0] request_data;
+  reg [3:0]   request_ptr_keep;
+  reg [3:0]   request_col_keep;
+  reg [63:0]  request_ptr_select;
+  reg [31:0]  request_col_select;
+  reg         request_conflict;
   always @(posedge clk) begin
     if (reset) begin
       request_valid <= 1'b0;
@@ -58,6 +142,11 @@ module msu_be (
   always @(posedge clk) begin
     if (accept) begin
       request_data <= be_req_data;
+      request_ptr_keep <= ~ptr_bank_taken;
+      request_col_keep <= ~col_bank_taken;
+      request_ptr_select <= next_ptr_select;
+      request_col_select <= next_col_select;
+      request_conflict <= next_conflict;
     end
   end
 
@@ -86,7 +175,6 @@ module msu_be (
   wire [5:0]  ptr_index [0:3];
   wire [2:0]  col_bank [0:3];
   wire [7:0]  col_index [0:3];
-  genvar lane;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
       assign pixel[lane] = request_data[74*lane +: 10];
@@ -100,52 +188,17 @@ module msu_be (
     end
   endgenerate
 
-  // Idle and dropped lanes
-  // A lane that repeats a lower lane's pixel also repeats its bank, so the
-  // bank compare alone decides which lanes access; the pixel compare only
-  // separates idle lanes from conflicts.
-  reg [3:0] pixel_repeat;
-  reg [3:0] ptr_bank_taken;
-  reg [3:0] slot_repeat;
-  reg [3:0] col_bank_taken;
-  integer upper;
-  integer lower;
-  always @(*) begin
-    pixel_repeat = 4'b0000;
-    ptr_bank_taken = 4'b0000;
-    slot_repeat = 4'b0000;
-    col_bank_taken = 4'b0000;
-    for (upper = 1; upper < 4; upper = upper + 1) begin
-      for (lower = 0; lower < upper; lower = lower + 1) begin
-        if (pixel[upper] == pixel[lower]) begin
-          pixel_repeat[upper] = 1'b1;
-        end
-        if (ptr_bank[upper] == ptr_bank[lower]) begin
-          ptr_bank_taken[upper] = 1'b1;
-        end
-        if (slot[upper] == slot[lower]) begin
-          slot_repeat[upper] = 1'b1;
-        end
-        if (col_bank[upper] == col_bank[lower]) begin
-          col_bank_taken[upper] = 1'b1;
-        end
-      end
-    end
-  end
-
   wire [3:0] entry_keep;
   wire [3:0] slot_keep;
-  wire       entry_conflict;
-  wire       slot_conflict;
   wire       conflict;
-  assign entry_keep = {4{entry_access}} & ~ptr_bank_taken;
-  assign slot_keep = {4{slot_access}} & ~col_bank_taken;
-  assign entry_conflict = entry_access & |(ptr_bank_taken & ~pixel_repeat);
-  assign slot_conflict = slot_access & |(col_bank_taken & ~slot_repeat);
-  assign conflict = entry_conflict | slot_conflict;
+  assign entry_keep = {4{entry_access}} & request_ptr_keep;
+  assign slot_keep = {4{slot_access}} & request_col_keep;
+  assign conflict = request_valid & request_conflict;
 
   // Pointer bank steering
-  // At most one lane keeps each bank, so the lanes are merged by AND-OR.
+  // At most one lane keeps each bank, so the lanes are merged by AND-OR. The
+  // address and data of a bank without access are don't-care, since the
+  // collar loads them only with its valid.
   integer ptr_bank_number;
   integer ptr_lane;
   always @(*) begin
@@ -155,9 +208,9 @@ module msu_be (
     ptr_wdata = {16*21{1'b0}};
     for (ptr_bank_number = 0; ptr_bank_number < 16; ptr_bank_number = ptr_bank_number + 1) begin
       for (ptr_lane = 0; ptr_lane < 4; ptr_lane = ptr_lane + 1) begin
-        if (entry_keep[ptr_lane] && ptr_bank[ptr_lane] == ptr_bank_number[3:0]) begin
-          ptr_valid[ptr_bank_number] = 1'b1;
-          ptr_write[ptr_bank_number] = write_entry;
+        if (request_ptr_select[16*ptr_lane + ptr_bank_number]) begin
+          ptr_valid[ptr_bank_number] = entry_access;
+          ptr_write[ptr_bank_number] = entry_access & write_entry;
           ptr_addr[6*ptr_bank_number +: 6] = ptr_addr[6*ptr_bank_number +: 6] | ptr_index[ptr_lane];
           ptr_wdata[21*ptr_bank_number +: 21] = ptr_wdata[21*ptr_bank_number +: 21] | entry[ptr_lane];
         end
@@ -175,9 +228,9 @@ module msu_be (
     col_wdata = {8*32{1'b0}};
     for (col_bank_number = 0; col_bank_number < 8; col_bank_number = col_bank_number + 1) begin
       for (col_lane = 0; col_lane < 4; col_lane = col_lane + 1) begin
-        if (slot_keep[col_lane] && col_bank[col_lane] == col_bank_number[2:0]) begin
-          col_valid[col_bank_number] = 1'b1;
-          col_write[col_bank_number] = write_slot;
+        if (request_col_select[8*col_lane + col_bank_number]) begin
+          col_valid[col_bank_number] = slot_access;
+          col_write[col_bank_number] = slot_access & write_slot;
           col_addr[8*col_bank_number +: 8] = col_addr[8*col_bank_number +: 8] | col_index[col_lane];
           col_wdata[32*col_bank_number +: 32] = col_wdata[32*col_bank_number +: 32] | color[col_lane];
         end
@@ -249,8 +302,6 @@ module msu_be (
   end
 
   // One-hot selects
-  integer select_lane;
-  integer select_bank;
   reg [63:0] entry_select_next;
   reg [31:0] slot_select_next;
   always @(*) begin
