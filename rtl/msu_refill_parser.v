@@ -32,6 +32,7 @@ module msu_refill_parser (
   // Running word pointer and slot base
   reg  [12:0] pointer_q;
   reg  [12:0] pointer_last_q;
+  reg  [7:0]  offset_q;
   reg  [10:0] slot_base_q;
   reg  [6:0]  group_q;
 
@@ -67,23 +68,22 @@ module msu_refill_parser (
   endgenerate
 
   // Realign by the offset of the last descriptor word
-  wire [2:0]          offset;
-  wire [11*WORD-1:0]  shift4;
-  wire [9*WORD-1:0]   shift2;
-  wire [8*WORD-1:0]   shift1;
-  assign offset = pointer_last_q[2:0];
+  // offset_q is the one-hot copy of pointer_last_q[2:0], so the realign is
+  // one AND-OR level and its wide fanout stays off the pointer's adder.
+  reg [8*WORD-1:0] shift1;
+  integer          j;
+  integer          o;
 
-  generate
-    for (w = 0; w < 11; w = w + 1) begin : g_shift4
-      assign shift4[WORD*w +: WORD] = offset[2] ? window[WORD*(w+4) +: WORD] : window[WORD*w +: WORD];
+  always @(*) begin
+    shift1 = {8*WORD{1'b0}};
+    for (j = 0; j < 8; j = j + 1) begin
+      for (o = 0; o < 8; o = o + 1) begin
+        if (offset_q[o]) begin
+          shift1[WORD*j +: WORD] = shift1[WORD*j +: WORD] | window[WORD*(j+o) +: WORD];
+        end
+      end
     end
-    for (w = 0; w < 9; w = w + 1) begin : g_shift2
-      assign shift2[WORD*w +: WORD] = offset[1] ? shift4[WORD*(w+2) +: WORD] : shift4[WORD*w +: WORD];
-    end
-    for (w = 0; w < 8; w = w + 1) begin : g_shift1
-      assign shift1[WORD*w +: WORD] = offset[0] ? shift2[WORD*(w+1) +: WORD] : shift2[WORD*w +: WORD];
-    end
-  endgenerate
+  end
 
   // Bank order: word k of the group serves banks 2(k ^ {y, 0}) and 2(k ^ {y, 0}) + 1
   wire [1:0]          row_flip;
@@ -99,21 +99,39 @@ module msu_refill_parser (
   endgenerate
 
   // Row sums in pixel order, reserved bits
-  wire [19:0] row_sum;
-  wire [7:0]  word_reserved;
-  genvar r;
+  // Row r holds the realigned words 2r and 2r + 1. The sum of every pair of
+  // neighbouring window words is formed before the realign, which then only
+  // selects the pair of each row.
+  wire [14*5-1:0] pair_sum;
+  reg  [19:0]     row_sum;
+  wire [7:0]      word_reserved;
+  integer         r;
   generate
-    for (r = 0; r < 4; r = r + 1) begin : g_row_sum
+    for (w = 0; w < 14; w = w + 1) begin : g_pair_sum
       wire [1:0] count0;
       wire [1:0] count1;
       wire [1:0] count2;
       wire [1:0] count3;
-      assign count0 = shift1[WORD*(2*r) +: 2];
-      assign count1 = shift1[WORD*(2*r)+11 +: 2];
-      assign count2 = shift1[WORD*(2*r+1) +: 2];
-      assign count3 = shift1[WORD*(2*r+1)+11 +: 2];
-      assign row_sum[5*r +: 5] = 5'd4 + {3'd0, count0} + {3'd0, count1} + {3'd0, count2} + {3'd0, count3};
+      assign count0 = window[WORD*w +: 2];
+      assign count1 = window[WORD*w+11 +: 2];
+      assign count2 = window[WORD*(w+1) +: 2];
+      assign count3 = window[WORD*(w+1)+11 +: 2];
+      assign pair_sum[5*w +: 5] = 5'd4 + {3'd0, count0} + {3'd0, count1} + {3'd0, count2} + {3'd0, count3};
     end
+  endgenerate
+
+  always @(*) begin
+    row_sum = 20'd0;
+    for (r = 0; r < 4; r = r + 1) begin
+      for (o = 0; o < 8; o = o + 1) begin
+        if (offset_q[o]) begin
+          row_sum[5*r +: 5] = row_sum[5*r +: 5] | pair_sum[5*(2*r+o) +: 5];
+        end
+      end
+    end
+  end
+
+  generate
     for (w = 0; w < 8; w = w + 1) begin : g_reserved
       assign word_reserved[w] = shift1[WORD*w+10] | shift1[WORD*w+21];
     end
@@ -173,11 +191,12 @@ module msu_refill_parser (
 
   // Row bases in bank order
   wire [43:0] base_bank;
+  genvar row;
   generate
-    for (r = 0; r < 4; r = r + 1) begin : g_base_bank
+    for (row = 0; row < 4; row = row + 1) begin : g_base_bank
       wire [1:0] pixel_row;
-      assign pixel_row = r[1:0] ^ row_flip;
-      assign base_bank[11*r +: 11] = base_pixel[11*pixel_row +: 11];
+      assign pixel_row = row[1:0] ^ row_flip;
+      assign base_bank[11*row +: 11] = base_pixel[11*pixel_row +: 11];
     end
   endgenerate
 
@@ -199,14 +218,19 @@ module msu_refill_parser (
   // Running base
   // The group total is registered, so this add and the start select are the
   // only logic in the loop from one group to the next.
+  wire [2:0] offset_next;
+  assign offset_next = pointer_last_q[2:0] + advance_q[2:0];
+
   always @(posedge clk) begin
     if (start) begin
       pointer_q <= 13'd0;
       pointer_last_q <= 13'd7;
+      offset_q <= 8'b1000_0000;
       slot_base_q <= 11'd0;
     end else if (sum_valid_q) begin
       pointer_q <= pointer_q + {6'd0, advance_q};
       pointer_last_q <= pointer_last_q + {6'd0, advance_q};
+      offset_q <= 8'd1 << offset_next;
       slot_base_q <= slot_base_q + {4'd0, total_q};
     end
   end
