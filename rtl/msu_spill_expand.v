@@ -29,7 +29,10 @@ module msu_spill_expand #(
   reg            younger_valid;
   reg  [3:0]     older_group;
   reg  [3:0]     younger_group;
+  reg  [8*6-1:0] older_prefix;
+  reg  [8*6-1:0] younger_prefix;
   reg  [2:0]     cursor;
+  reg  [7:0]     cursor_select;
   reg  [1:0]     skip;
   reg  [3:0]     octet;
 
@@ -60,6 +63,36 @@ module msu_spill_expand #(
 
   assign load_pixels = load_y[0] ? {load_banks[0 +: 4*13], load_banks[4*13 +: 4*13]} : load_banks;
 
+  // Colors up to each pixel of the next half group: field k holds the colors
+  // of pixels 0 to k, each pixel adding its count + 1. The half group's
+  // registers keep these sums beside the pixels, so that stage 1 starts from
+  // them. Pairs, then fours, keep the adds three deep.
+  wire [2:0]     load_amount [0:7];
+  wire [3:0]     load_pair [0:3];
+  wire [4:0]     load_four_low;
+  wire [4:0]     load_four_high;
+  wire [8*6-1:0] load_prefix;
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_load_amount
+      assign load_amount[k] = {1'b0, load_pixels[13*k +: 2]} + 3'd1;
+    end
+    for (k = 0; k < 4; k = k + 1) begin : g_load_pair
+      assign load_pair[k] = {1'b0, load_amount[2*k]} + {1'b0, load_amount[2*k+1]};
+    end
+  endgenerate
+
+  assign load_four_low = {1'b0, load_pair[0]} + {1'b0, load_pair[1]};
+  assign load_four_high = {1'b0, load_pair[2]} + {1'b0, load_pair[3]};
+  assign load_prefix[0 +: 6] = {3'd0, load_amount[0]};
+  assign load_prefix[6 +: 6] = {2'd0, load_pair[0]};
+  assign load_prefix[12 +: 6] = {2'd0, load_pair[0]} + {3'd0, load_amount[2]};
+  assign load_prefix[18 +: 6] = {1'b0, load_four_low};
+  assign load_prefix[24 +: 6] = {1'b0, load_four_low} + {3'd0, load_amount[4]};
+  assign load_prefix[30 +: 6] = {1'b0, load_four_low} + {2'd0, load_pair[2]};
+  assign load_prefix[36 +: 6] = {1'b0, load_four_low} + ({2'd0, load_pair[2]} + {3'd0, load_amount[6]});
+  assign load_prefix[42 +: 6] = {1'b0, load_four_low} + {1'b0, load_four_high};
+
   // stage 1: colors added by each pixel from the cursor
   wire [16*13-1:0] window = {younger_pixels, older_pixels};
   wire [16*13-1:0] window_1 = cursor[0] ? {13'd0, window[16*13-1:13]} : window;
@@ -68,9 +101,6 @@ module msu_spill_expand #(
 
   reg  [2:0]     amount [0:7];
   reg  [5:0]     total [0:7];
-  reg  [3:0]     consumed;
-  reg  [3:0]     cursor_next;
-  reg  [1:0]     skip_next;
 
   always @(*) begin : window_sums
     integer m;
@@ -87,40 +117,73 @@ module msu_spill_expand #(
     for (m = 1; m < 8; m = m + 1) begin
       total[m] = total[m-1] + {3'd0, amount[m]};
     end
-
-    consumed = 4'd0;
-    skip_next = 2'd0;
-    for (m = 0; m < 8; m = m + 1) begin
-      if (total[m] <= 6'd8) begin
-        consumed = consumed + 4'd1;
-        skip_next = 2'd0 - total[m][1:0];
-      end
-    end
-    cursor_next = {1'b0, cursor} + consumed;
   end
 
-  // Colors from each position of the older half group to its end. The
-  // window moves on once the rest of the older half fits in this octet,
-  // which is the same as cursor_next reaching 8, but comes from the
-  // registers without the window's shifts and prefix sums.
-  reg  [5:0]     older_rest [0:7];
-  reg  [7:0]     older_fits;
+  // The cursor's move comes from the prefix registers, not from the shifted
+  // window. preceding[j] is the number of colors of window positions 0 to
+  // j - 1, a younger half that is not there adding none. With the cursor at c,
+  // the pixels up to position j - 1 fit into this octet when preceding[j] is
+  // at most limit = preceding[c] + 8 + skip. The limit is formed for every c
+  // and picked by the one-hot copy of the cursor. The colors only grow with j,
+  // so the pixels that fit end at one position, and the new cursor is the
+  // last j, at most c + 8, up to which they fit.
+  reg  [6:0]     preceding [0:15];
+  reg  [5:0]     limit;
+  reg  [15:0]    reach;
+  reg  [15:0]    last;
+  reg  [2:0]     cursor_next;
+  reg  [7:0]     cursor_select_next;
+  reg  [1:0]     skip_next;
 
-  always @(*) begin : rest_sums
+  always @(*) begin : cursor_move
     integer j;
-    older_rest[7] = {4'd0, older_pixels[13*7 +: 2]} + 6'd1;
-    for (j = 6; j >= 0; j = j - 1) begin
-      older_rest[j] = older_rest[j+1] + {4'd0, older_pixels[13*j +: 2]} + 6'd1;
+    integer c;
+    preceding[0] = 7'd0;
+    for (j = 1; j <= 8; j = j + 1) begin
+      preceding[j] = {1'b0, older_prefix[6*(j-1) +: 6]};
     end
-    for (j = 0; j < 8; j = j + 1) begin
-      older_fits[j] = older_rest[j] <= 6'd8 + {4'd0, skip};
+    for (j = 9; j < 16; j = j + 1) begin
+      if (younger_valid) begin
+        preceding[j] = {1'b0, older_prefix[42 +: 6]} + {1'b0, younger_prefix[6*(j-9) +: 6]};
+      end else begin
+        preceding[j] = {1'b0, older_prefix[42 +: 6]};
+      end
+    end
+
+    limit = 6'd0;
+    for (c = 0; c < 8; c = c + 1) begin
+      if (cursor_select[c]) begin
+        limit = limit | (preceding[c][5:0] + 6'd8 + {4'd0, skip});
+      end
+    end
+
+    // reach[j]: position j - 1 fits and lies at most seven past the cursor
+    reach = 16'd0;
+    for (j = 1; j < 16; j = j + 1) begin
+      reach[j] = preceding[j] <= {1'b0, limit};
+      if (j > 8) begin
+        reach[j] = reach[j] & (|(cursor_select >> (j - 8)));
+      end
+    end
+    last = reach & ~(reach >> 1);
+
+    cursor_next = 3'd0;
+    cursor_select_next = 8'd0;
+    skip_next = 2'd0;
+    for (j = 1; j < 16; j = j + 1) begin
+      if (last[j]) begin
+        cursor_next = cursor_next | j[2:0];
+        cursor_select_next[j % 8] = 1'b1;
+        skip_next = skip_next | (limit[1:0] - preceding[j][1:0]);
+      end
     end
   end
 
   wire at_end = loaded[7];
   wire stage_free = !stage_valid || row_ready;
   wire run = older_valid && (younger_valid || at_end) && stage_free;
-  wire shift = run && older_fits[cursor];
+  // The older half is used up once the new cursor reaches position 8.
+  wire shift = run && reach[8];
 
   // half group registers
   wire older_after = shift ? younger_valid : older_valid;
@@ -134,13 +197,16 @@ module msu_spill_expand #(
   always @(posedge clk) begin
     if (load_older) begin
       older_pixels <= load_pixels;
+      older_prefix <= load_prefix;
       older_group <= load_group[3:0];
     end else if (shift) begin
       older_pixels <= younger_pixels;
+      older_prefix <= younger_prefix;
       older_group <= younger_group;
     end
     if (load_younger) begin
       younger_pixels <= load_pixels;
+      younger_prefix <= load_prefix;
       younger_group <= load_group[3:0];
     end
   end
@@ -151,6 +217,7 @@ module msu_spill_expand #(
       older_valid <= 1'b0;
       younger_valid <= 1'b0;
       cursor <= 3'd0;
+      cursor_select <= 8'd1;
       skip <= 2'd0;
       octet <= 4'd0;
     end else begin
@@ -160,7 +227,8 @@ module msu_spill_expand #(
       older_valid <= older_after || load_older;
       younger_valid <= younger_after || load_younger;
       if (run) begin
-        cursor <= cursor_next[2:0];
+        cursor <= cursor_next;
+        cursor_select <= cursor_select_next;
         skip <= skip_next;
         octet <= octet + 4'd1;
       end
