@@ -261,30 +261,54 @@ module msu_spill_expand #(
   end
 
   // stage 2: slot of each word position
-  reg  [10:0] base;
-  reg  [3:0]  first;
-  reg         younger;
+  // Word p belongs to the last pixel m whose colors start at or before it
+  // (stage_total[m-1] <= p, pixel 0 otherwise). The totals only grow with m,
+  // so that pixel is the one-hot edge of the compares. Its slot is its base
+  // plus the word's sample; the low three bits and their carry are formed for
+  // every pixel a word may belong to, and the carry picks the base's upper
+  // bits or the same plus one.
+  reg  [7:0]  high_next [0:7];
+  reg  [7:0]  starts;
+  reg  [7:0]  owner;
   reg  [1:0]  sample;
-  reg  [10:0] slot;
+  reg  [3:0]  low_sum;
+  reg  [3:0]  low;
+  reg  [7:0]  high;
+  reg  [7:0]  high_up;
+  reg         younger;
 
   always @(*) begin : word_slots
     integer m;
     integer p;
+    for (m = 0; m < 8; m = m + 1) begin
+      high_next[m] = stage_base[11*m+3 +: 8] + 8'd1;
+    end
     for (p = 0; p < 8; p = p + 1) begin
-      base = stage_base[10:0];
-      first = 4'd0 - {2'd0, stage_skip};
-      younger = stage_younger[0];
+      starts = 8'd1;
       for (m = 1; m <= p; m = m + 1) begin
-        if (stage_total[4*(m-1) +: 4] <= p) begin
-          base = stage_base[11*m +: 11];
-          first = stage_total[4*(m-1) +: 4];
-          younger = stage_younger[m];
+        starts[m] = stage_total[4*(m-1) +: 4] <= p;
+      end
+      owner = starts & ~(starts >> 1);
+      low = 4'd0;
+      high = 8'd0;
+      high_up = 8'd0;
+      younger = 1'b0;
+      for (m = 0; m <= p; m = m + 1) begin
+        if (m == 0) begin
+          sample = p + stage_skip;
+        end else begin
+          sample = p - stage_total[4*(m-1) +: 2];
+        end
+        low_sum = {1'b0, stage_base[11*m +: 3]} + {2'd0, sample};
+        if (owner[m]) begin
+          low = low | low_sum;
+          high = high | stage_base[11*m+3 +: 8];
+          high_up = high_up | high_next[m];
+          younger = younger | stage_younger[m];
         end
       end
-      sample = p - first;
-      slot = base + {9'd0, sample};
-      row_bank[3*p +: 3] = slot[2:0] ^ {slot[3], 2'b00};
-      row_address[8*p +: 8] = slot[10:3];
+      row_bank[3*p +: 3] = {low[2] ^ high[0] ^ low[3], low[1:0]};
+      row_address[8*p +: 8] = low[3] ? high_up : high;
       row_step[p] = younger && stage_next_group;
       row_pending[p] = (p < stage_total[28 +: 4]);
     end
