@@ -96,11 +96,9 @@ module msu_be (
   end
 
   // Bank selects: bit 16k + b (8k + b) is set when lane k keeps pointer bank
-  // b (color bank b). The conflict bit already holds the request's
-  // operation bits, so the input register's valid only qualifies it.
+  // b (color bank b).
   reg  [63:0] next_ptr_select;
   reg  [31:0] next_col_select;
-  wire        next_conflict;
   integer select_lane;
   integer select_bank;
   always @(*) begin
@@ -120,9 +118,6 @@ module msu_be (
     end
   end
 
-  assign next_conflict = ((be_req_data[296] | be_req_data[298]) & |(ptr_bank_taken & ~pixel_repeat))
-                       | ((be_req_data[297] | be_req_data[299]) & |(col_bank_taken & ~slot_repeat));
-
   // Input register
   reg         request_valid;
   reg [299:0] request_data;
@@ -130,7 +125,8 @@ module msu_be (
   reg [3:0]   request_col_keep;
   reg [63:0]  request_ptr_select;
   reg [31:0]  request_col_select;
-  reg         request_conflict;
+  reg [3:0]   request_pixel_repeat;
+  reg [3:0]   request_slot_repeat;
   always @(posedge clk) begin
     if (reset) begin
       request_valid <= 1'b0;
@@ -146,7 +142,8 @@ module msu_be (
       request_col_keep <= ~col_bank_taken;
       request_ptr_select <= next_ptr_select;
       request_col_select <= next_col_select;
-      request_conflict <= next_conflict;
+      request_pixel_repeat <= pixel_repeat;
+      request_slot_repeat <= slot_repeat;
     end
   end
 
@@ -190,10 +187,14 @@ module msu_be (
 
   wire [3:0] entry_keep;
   wire [3:0] slot_keep;
+  wire       entry_conflict;
+  wire       slot_conflict;
   wire       conflict;
   assign entry_keep = {4{entry_access}} & request_ptr_keep;
   assign slot_keep = {4{slot_access}} & request_col_keep;
-  assign conflict = request_valid & request_conflict;
+  assign entry_conflict = entry_access & |(~request_ptr_keep & ~request_pixel_repeat);
+  assign slot_conflict = slot_access & |(~request_col_keep & ~request_slot_repeat);
+  assign conflict = entry_conflict | slot_conflict;
 
   // Pointer bank steering
   // At most one lane keeps each bank, so the lanes are merged by AND-OR. The
