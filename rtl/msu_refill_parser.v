@@ -162,19 +162,23 @@ module msu_refill_parser (
   end
 
   // Group total and row bases
+  // Each base is one sum of the slot base and the row sums before it, so that
+  // synthesis adds its terms in one carry-save tree rather than in a chain.
+  wire [10:0] row_sum0;
+  wire [10:0] row_sum1;
+  wire [10:0] row_sum2;
+  wire [10:0] row_sum3;
   wire [6:0]  total;
-  wire [10:0] prefix1;
-  wire [10:0] prefix2;
-  wire [10:0] prefix3;
   wire [43:0] base_pixel;
-  assign total = {2'd0, row_sum_q[4:0]} + {2'd0, row_sum_q[9:5]} + {2'd0, row_sum_q[14:10]} + {2'd0, row_sum_q[19:15]};
-  assign prefix1 = {6'd0, row_sum_q[4:0]};
-  assign prefix2 = prefix1 + {6'd0, row_sum_q[9:5]};
-  assign prefix3 = prefix2 + {6'd0, row_sum_q[14:10]};
+  assign row_sum0 = {6'd0, row_sum_q[4:0]};
+  assign row_sum1 = {6'd0, row_sum_q[9:5]};
+  assign row_sum2 = {6'd0, row_sum_q[14:10]};
+  assign row_sum3 = {6'd0, row_sum_q[19:15]};
+  assign total = row_sum0[6:0] + row_sum1[6:0] + row_sum2[6:0] + row_sum3[6:0];
   assign base_pixel[10:0] = slot_base_q;
-  assign base_pixel[21:11] = slot_base_q + prefix1;
-  assign base_pixel[32:22] = slot_base_q + prefix2;
-  assign base_pixel[43:33] = slot_base_q + prefix3;
+  assign base_pixel[21:11] = slot_base_q + row_sum0;
+  assign base_pixel[32:22] = slot_base_q + row_sum0 + row_sum1;
+  assign base_pixel[43:33] = slot_base_q + row_sum0 + row_sum1 + row_sum2;
 
   // Offsets of the pixels inside their row
   wire [63:0] local_sum;
