@@ -31,9 +31,11 @@ module msu_spill_expand #(
   reg  [3:0]     younger_group;
   reg  [8*6-1:0] older_prefix;
   reg  [8*6-1:0] younger_prefix;
+  reg  [3:0]     load_source;
   reg  [2:0]     cursor;
   reg  [7:0]     cursor_select;
   reg  [1:0]     skip;
+  reg  [5:0]     octet_start;
   reg  [3:0]     octet;
 
   reg            stage_valid;
@@ -47,21 +49,41 @@ module msu_spill_expand #(
   // next half group in pixel order
   wire [5:0] load_group = loaded[6:1];
   wire       load_half = loaded[0];
-  wire [1:0] load_y = load_group[2:1];
-  wire [8*13-1:0] load_pixels;
+  wire [7:0] loaded_next = loaded + 8'd1;
 
-  // pixel m of half h sits in bank {h ^ y[1], m[2] ^ y[0], m[1:0]}
-  wire [8*13-1:0] load_banks;
+  // pixel m of half h sits in bank {h ^ y[1], m[2] ^ y[0], m[1:0]}, so a half
+  // group is the lower or upper eight banks of the queue's word (h ^ y[1]),
+  // with or without its two fours swapped (y[0]). load_source holds that
+  // choice for the next half group one-hot, set from the count at each load,
+  // so that the wide select comes straight from registers.
+  wire [8*13-1:0] queue_half [0:1];
+  wire [1:0]      next_source;
+  reg  [8*13-1:0] load_pixels;
 
   generate
     if (P == 16) begin : g_full
-      assign load_banks = (load_half ^ load_y[1]) ? queue_data[8*13 +: 8*13] : queue_data[0 +: 8*13];
+      assign queue_half[0] = queue_data[0 +: 8*13];
+      assign queue_half[1] = queue_data[8*13 +: 8*13];
     end else begin : g_half
-      assign load_banks = queue_data;
+      assign queue_half[0] = queue_data;
+      assign queue_half[1] = queue_data;
     end
   endgenerate
 
-  assign load_pixels = load_y[0] ? {load_banks[0 +: 4*13], load_banks[4*13 +: 4*13]} : load_banks;
+  assign next_source = {(P == 16) && (loaded_next[0] ^ loaded_next[3]), loaded_next[2]};
+
+  always @(*) begin : arrangement
+    integer h;
+    load_pixels = {8*13{1'b0}};
+    for (h = 0; h < 2; h = h + 1) begin
+      if (load_source[2*h]) begin
+        load_pixels = load_pixels | queue_half[h];
+      end
+      if (load_source[2*h+1]) begin
+        load_pixels = load_pixels | {queue_half[h][0 +: 4*13], queue_half[h][4*13 +: 4*13]};
+      end
+    end
+  end
 
   // Colors up to each pixel of the next half group: field k holds the colors
   // of pixels 0 to k, each pixel adding its count + 1. The half group's
@@ -94,50 +116,34 @@ module msu_spill_expand #(
   assign load_prefix[42 +: 6] = {1'b0, load_four_low} + {1'b0, load_four_high};
 
   // stage 1: colors added by each pixel from the cursor
+  // preceding[j] is the number of colors of window positions 0 to j - 1, a
+  // younger half that is not there adding none. octet_start is the number of
+  // window colors before this octet: those before the cursor's pixel, plus
+  // skip. The pixels up to position j - 1 fit into this octet when
+  // preceding[j] is at most octet_start + 8. The colors only grow with j, so
+  // the fitting positions end at one place, and the new cursor is the last j,
+  // at most c + 8, up to which they fit. Each octet takes eight colors, so
+  // octet_start moves on by eight, less the older half's colors when the
+  // window moves on.
   wire [16*13-1:0] window = {younger_pixels, older_pixels};
   wire [16*13-1:0] window_1 = cursor[0] ? {13'd0, window[16*13-1:13]} : window;
   wire [16*13-1:0] window_2 = cursor[1] ? {26'd0, window_1[16*13-1:26]} : window_1;
   wire [16*13-1:0] window_4 = cursor[2] ? {52'd0, window_2[16*13-1:52]} : window_2;
 
-  reg  [2:0]     amount [0:7];
-  reg  [5:0]     total [0:7];
-
-  always @(*) begin : window_sums
-    integer m;
-    for (m = 0; m < 8; m = m + 1) begin
-      if (younger_valid || (cursor + m < 8)) begin
-        amount[m] = {1'b0, window_4[13*m +: 2]} + 3'd1;
-      end else begin
-        amount[m] = 3'd0;
-      end
-    end
-    amount[0] = {1'b0, window_4[1:0]} + 3'd1 - {1'b0, skip};
-
-    total[0] = {3'd0, amount[0]};
-    for (m = 1; m < 8; m = m + 1) begin
-      total[m] = total[m-1] + {3'd0, amount[m]};
-    end
-  end
-
-  // The cursor's move comes from the prefix registers, not from the shifted
-  // window. preceding[j] is the number of colors of window positions 0 to
-  // j - 1, a younger half that is not there adding none. With the cursor at c,
-  // the pixels up to position j - 1 fit into this octet when preceding[j] is
-  // at most limit = preceding[c] + 8 + skip. The limit is formed for every c
-  // and picked by the one-hot copy of the cursor. The colors only grow with j,
-  // so the pixels that fit end at one position, and the new cursor is the
-  // last j, at most c + 8, up to which they fit.
+  wire [6:0]     limit = {1'b0, octet_start} + 7'd8;
   reg  [6:0]     preceding [0:15];
-  reg  [5:0]     limit;
   reg  [15:0]    reach;
   reg  [15:0]    last;
   reg  [2:0]     cursor_next;
   reg  [7:0]     cursor_select_next;
   reg  [1:0]     skip_next;
+  reg  [6:0]     colors_through;
+  reg  [6:0]     total [0:7];
 
   always @(*) begin : cursor_move
     integer j;
     integer c;
+    integer m;
     preceding[0] = 7'd0;
     for (j = 1; j <= 8; j = j + 1) begin
       preceding[j] = {1'b0, older_prefix[6*(j-1) +: 6]};
@@ -150,17 +156,10 @@ module msu_spill_expand #(
       end
     end
 
-    limit = 6'd0;
-    for (c = 0; c < 8; c = c + 1) begin
-      if (cursor_select[c]) begin
-        limit = limit | (preceding[c][5:0] + 6'd8 + {4'd0, skip});
-      end
-    end
-
     // reach[j]: position j - 1 fits and lies at most seven past the cursor
     reach = 16'd0;
     for (j = 1; j < 16; j = j + 1) begin
-      reach[j] = preceding[j] <= {1'b0, limit};
+      reach[j] = preceding[j] <= limit;
       if (j > 8) begin
         reach[j] = reach[j] & (|(cursor_select >> (j - 8)));
       end
@@ -174,8 +173,19 @@ module msu_spill_expand #(
       if (last[j]) begin
         cursor_next = cursor_next | j[2:0];
         cursor_select_next[j % 8] = 1'b1;
-        skip_next = skip_next | (limit[1:0] - preceding[j][1:0]);
+        skip_next = skip_next | (octet_start[1:0] - preceding[j][1:0]);
       end
+    end
+
+    // colors from the octet's start to the end of pixel m from the cursor
+    for (m = 0; m < 8; m = m + 1) begin
+      colors_through = 7'd0;
+      for (c = 0; c < 8; c = c + 1) begin
+        if (cursor_select[c]) begin
+          colors_through = colors_through | preceding[c+m+1];
+        end
+      end
+      total[m] = colors_through - {1'b0, octet_start};
     end
   end
 
@@ -214,15 +224,18 @@ module msu_spill_expand #(
   always @(posedge clk) begin
     if (reset || start) begin
       loaded <= 8'd0;
+      load_source <= 4'b0001;
       older_valid <= 1'b0;
       younger_valid <= 1'b0;
       cursor <= 3'd0;
       cursor_select <= 8'd1;
       skip <= 2'd0;
+      octet_start <= 6'd0;
       octet <= 4'd0;
     end else begin
       if (load) begin
-        loaded <= loaded + 8'd1;
+        loaded <= loaded_next;
+        load_source <= 4'd1 << next_source;
       end
       older_valid <= older_after || load_older;
       younger_valid <= younger_after || load_younger;
@@ -230,6 +243,11 @@ module msu_spill_expand #(
         cursor <= cursor_next;
         cursor_select <= cursor_select_next;
         skip <= skip_next;
+        if (shift) begin
+          octet_start <= limit[5:0] - older_prefix[42 +: 6];
+        end else begin
+          octet_start <= limit[5:0];
+        end
         octet <= octet + 4'd1;
       end
     end
@@ -251,7 +269,7 @@ module msu_spill_expand #(
     if (run) begin
       for (m = 0; m < 8; m = m + 1) begin
         stage_base[11*m +: 11] <= window_4[13*m+2 +: 11];
-        stage_total[4*m +: 4] <= (total[m] > 6'd15) ? 4'd15 : total[m][3:0];
+        stage_total[4*m +: 4] <= (total[m] > 7'd15) ? 4'd15 : total[m][3:0];
         stage_younger[m] <= (cursor + m >= 8);
       end
       stage_skip <= skip;
