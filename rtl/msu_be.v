@@ -46,12 +46,12 @@ module msu_be (
   assign accept_read = accept & (be_req_data[296] | be_req_data[297]);
 
   // Lane checks of the incoming request
-  // The bank compares run on be_req_data before the input register, where
-  // the port budget leaves time, so that the input register already holds
-  // each lane's one-hot bank select and the conflict bit. A lane that repeats
-  // a lower lane's pixel also repeats its bank, so the bank compare alone
-  // decides which lanes access; the pixel compare only separates idle lanes
-  // from conflicts.
+  // The lane compares and the bank decode run on be_req_data before the
+  // input register, where the port budget leaves time, so that the input
+  // register already holds each lane's one-hot banks, its keep bits and its
+  // repeat bits. A lane that repeats a lower lane's pixel also repeats its
+  // bank, so the bank compare alone decides which lanes access; the pixel
+  // compare only separates idle lanes from conflicts.
   wire [9:0]  next_pixel [0:3];
   wire [10:0] next_slot [0:3];
   wire [3:0]  next_ptr_bank [0:3];
@@ -95,24 +95,24 @@ module msu_be (
     end
   end
 
-  // Bank selects: bit 16k + b (8k + b) is set when lane k keeps pointer bank
-  // b (color bank b).
-  reg  [63:0] next_ptr_select;
-  reg  [31:0] next_col_select;
+  // One-hot banks: bit 16k + b (8k + b) is set when lane k maps to pointer
+  // bank b (color bank b).
+  reg  [63:0] next_ptr_onehot;
+  reg  [31:0] next_col_onehot;
   integer select_lane;
   integer select_bank;
   always @(*) begin
-    next_ptr_select = 64'd0;
-    next_col_select = 32'd0;
+    next_ptr_onehot = 64'd0;
+    next_col_onehot = 32'd0;
     for (select_lane = 0; select_lane < 4; select_lane = select_lane + 1) begin
       for (select_bank = 0; select_bank < 16; select_bank = select_bank + 1) begin
-        if (!ptr_bank_taken[select_lane] && next_ptr_bank[select_lane] == select_bank[3:0]) begin
-          next_ptr_select[16*select_lane + select_bank] = 1'b1;
+        if (next_ptr_bank[select_lane] == select_bank[3:0]) begin
+          next_ptr_onehot[16*select_lane + select_bank] = 1'b1;
         end
       end
       for (select_bank = 0; select_bank < 8; select_bank = select_bank + 1) begin
-        if (!col_bank_taken[select_lane] && next_col_bank[select_lane] == select_bank[2:0]) begin
-          next_col_select[8*select_lane + select_bank] = 1'b1;
+        if (next_col_bank[select_lane] == select_bank[2:0]) begin
+          next_col_onehot[8*select_lane + select_bank] = 1'b1;
         end
       end
     end
@@ -123,8 +123,8 @@ module msu_be (
   reg [299:0] request_data;
   reg [3:0]   request_ptr_keep;
   reg [3:0]   request_col_keep;
-  reg [63:0]  request_ptr_select;
-  reg [31:0]  request_col_select;
+  reg [63:0]  request_ptr_onehot;
+  reg [31:0]  request_col_onehot;
   reg [3:0]   request_pixel_repeat;
   reg [3:0]   request_slot_repeat;
   always @(posedge clk) begin
@@ -140,8 +140,8 @@ module msu_be (
       request_data <= be_req_data;
       request_ptr_keep <= ~ptr_bank_taken;
       request_col_keep <= ~col_bank_taken;
-      request_ptr_select <= next_ptr_select;
-      request_col_select <= next_col_select;
+      request_ptr_onehot <= next_ptr_onehot;
+      request_col_onehot <= next_col_onehot;
       request_pixel_repeat <= pixel_repeat;
       request_slot_repeat <= slot_repeat;
     end
@@ -209,7 +209,7 @@ module msu_be (
     ptr_wdata = {16*21{1'b0}};
     for (ptr_bank_number = 0; ptr_bank_number < 16; ptr_bank_number = ptr_bank_number + 1) begin
       for (ptr_lane = 0; ptr_lane < 4; ptr_lane = ptr_lane + 1) begin
-        if (request_ptr_select[16*ptr_lane + ptr_bank_number]) begin
+        if (request_ptr_keep[ptr_lane] && request_ptr_onehot[16*ptr_lane + ptr_bank_number]) begin
           ptr_valid[ptr_bank_number] = entry_access;
           ptr_write[ptr_bank_number] = entry_access & write_entry;
           ptr_addr[6*ptr_bank_number +: 6] = ptr_addr[6*ptr_bank_number +: 6] | ptr_index[ptr_lane];
@@ -229,7 +229,7 @@ module msu_be (
     col_wdata = {8*32{1'b0}};
     for (col_bank_number = 0; col_bank_number < 8; col_bank_number = col_bank_number + 1) begin
       for (col_lane = 0; col_lane < 4; col_lane = col_lane + 1) begin
-        if (request_col_select[8*col_lane + col_bank_number]) begin
+        if (request_col_keep[col_lane] && request_col_onehot[8*col_lane + col_bank_number]) begin
           col_valid[col_bank_number] = slot_access;
           col_write[col_bank_number] = slot_access & write_slot;
           col_addr[8*col_bank_number +: 8] = col_addr[8*col_bank_number +: 8] | col_index[col_lane];
