@@ -36,6 +36,7 @@ module msu_spill_expand #(
   reg  [7:0]     cursor_select;
   reg  [1:0]     skip;
   reg  [5:0]     octet_start;
+  reg  [7:0]     younger_start;
   reg  [3:0]     octet;
 
   reg            stage_valid;
@@ -116,50 +117,53 @@ module msu_spill_expand #(
   assign load_prefix[42 +: 6] = {1'b0, load_four_low} + {1'b0, load_four_high};
 
   // stage 1: colors added by each pixel from the cursor
-  // preceding[j] is the number of colors of window positions 0 to j - 1, a
-  // younger half that is not there adding none. octet_start is the number of
-  // window colors before this octet: those before the cursor's pixel, plus
-  // skip. The pixels up to position j - 1 fit into this octet when
-  // preceding[j] is at most octet_start + 8. The colors only grow with j, so
-  // the fitting positions end at one place, and the new cursor is the last j,
-  // at most c + 8, up to which they fit. Each octet takes eight colors, so
-  // octet_start moves on by eight, less the older half's colors when the
-  // window moves on.
+  // octet_start is the number of window colors before this octet: those
+  // before the cursor's pixel, plus skip. younger_start is the same number
+  // less the older half's colors (two's complement, negative while the octet
+  // starts in the older half). from_start[j] is the number of colors of
+  // window positions 0 to j - 1 less octet_start, each from its half's
+  // prefix register and start, a younger half that is not there adding no
+  // colors. The pixels up to position j - 1 fit into this octet when
+  // from_start[j] is at most 8. The colors only grow with j, so the fitting
+  // positions end at one place, and the new cursor is the last j, at most
+  // c + 8, up to which they fit (cursor_select is the cursor's one-hot copy).
+  // Each octet takes eight colors, so octet_start moves on by eight, less the
+  // older half's colors when the window moves on.
   wire [16*13-1:0] window = {younger_pixels, older_pixels};
   wire [16*13-1:0] window_1 = cursor[0] ? {13'd0, window[16*13-1:13]} : window;
   wire [16*13-1:0] window_2 = cursor[1] ? {26'd0, window_1[16*13-1:26]} : window_1;
   wire [16*13-1:0] window_4 = cursor[2] ? {52'd0, window_2[16*13-1:52]} : window_2;
 
   wire [6:0]     limit = {1'b0, octet_start} + 7'd8;
-  reg  [6:0]     preceding [0:15];
+  wire [5:0]     older_total = older_prefix[42 +: 6];
+  wire [5:0]     younger_total = younger_prefix[42 +: 6];
+  reg  [7:0]     from_start [1:15];
   reg  [15:0]    reach;
   reg  [15:0]    last;
   reg  [2:0]     cursor_next;
   reg  [7:0]     cursor_select_next;
   reg  [1:0]     skip_next;
-  reg  [6:0]     colors_through;
-  reg  [6:0]     total [0:7];
+  reg  [7:0]     total [0:7];
 
   always @(*) begin : cursor_move
     integer j;
     integer c;
     integer m;
-    preceding[0] = 7'd0;
     for (j = 1; j <= 8; j = j + 1) begin
-      preceding[j] = {1'b0, older_prefix[6*(j-1) +: 6]};
+      from_start[j] = {2'd0, older_prefix[6*(j-1) +: 6]} - {2'd0, octet_start};
     end
     for (j = 9; j < 16; j = j + 1) begin
       if (younger_valid) begin
-        preceding[j] = {1'b0, older_prefix[42 +: 6]} + {1'b0, younger_prefix[6*(j-9) +: 6]};
+        from_start[j] = {2'd0, younger_prefix[6*(j-9) +: 6]} - younger_start;
       end else begin
-        preceding[j] = {1'b0, older_prefix[42 +: 6]};
+        from_start[j] = 8'd0 - younger_start;
       end
     end
 
     // reach[j]: position j - 1 fits and lies at most seven past the cursor
     reach = 16'd0;
     for (j = 1; j < 16; j = j + 1) begin
-      reach[j] = preceding[j] <= limit;
+      reach[j] = $signed(from_start[j]) <= $signed(8'd8);
       if (j > 8) begin
         reach[j] = reach[j] & (|(cursor_select >> (j - 8)));
       end
@@ -173,19 +177,19 @@ module msu_spill_expand #(
       if (last[j]) begin
         cursor_next = cursor_next | j[2:0];
         cursor_select_next[j % 8] = 1'b1;
-        skip_next = skip_next | (octet_start[1:0] - preceding[j][1:0]);
+        skip_next = skip_next | (2'd0 - from_start[j][1:0]);
       end
     end
 
-    // colors from the octet's start to the end of pixel m from the cursor
+    // total[m]: colors from the octet's start to the end of pixel m from the
+    // cursor
     for (m = 0; m < 8; m = m + 1) begin
-      colors_through = 7'd0;
+      total[m] = 8'd0;
       for (c = 0; c < 8; c = c + 1) begin
         if (cursor_select[c]) begin
-          colors_through = colors_through | preceding[c+m+1];
+          total[m] = total[m] | from_start[c+m+1];
         end
       end
-      total[m] = colors_through - {1'b0, octet_start};
     end
   end
 
@@ -231,6 +235,7 @@ module msu_spill_expand #(
       cursor_select <= 8'd1;
       skip <= 2'd0;
       octet_start <= 6'd0;
+      younger_start <= 8'd0;
       octet <= 4'd0;
     end else begin
       if (load) begin
@@ -244,11 +249,21 @@ module msu_spill_expand #(
         cursor_select <= cursor_select_next;
         skip <= skip_next;
         if (shift) begin
-          octet_start <= limit[5:0] - older_prefix[42 +: 6];
+          octet_start <= limit[5:0] - older_total;
         end else begin
           octet_start <= limit[5:0];
         end
         octet <= octet + 4'd1;
+      end
+      // An older half is loaded only while there is none, and the next run
+      // needs a younger half, so it comes two cycles later at the earliest and
+      // finds younger_start formed from the new older half.
+      if (run && shift) begin
+        younger_start <= {1'b0, limit} - {2'd0, older_total} - {2'd0, younger_total};
+      end else if (run) begin
+        younger_start <= {1'b0, limit} - {2'd0, older_total};
+      end else begin
+        younger_start <= {2'd0, octet_start} - {2'd0, older_total};
       end
     end
   end
@@ -269,7 +284,7 @@ module msu_spill_expand #(
     if (run) begin
       for (m = 0; m < 8; m = m + 1) begin
         stage_base[11*m +: 11] <= window_4[13*m+2 +: 11];
-        stage_total[4*m +: 4] <= (total[m] > 7'd15) ? 4'd15 : total[m][3:0];
+        stage_total[4*m +: 4] <= (total[m] > 8'd15) ? 4'd15 : total[m][3:0];
         stage_younger[m] <= (cursor + m >= 8);
       end
       stage_skip <= skip;
