@@ -162,23 +162,37 @@ module msu_refill_parser (
   end
 
   // Group total and row bases
-  // Each base is one sum of the slot base and the row sums before it, so that
-  // synthesis adds its terms in one carry-save tree rather than in a chain.
-  wire [10:0] row_sum0;
-  wire [10:0] row_sum1;
-  wire [10:0] row_sum2;
-  wire [10:0] row_sum3;
+  // The row sums before a row come to at most 48, so each base adds them to
+  // the low six bits of the slot base in one sum (a carry-save tree in
+  // synthesis), and the carry out of those bits picks the upper bits of the
+  // slot base or the same plus one.
+  wire [6:0]  row_sum0;
+  wire [6:0]  row_sum1;
+  wire [6:0]  row_sum2;
+  wire [6:0]  row_sum3;
+  wire [6:0]  slot_low;
+  wire [4:0]  slot_upper;
+  wire [4:0]  slot_upper_next;
+  wire [6:0]  low1;
+  wire [6:0]  low2;
+  wire [6:0]  low3;
   wire [6:0]  total;
   wire [43:0] base_pixel;
-  assign row_sum0 = {6'd0, row_sum_q[4:0]};
-  assign row_sum1 = {6'd0, row_sum_q[9:5]};
-  assign row_sum2 = {6'd0, row_sum_q[14:10]};
-  assign row_sum3 = {6'd0, row_sum_q[19:15]};
-  assign total = row_sum0[6:0] + row_sum1[6:0] + row_sum2[6:0] + row_sum3[6:0];
+  assign row_sum0 = {2'd0, row_sum_q[4:0]};
+  assign row_sum1 = {2'd0, row_sum_q[9:5]};
+  assign row_sum2 = {2'd0, row_sum_q[14:10]};
+  assign row_sum3 = {2'd0, row_sum_q[19:15]};
+  assign slot_low = {1'b0, slot_base_q[5:0]};
+  assign slot_upper = slot_base_q[10:6];
+  assign slot_upper_next = slot_base_q[10:6] + 5'd1;
+  assign low1 = slot_low + row_sum0;
+  assign low2 = slot_low + row_sum0 + row_sum1;
+  assign low3 = slot_low + row_sum0 + row_sum1 + row_sum2;
+  assign total = row_sum0 + row_sum1 + row_sum2 + row_sum3;
   assign base_pixel[10:0] = slot_base_q;
-  assign base_pixel[21:11] = slot_base_q + row_sum0;
-  assign base_pixel[32:22] = slot_base_q + row_sum0 + row_sum1;
-  assign base_pixel[43:33] = slot_base_q + row_sum0 + row_sum1 + row_sum2;
+  assign base_pixel[21:11] = {low1[6] ? slot_upper_next : slot_upper, low1[5:0]};
+  assign base_pixel[32:22] = {low2[6] ? slot_upper_next : slot_upper, low2[5:0]};
+  assign base_pixel[43:33] = {low3[6] ? slot_upper_next : slot_upper, low3[5:0]};
 
   // Offsets of the pixels inside their row
   wire [63:0] local_sum;
