@@ -89,32 +89,20 @@ module msu_spill_expand #(
   // Colors up to each pixel of the next half group: field k holds the colors
   // of pixels 0 to k, each pixel adding its count + 1. The half group's
   // registers keep these sums beside the pixels, so that stage 1 starts from
-  // them. Pairs, then fours, keep the adds three deep.
-  wire [2:0]     load_amount [0:7];
-  wire [3:0]     load_pair [0:3];
-  wire [4:0]     load_four_low;
-  wire [4:0]     load_four_high;
-  wire [8*6-1:0] load_prefix;
-  genvar k;
-  generate
-    for (k = 0; k < 8; k = k + 1) begin : g_load_amount
-      assign load_amount[k] = {1'b0, load_pixels[13*k +: 2]} + 3'd1;
-    end
-    for (k = 0; k < 4; k = k + 1) begin : g_load_pair
-      assign load_pair[k] = {1'b0, load_amount[2*k]} + {1'b0, load_amount[2*k+1]};
-    end
-  endgenerate
+  // them. Each field is one sum, k + 1 and the counts, which synthesis adds
+  // in one carry-save tree.
+  reg  [8*6-1:0] load_prefix;
 
-  assign load_four_low = {1'b0, load_pair[0]} + {1'b0, load_pair[1]};
-  assign load_four_high = {1'b0, load_pair[2]} + {1'b0, load_pair[3]};
-  assign load_prefix[0 +: 6] = {3'd0, load_amount[0]};
-  assign load_prefix[6 +: 6] = {2'd0, load_pair[0]};
-  assign load_prefix[12 +: 6] = {2'd0, load_pair[0]} + {3'd0, load_amount[2]};
-  assign load_prefix[18 +: 6] = {1'b0, load_four_low};
-  assign load_prefix[24 +: 6] = {1'b0, load_four_low} + {3'd0, load_amount[4]};
-  assign load_prefix[30 +: 6] = {1'b0, load_four_low} + {2'd0, load_pair[2]};
-  assign load_prefix[36 +: 6] = {1'b0, load_four_low} + ({2'd0, load_pair[2]} + {3'd0, load_amount[6]});
-  assign load_prefix[42 +: 6] = {1'b0, load_four_low} + {1'b0, load_four_high};
+  always @(*) begin : load_sums
+    integer k;
+    integer i;
+    for (k = 0; k < 8; k = k + 1) begin
+      load_prefix[6*k +: 6] = 6'd1 + k[5:0];
+      for (i = 0; i <= k; i = i + 1) begin
+        load_prefix[6*k +: 6] = load_prefix[6*k +: 6] + {4'd0, load_pixels[13*i +: 2]};
+      end
+    end
+  end
 
   // stage 1: colors added by each pixel from the cursor
   // octet_start is the number of window colors before this octet: those
