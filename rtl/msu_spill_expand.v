@@ -283,11 +283,13 @@ module msu_spill_expand #(
 
   // stage 2: slot of each word position
   // Word p belongs to the last pixel m whose colors start at or before it
-  // (stage_total[m-1] <= p, pixel 0 otherwise). The totals only grow with m,
-  // so that pixel is the one-hot edge of the compares. Its slot is its base
-  // plus the word's sample; the low three bits and their carry are formed for
-  // every pixel a word may belong to, and the carry picks the base's upper
-  // bits or the same plus one.
+  // (stage_total[m-1] <= p, pixel 0 otherwise). Every pixel has one to four
+  // colors, so that pixel lies between p / 4 and p, the lowest of which is
+  // the default. The totals only grow with m, so the pixel is the one-hot
+  // edge of the compares. Its slot is its base plus the word's sample; the
+  // low three bits and their carry are formed for every pixel a word may
+  // belong to, and the carry picks the base's upper bits or the same plus
+  // one.
   reg  [7:0]  high_next [0:7];
   reg  [7:0]  starts;
   reg  [7:0]  owner;
@@ -305,8 +307,9 @@ module msu_spill_expand #(
       high_next[m] = stage_base[11*m+3 +: 8] + 8'd1;
     end
     for (p = 0; p < 8; p = p + 1) begin
-      starts = 8'd1;
-      for (m = 1; m <= p; m = m + 1) begin
+      starts = 8'd0;
+      starts[p/4] = 1'b1;
+      for (m = p / 4 + 1; m <= p; m = m + 1) begin
         starts[m] = stage_total[4*(m-1) +: 4] <= p;
       end
       owner = starts & ~(starts >> 1);
@@ -314,7 +317,7 @@ module msu_spill_expand #(
       high = 8'd0;
       high_up = 8'd0;
       younger = 1'b0;
-      for (m = 0; m <= p; m = m + 1) begin
+      for (m = p / 4; m <= p; m = m + 1) begin
         if (m == 0) begin
           sample = p + stage_skip;
         end else begin
