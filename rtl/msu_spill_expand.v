@@ -148,10 +148,16 @@ module msu_spill_expand #(
       end
     end
 
-    // reach[j]: position j - 1 fits and lies at most seven past the cursor
+    // reach[j]: position j - 1 fits and lies at most seven past the cursor.
+    // The older half's colors from the octet's start are -younger_start, so
+    // its last position fits when that register is at least -8.
     reach = 16'd0;
     for (j = 1; j < 16; j = j + 1) begin
-      reach[j] = $signed(from_start[j]) <= $signed(8'd8);
+      if (j == 8) begin
+        reach[j] = $signed(younger_start) >= -8;
+      end else begin
+        reach[j] = $signed(from_start[j]) <= $signed(8'd8);
+      end
       if (j > 8) begin
         reach[j] = reach[j] & (|(cursor_select >> (j - 8)));
       end
