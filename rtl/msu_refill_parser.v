@@ -106,6 +106,7 @@ module msu_refill_parser (
   reg  [19:0]     row_sum;
   wire [7:0]      word_reserved;
   integer         r;
+  integer         row_offset;
   generate
     for (w = 0; w < 14; w = w + 1) begin : g_pair_sum
       wire [1:0] count0;
@@ -123,9 +124,9 @@ module msu_refill_parser (
   always @(*) begin
     row_sum = 20'd0;
     for (r = 0; r < 4; r = r + 1) begin
-      for (o = 0; o < 8; o = o + 1) begin
-        if (offset_q[o]) begin
-          row_sum[5*r +: 5] = row_sum[5*r +: 5] | pair_sum[5*(2*r+o) +: 5];
+      for (row_offset = 0; row_offset < 8; row_offset = row_offset + 1) begin
+        if (offset_q[row_offset]) begin
+          row_sum[5*r +: 5] = row_sum[5*r +: 5] | pair_sum[5*(2*r+row_offset) +: 5];
         end
       end
     end
@@ -162,37 +163,33 @@ module msu_refill_parser (
   end
 
   // Group total and row bases
-  // The row sums before a row come to at most 48, so each base adds them to
-  // the low six bits of the slot base in one sum (a carry-save tree in
-  // synthesis), and the carry out of those bits picks the upper bits of the
-  // slot base or the same plus one.
-  wire [6:0]  row_sum0;
-  wire [6:0]  row_sum1;
-  wire [6:0]  row_sum2;
-  wire [6:0]  row_sum3;
+  // Bank row r holds pixel row r ^ row_flip, whose base is the slot base plus
+  // the sums of the pixel rows before it. Those sums come to at most 48, so
+  // each base adds them, masked by the flip, to the low six bits of the slot
+  // base in one sum (a carry-save tree in synthesis), and the carry out of
+  // those bits picks the upper bits of the slot base or the same plus one.
+  wire [6:0]  total;
   wire [6:0]  slot_low;
   wire [4:0]  slot_upper;
   wire [4:0]  slot_upper_next;
-  wire [6:0]  low1;
-  wire [6:0]  low2;
-  wire [6:0]  low3;
-  wire [6:0]  total;
-  wire [43:0] base_pixel;
-  assign row_sum0 = {2'd0, row_sum_q[4:0]};
-  assign row_sum1 = {2'd0, row_sum_q[9:5]};
-  assign row_sum2 = {2'd0, row_sum_q[14:10]};
-  assign row_sum3 = {2'd0, row_sum_q[19:15]};
+  reg  [6:0]  low_bank;
+  reg  [43:0] base_bank;
+  integer     bank_row;
+  integer     i;
+  assign total = {2'd0, row_sum_q[4:0]} + {2'd0, row_sum_q[9:5]} + {2'd0, row_sum_q[14:10]} + {2'd0, row_sum_q[19:15]};
   assign slot_low = {1'b0, slot_base_q[5:0]};
   assign slot_upper = slot_base_q[10:6];
   assign slot_upper_next = slot_base_q[10:6] + 5'd1;
-  assign low1 = slot_low + row_sum0;
-  assign low2 = slot_low + row_sum0 + row_sum1;
-  assign low3 = slot_low + row_sum0 + row_sum1 + row_sum2;
-  assign total = row_sum0 + row_sum1 + row_sum2 + row_sum3;
-  assign base_pixel[10:0] = slot_base_q;
-  assign base_pixel[21:11] = {low1[6] ? slot_upper_next : slot_upper, low1[5:0]};
-  assign base_pixel[32:22] = {low2[6] ? slot_upper_next : slot_upper, low2[5:0]};
-  assign base_pixel[43:33] = {low3[6] ? slot_upper_next : slot_upper, low3[5:0]};
+
+  always @(*) begin
+    for (bank_row = 0; bank_row < 4; bank_row = bank_row + 1) begin
+      low_bank = slot_low;
+      for (i = 0; i < 3; i = i + 1) begin
+        low_bank = low_bank + ((i < (bank_row[1:0] ^ row_flip)) ? {2'd0, row_sum_q[5*i +: 5]} : 7'd0);
+      end
+      base_bank[11*bank_row +: 11] = {low_bank[6] ? slot_upper_next : slot_upper, low_bank[5:0]};
+    end
+  end
 
   // Offsets of the pixels inside their row
   wire [63:0] local_sum;
@@ -204,17 +201,6 @@ module msu_refill_parser (
       end else begin : g_next
         assign local_sum[4*b +: 4] = local_sum[4*(b-1) +: 4] + {2'd0, descriptors_q[10*(b-1) +: 2]} + 4'd1;
       end
-    end
-  endgenerate
-
-  // Row bases in bank order
-  wire [43:0] base_bank;
-  genvar row;
-  generate
-    for (row = 0; row < 4; row = row + 1) begin : g_base_bank
-      wire [1:0] pixel_row;
-      assign pixel_row = row[1:0] ^ row_flip;
-      assign base_bank[11*row +: 11] = base_pixel[11*pixel_row +: 11];
     end
   endgenerate
 
