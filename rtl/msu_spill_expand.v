@@ -89,32 +89,20 @@ module msu_spill_expand #(
   // Colors up to each pixel of the next half group: field k holds the colors
   // of pixels 0 to k, each pixel adding its count + 1. The half group's
   // registers keep these sums beside the pixels, so that stage 1 starts from
-  // them. Pairs, then fours, keep the adds three deep.
-  wire [2:0]     load_amount [0:7];
-  wire [3:0]     load_pair [0:3];
-  wire [4:0]     load_four_low;
-  wire [4:0]     load_four_high;
-  wire [8*6-1:0] load_prefix;
-  genvar k;
-  generate
-    for (k = 0; k < 8; k = k + 1) begin : g_load_amount
-      assign load_amount[k] = {1'b0, load_pixels[13*k +: 2]} + 3'd1;
-    end
-    for (k = 0; k < 4; k = k + 1) begin : g_load_pair
-      assign load_pair[k] = {1'b0, load_amount[2*k]} + {1'b0, load_amount[2*k+1]};
-    end
-  endgenerate
+  // them. Each field is one sum, k + 1 and the counts, which synthesis adds
+  // in one carry-save tree.
+  reg  [8*6-1:0] load_prefix;
 
-  assign load_four_low = {1'b0, load_pair[0]} + {1'b0, load_pair[1]};
-  assign load_four_high = {1'b0, load_pair[2]} + {1'b0, load_pair[3]};
-  assign load_prefix[0 +: 6] = {3'd0, load_amount[0]};
-  assign load_prefix[6 +: 6] = {2'd0, load_pair[0]};
-  assign load_prefix[12 +: 6] = {2'd0, load_pair[0]} + {3'd0, load_amount[2]};
-  assign load_prefix[18 +: 6] = {1'b0, load_four_low};
-  assign load_prefix[24 +: 6] = {1'b0, load_four_low} + {3'd0, load_amount[4]};
-  assign load_prefix[30 +: 6] = {1'b0, load_four_low} + {2'd0, load_pair[2]};
-  assign load_prefix[36 +: 6] = {1'b0, load_four_low} + ({2'd0, load_pair[2]} + {3'd0, load_amount[6]});
-  assign load_prefix[42 +: 6] = {1'b0, load_four_low} + {1'b0, load_four_high};
+  always @(*) begin : load_sums
+    integer k;
+    integer i;
+    for (k = 0; k < 8; k = k + 1) begin
+      load_prefix[6*k +: 6] = 6'd1 + k[5:0];
+      for (i = 0; i <= k; i = i + 1) begin
+        load_prefix[6*k +: 6] = load_prefix[6*k +: 6] + {4'd0, load_pixels[13*i +: 2]};
+      end
+    end
+  end
 
   // stage 1: colors added by each pixel from the cursor
   // octet_start is the number of window colors before this octet: those
@@ -160,10 +148,16 @@ module msu_spill_expand #(
       end
     end
 
-    // reach[j]: position j - 1 fits and lies at most seven past the cursor
+    // reach[j]: position j - 1 fits and lies at most seven past the cursor.
+    // The older half's colors from the octet's start are -younger_start, so
+    // its last position fits when that register is at least -8.
     reach = 16'd0;
     for (j = 1; j < 16; j = j + 1) begin
-      reach[j] = $signed(from_start[j]) <= $signed(8'd8);
+      if (j == 8) begin
+        reach[j] = $signed(younger_start) >= -8;
+      end else begin
+        reach[j] = $signed(from_start[j]) <= $signed(8'd8);
+      end
       if (j > 8) begin
         reach[j] = reach[j] & (|(cursor_select >> (j - 8)));
       end
@@ -295,11 +289,13 @@ module msu_spill_expand #(
 
   // stage 2: slot of each word position
   // Word p belongs to the last pixel m whose colors start at or before it
-  // (stage_total[m-1] <= p, pixel 0 otherwise). The totals only grow with m,
-  // so that pixel is the one-hot edge of the compares. Its slot is its base
-  // plus the word's sample; the low three bits and their carry are formed for
-  // every pixel a word may belong to, and the carry picks the base's upper
-  // bits or the same plus one.
+  // (stage_total[m-1] <= p, pixel 0 otherwise). Every pixel has one to four
+  // colors, so that pixel lies between p / 4 and p, the lowest of which is
+  // the default. The totals only grow with m, so the pixel is the one-hot
+  // edge of the compares. Its slot is its base plus the word's sample; the
+  // low three bits and their carry are formed for every pixel a word may
+  // belong to, and the carry picks the base's upper bits or the same plus
+  // one.
   reg  [7:0]  high_next [0:7];
   reg  [7:0]  starts;
   reg  [7:0]  owner;
@@ -317,8 +313,9 @@ module msu_spill_expand #(
       high_next[m] = stage_base[11*m+3 +: 8] + 8'd1;
     end
     for (p = 0; p < 8; p = p + 1) begin
-      starts = 8'd1;
-      for (m = 1; m <= p; m = m + 1) begin
+      starts = 8'd0;
+      starts[p/4] = 1'b1;
+      for (m = p / 4 + 1; m <= p; m = m + 1) begin
         starts[m] = stage_total[4*(m-1) +: 4] <= p;
       end
       owner = starts & ~(starts >> 1);
@@ -326,7 +323,7 @@ module msu_spill_expand #(
       high = 8'd0;
       high_up = 8'd0;
       younger = 1'b0;
-      for (m = 0; m <= p; m = m + 1) begin
+      for (m = p / 4; m <= p; m = m + 1) begin
         if (m == 0) begin
           sample = p + stage_skip;
         end else begin
