@@ -58,9 +58,12 @@ module msu_spill #(
   );
 
   // descriptors
-  wire         head_next_valid;
-  wire [9:0]   head_next_first_beat;
-  wire [2:0]   head_next_offset;
+  wire         head_ready;
+  wire [9:0]   head_first_beat;
+  wire [2:0]   head_offset;
+  wire         head_finish;
+  wire [9:0]   head_finish_first_beat;
+  wire [2:0]   head_finish_offset;
   wire [255:0] head_words;
   wire         head_advance;
   wire         fragments_valid;
@@ -68,23 +71,26 @@ module msu_spill #(
   msu_spill_describe #(
     .P (P)
   ) u_describe (
-    .clk                  (clk),
-    .reset                (reset),
-    .start                (start),
-    .read_request         (describe_request),
-    .read_group           (describe_group),
-    .read_half            (describe_half),
-    .read_grant           (describe_grant),
-    .arrive               (describe_arrive),
-    .arrive_bank_half     (arrive_bank_half),
-    .ptr_rdata            (ptr_rdata),
-    .head_next_valid      (head_next_valid),
-    .head_next_first_beat (head_next_first_beat),
-    .head_next_offset     (head_next_offset),
-    .head_words           (head_words),
-    .head_advance         (head_advance),
-    .fragments            (fragments),
-    .fragments_valid      (fragments_valid)
+    .clk                    (clk),
+    .reset                  (reset),
+    .start                  (start),
+    .read_request           (describe_request),
+    .read_group             (describe_group),
+    .read_half              (describe_half),
+    .read_grant             (describe_grant),
+    .arrive                 (describe_arrive),
+    .arrive_bank_half       (arrive_bank_half),
+    .ptr_rdata              (ptr_rdata),
+    .head_ready             (head_ready),
+    .head_first_beat        (head_first_beat),
+    .head_offset            (head_offset),
+    .head_finish            (head_finish),
+    .head_finish_first_beat (head_finish_first_beat),
+    .head_finish_offset     (head_finish_offset),
+    .head_words             (head_words),
+    .head_advance           (head_advance),
+    .fragments              (fragments),
+    .fragments_valid        (fragments_valid)
   );
 
   // color list
@@ -143,27 +149,30 @@ module msu_spill #(
 
   // beats
   msu_spill_pack u_pack (
-    .clk                      (clk),
-    .reset                    (reset),
-    .start                    (start),
-    .port_close               (port_close),
-    .arrive_valid             (arrive_valid),
-    .arrive_bank              (arrive_bank),
-    .arrive_row               (arrive_row),
-    .col_rdata                (col_rdata),
-    .describe_next_valid      (head_next_valid),
-    .describe_next_first_beat (head_next_first_beat),
-    .describe_next_offset     (head_next_offset),
-    .describe_words           (head_words),
-    .describe_advance         (head_advance),
-    .fragments_valid          (fragments_valid),
-    .fragments                (fragments),
-    .head_beat                (head_beat),
-    .head_pop                 (head_pop),
-    .l2_spill_valid           (l2_spill_valid),
-    .l2_spill_ready           (l2_spill_ready),
-    .l2_spill_data            (l2_spill_data),
-    .done                     (done)
+    .clk                        (clk),
+    .reset                      (reset),
+    .start                      (start),
+    .port_close                 (port_close),
+    .arrive_valid               (arrive_valid),
+    .arrive_bank                (arrive_bank),
+    .arrive_row                 (arrive_row),
+    .col_rdata                  (col_rdata),
+    .describe_ready             (head_ready),
+    .describe_first_beat        (head_first_beat),
+    .describe_offset            (head_offset),
+    .describe_finish            (head_finish),
+    .describe_finish_first_beat (head_finish_first_beat),
+    .describe_finish_offset     (head_finish_offset),
+    .describe_words             (head_words),
+    .describe_advance           (head_advance),
+    .fragments_valid            (fragments_valid),
+    .fragments                  (fragments),
+    .head_beat                  (head_beat),
+    .head_pop                   (head_pop),
+    .l2_spill_valid             (l2_spill_valid),
+    .l2_spill_ready             (l2_spill_ready),
+    .l2_spill_data              (l2_spill_data),
+    .done                       (done)
   );
 
 endmodule

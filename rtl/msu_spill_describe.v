@@ -1,9 +1,12 @@
 // Descriptor reader of the spill engine. It reads each group's entries a second time, a few
 // groups ahead of the output, into three entries; in order it adds up each group's colors to
 // find where the group's eight descriptor words fall in the stream (first beat and word offset).
-// The entry at the head gives the output its descriptor words, already in word position order,
-// and the output its first beat and word offset as they stand in the next cycle if the head stays,
-// so that the output decodes its word positions a cycle ahead.
+// An entry is put in word position order when it finishes, since its word offset and row are
+// known then, so that the head's descriptor words need only the entry select. The output gets
+// the head entry's first beat and word offset as they stand in the next cycle if the head stays,
+// as two candidates: the head entry when it is ready, and the head entry when it finishes now.
+// The output compares its beats with both and selects afterwards, so that it decodes its word
+// positions a cycle ahead with the finish late in the decode.
 module msu_spill_describe #(
   parameter P = 16
 ) (
@@ -19,9 +22,12 @@ module msu_spill_describe #(
   input  wire             arrive_bank_half,
   input  wire [16*21-1:0] ptr_rdata,
 
-  output wire             head_next_valid,
-  output wire [9:0]       head_next_first_beat,
-  output wire [2:0]       head_next_offset,
+  output wire             head_ready,
+  output wire [9:0]       head_first_beat,
+  output wire [2:0]       head_offset,
+  output wire             head_finish,
+  output wire [9:0]       head_finish_first_beat,
+  output wire [2:0]       head_finish_offset,
   output wire [255:0]     head_words,
   input  wire             head_advance,
 
@@ -38,7 +44,6 @@ module msu_spill_describe #(
   reg  [3*2-1:0]   entry_state;
   reg  [3*10-1:0]  entry_first_beat;
   reg  [3*3-1:0]   entry_offset;
-  reg  [3*2-1:0]   entry_y;
 
   reg  [6:0]  issue_group;
   reg         issue_half;
@@ -50,8 +55,9 @@ module msu_spill_describe #(
   reg  [1:0]  head_entry;
   reg  [12:0] colors_before;
 
-  // The head view's registers: head_entry again as one flag an entry, whether finish_entry is
-  // head_entry, and the first beat of the entry that finishes next
+  // The head's registers: head_entry again as one flag an entry, which selects the head's words
+  // and view, whether finish_entry is head_entry, and the first beat of the entry that finishes
+  // next
   reg  [2:0]  head_one_hot;
   reg         finish_at_head;
   reg  [9:0]  finish_first_beat_q;
@@ -162,7 +168,28 @@ module msu_spill_describe #(
     end
   end
 
-  // entry contents: count and sample indices of each pixel, bank order
+  // The finishing entry in word position order. Pixel i of the group sits in bank
+  // {i[3:2] ^ y, i[1:0]}, where y is bits 2:1 of the group; the swap undoes y[0], and y[1] joins
+  // the rotation by the word offset because flipping bit 3 of a pixel index is a rotation by
+  // eight pixels. A word position holds two pixels.
+  wire [159:0] finish_data = finish_entry[1] ? data_2 : (finish_entry[0] ? data_1 : data_0);
+  wire [1:0]   finish_y = finish_group[2:1];
+  reg  [159:0] swapped;
+
+  always @(*) begin : bank_swap
+    integer b;
+    for (b = 0; b < 16; b = b + 1) begin
+      swapped[10*b +: 10] = finish_y[0] ? finish_data[10*(b ^ 4) +: 10] : finish_data[10*b +: 10];
+    end
+  end
+
+  wire [2:0]   rotation = colors_before[2:0] ^ {finish_y[1], 2'b00};
+  wire [159:0] rotated_1 = rotation[0] ? {swapped[139:0], swapped[159:140]} : swapped;
+  wire [159:0] rotated_2 = rotation[1] ? {rotated_1[119:0], rotated_1[159:120]} : rotated_1;
+  wire [159:0] rotated_4 = rotation[2] ? {rotated_2[79:0], rotated_2[159:80]} : rotated_2;
+
+  // Entry contents: count and sample indices of each pixel, in bank order as they arrive, in
+  // word position order from the edge at which the entry finishes
   always @(posedge clk) begin : entry_contents
     integer e;
     integer b;
@@ -170,6 +197,8 @@ module msu_spill_describe #(
       for (b = 0; b < 16; b = b + 1) begin
         if (arrive && arrive_entry == e && ((P == 16) || (b / 8) == arrive_bank_half)) begin
           entry_data[160*e + 10*b +: 10] <= {ptr_rdata[21*b+13 +: 8], ptr_rdata[21*b +: 2]};
+        end else if (finish && finish_entry == e) begin
+          entry_data[160*e + 10*b +: 10] <= rotated_4[10*b +: 10];
         end
       end
     end
@@ -205,7 +234,6 @@ module msu_spill_describe #(
       if (finish && finish_entry == finish_index) begin
         entry_first_beat[10*finish_index +: 10] <= finish_first_beat;
         entry_offset[3*finish_index +: 3] <= colors_before[2:0];
-        entry_y[2*finish_index +: 2] <= finish_group[2:1];
       end
     end
     if (finish && finish_group == 6'd63) begin
@@ -213,9 +241,11 @@ module msu_spill_describe #(
     end
   end
 
-  // Head entry as it stands in the next cycle if it stays at the head: an entry that finishes
-  // now takes its first beat and offset at this edge, and a ready entry keeps them. It is formed
-  // from registers of its own, apart from head_entry, which selects the head's words.
+  // Head entry as it stands in the next cycle if it stays at the head, as two candidates: a
+  // ready entry keeps its first beat and offset, and an entry that finishes now takes them at
+  // this edge. The two exclude each other: the finishing entry is the head only while the head
+  // is not ready. They are formed from registers of their own, apart from head_entry, and the
+  // finish, which arrives late, only qualifies the second.
   // finish_first_beat_q is finish_first_beat one cycle late. It serves only when the head entry
   // finishes, and no entry finished in the cycle before: that entry would be older than the
   // head, so the head would have passed it, while it was ready for no cycle yet.
@@ -233,10 +263,7 @@ module msu_spill_describe #(
     end
   end
 
-  wire [2:0]   entry_ready;
-  wire         head_finish = finish && finish_at_head;
-  wire [9:0]   head_first_beat;
-  wire [2:0]   head_view_offset;
+  wire [2:0] entry_ready;
 
   genvar v;
   generate
@@ -245,41 +272,26 @@ module msu_spill_describe #(
     end
   endgenerate
 
+  assign head_ready = |(head_one_hot & entry_ready);
   assign head_first_beat = ({10{head_one_hot[0]}} & entry_first_beat[0 +: 10])
                          | ({10{head_one_hot[1]}} & entry_first_beat[10 +: 10])
                          | ({10{head_one_hot[2]}} & entry_first_beat[20 +: 10]);
-  assign head_view_offset = ({3{head_one_hot[0]}} & entry_offset[0 +: 3])
-                          | ({3{head_one_hot[1]}} & entry_offset[3 +: 3])
-                          | ({3{head_one_hot[2]}} & entry_offset[6 +: 3]);
-  assign head_next_valid = |(head_one_hot & entry_ready) || head_finish;
-  assign head_next_first_beat = head_finish ? finish_first_beat_q : head_first_beat;
-  assign head_next_offset = head_finish ? colors_before[2:0] : head_view_offset;
+  assign head_offset = ({3{head_one_hot[0]}} & entry_offset[0 +: 3])
+                     | ({3{head_one_hot[1]}} & entry_offset[3 +: 3])
+                     | ({3{head_one_hot[2]}} & entry_offset[6 +: 3]);
+  assign head_finish = finish && finish_at_head;
+  assign head_finish_first_beat = finish_first_beat_q;
+  assign head_finish_offset = colors_before[2:0];
 
-  // head entry in word position order
-  wire [159:0] head_data = head_entry[1] ? data_2 : (head_entry[0] ? data_1 : data_0);
-  wire [1:0]   head_y = entry_y[2*head_entry +: 2];
-  wire [2:0]   head_offset = entry_offset[3*head_entry +: 3];
-
-  // pixel i of the group sits in bank {i[3:2] ^ y, i[1:0]}; the swap undoes y[0], and y[1]
-  // joins the rotation because flipping bit 3 of a pixel index is a rotation by eight pixels
-  reg  [159:0] swapped;
-
-  always @(*) begin : bank_swap
-    integer b;
-    for (b = 0; b < 16; b = b + 1) begin
-      swapped[10*b +: 10] = head_y[0] ? head_data[10*(b ^ 4) +: 10] : head_data[10*b +: 10];
-    end
-  end
-
-  wire [2:0]   rotation = head_offset ^ {head_y[1], 2'b00};
-  wire [159:0] rotated_1 = rotation[0] ? {swapped[139:0], swapped[159:140]} : swapped;
-  wire [159:0] rotated_2 = rotation[1] ? {rotated_1[119:0], rotated_1[159:120]} : rotated_1;
-  wire [159:0] rotated_4 = rotation[2] ? {rotated_2[79:0], rotated_2[159:80]} : rotated_2;
+  // head entry's descriptor words, already in word position order
+  wire [159:0] head_data = ({160{head_one_hot[0]}} & data_0)
+                         | ({160{head_one_hot[1]}} & data_1)
+                         | ({160{head_one_hot[2]}} & data_2);
 
   genvar w;
   generate
     for (w = 0; w < 16; w = w + 1) begin : g_word
-      assign head_words[16*w +: 16] = {6'd0, rotated_4[10*w +: 10]};
+      assign head_words[16*w +: 16] = {6'd0, head_data[10*w +: 10]};
     end
   endgenerate
 

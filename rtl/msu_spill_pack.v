@@ -17,9 +17,12 @@ module msu_spill_pack (
   input  wire [16*2-1:0] arrive_row,
   input  wire [8*32-1:0] col_rdata,
 
-  input  wire           describe_next_valid,
-  input  wire [9:0]     describe_next_first_beat,
-  input  wire [2:0]     describe_next_offset,
+  input  wire           describe_ready,
+  input  wire [9:0]     describe_first_beat,
+  input  wire [2:0]     describe_offset,
+  input  wire           describe_finish,
+  input  wire [9:0]     describe_finish_first_beat,
+  input  wire [2:0]     describe_finish_offset,
   input  wire [255:0]   describe_words,
   output wire           describe_advance,
 
@@ -37,6 +40,9 @@ module msu_spill_pack (
 
   reg  [63:0]   written;
   reg  [9:0]    beat;
+  reg  [9:0]    beat_after;
+  reg  [9:0]    beat_before;
+  reg  [7:0]    head_row_one_hot;
   reg           head_even;
   reg           out_valid;
   reg           out_full;
@@ -64,14 +70,35 @@ module msu_spill_pack (
   );
 
   // head beat state
+  // head_row_one_hot is beat[2:0] again as one flag a row, in a register of its own: it selects
+  // the head row's written flags and words arriving for the head row, apart from the buffer's
+  // row select
   wire [2:0] head_row = beat[2:0];
-  wire [7:0] head_written = written[8*head_row +: 8];
-  reg  [7:0] incoming;
+  reg  [63:0] row_arrive;
+  reg  [7:0]  head_written;
+  reg  [7:0]  incoming;
 
-  always @(*) begin : incoming_words
+  // row_arrive marks the words arriving for each row, in the written flags' order
+  always @(*) begin : arriving_words
+    integer r;
+    integer p;
+    for (r = 0; r < 8; r = r + 1) begin
+      for (p = 0; p < 8; p = p + 1) begin
+        row_arrive[8*r + p] = arrive_valid[8*(r%2)+p] && (arrive_row[2*(8*(r%2)+p) +: 2] == r/2);
+      end
+    end
+  end
+
+  always @(*) begin : head_row_words
+    integer r;
     integer p;
     for (p = 0; p < 8; p = p + 1) begin
-      incoming[p] = arrive_valid[8*head_row[0]+p] && (arrive_row[2*(8*head_row[0]+p) +: 2] == head_row[2:1]);
+      head_written[p] = 1'b0;
+      incoming[p] = 1'b0;
+      for (r = 0; r < 8; r = r + 1) begin
+        head_written[p] = head_written[p] | (head_row_one_hot[r] & written[8*r + p]);
+        incoming[p] = incoming[p] | (head_row_one_hot[r] & row_arrive[8*r + p]);
+      end
     end
   end
 
@@ -92,28 +119,45 @@ module msu_spill_pack (
   wire pop = complete && !out_full;
   assign describe_advance = pop && describe_last;
 
-  // The head descriptor as it stands next cycle if it stays: its first beat is the head beat
-  // (stay_first) or the beat after it (move_first), or its second beat is the head beat
-  // (stay_second); when the head beat leaves, the second beat is the next one exactly when
-  // stay_first holds.
-  wire [9:0] beat_next = beat + 10'd1;
-  wire [9:0] beat_previous = beat - 10'd1;
-  wire [2:0] next_offset = describe_next_offset;
-  wire       stay_first = describe_next_valid && (beat == describe_next_first_beat);
-  wire       stay_second = describe_next_valid && (beat_previous == describe_next_first_beat);
-  wire       move_first = describe_next_valid && (beat_next == describe_next_first_beat);
-  wire       stay_describe_last = (stay_second && next_offset != 3'd0) || (stay_first && next_offset == 3'd0);
-  wire       move_describe_last = (stay_first && next_offset != 3'd0) || (move_first && next_offset == 3'd0);
-  reg  [7:0] stay_describe;
-  reg  [7:0] move_describe;
-
-  always @(*) begin : describe_kinds
-    integer p;
-    for (p = 0; p < 8; p = p + 1) begin
-      stay_describe[p] = (stay_first && p >= next_offset) || (stay_second && p < next_offset);
-      move_describe[p] = (move_first && p >= next_offset) || (stay_first && p < next_offset);
+  // The head descriptor as it stands next cycle if it stays, for one candidate of its first
+  // beat and offset: its first beat is the head beat (first_here) or the beat after it
+  // (first_after), or its second beat is the head beat (second_here); when the head beat leaves,
+  // the second beat is the next one exactly when the first is the head beat. beat_after and
+  // beat_before are beat + 1 and beat - 1 in registers of their own. The flags are, from the top:
+  // the last word when the head beat leaves, the last word when it stays, the words when it
+  // leaves, the words when it stays.
+  function [17:0] describe_flags;
+    input [9:0] first_beat;
+    input [2:0] offset;
+    input [9:0] here_beat;
+    input [9:0] after_beat;
+    input [9:0] before_beat;
+    reg         first_here;
+    reg         first_after;
+    reg         second_here;
+    integer     p;
+    begin
+      first_here = (here_beat == first_beat);
+      first_after = (after_beat == first_beat);
+      second_here = (before_beat == first_beat);
+      describe_flags[17] = (first_here && offset != 3'd0) || (first_after && offset == 3'd0);
+      describe_flags[16] = (second_here && offset != 3'd0) || (first_here && offset == 3'd0);
+      for (p = 0; p < 8; p = p + 1) begin
+        describe_flags[8 + p] = (first_after && p >= offset) || (first_here && p < offset);
+        describe_flags[p] = (first_here && p >= offset) || (second_here && p < offset);
+      end
     end
-  end
+  endfunction
+
+  // The two candidates, the head entry ready or finishing now, exclude each other; each is
+  // compared with the beats before the late finish selects it
+  wire [17:0] ready_flags = describe_flags(describe_first_beat, describe_offset, beat, beat_after, beat_before);
+  wire [17:0] finish_flags = describe_flags(describe_finish_first_beat, describe_finish_offset, beat, beat_after, beat_before);
+  wire [17:0] next_flags = ({18{describe_ready}} & ready_flags) | ({18{describe_finish}} & finish_flags);
+  wire        move_describe_last = next_flags[17];
+  wire        stay_describe_last = next_flags[16];
+  wire [7:0]  move_describe = next_flags[15:8];
+  wire [7:0]  stay_describe = next_flags[7:0];
 
   // When the head descriptor's last beat leaves, the head advances and the next beat holds no
   // descriptor word: every group has at least 16 colors after its 8 descriptor words, so the
@@ -141,9 +185,9 @@ module msu_spill_pack (
   // last beat is at least two beats past it, since 16 colors or more follow the descriptor.
   wire [7:0] zero_fill;
   wire       stay_last = last_known && (beat == last_beat);
-  wire       move_last = last_known && (beat_next == last_beat);
+  wire       move_last = last_known && (beat_after == last_beat);
   // pop picks as an AND-OR rather than a multiplexer, so that synthesis keeps both compares
-  // ahead of pop instead of one compare behind a multiplexer of beat and beat_next
+  // ahead of pop instead of one compare behind a multiplexer of beat and beat_after
   wire       next_last = (pop && move_last) || (!pop && stay_last);
 
   genvar z;
@@ -192,9 +236,9 @@ module msu_spill_pack (
       integer p;
       for (r = 0; r < 8; r = r + 1) begin
         for (p = 0; p < 8; p = p + 1) begin
-          if (pop && head_row == r) begin
+          if (pop && head_row_one_hot[r]) begin
             written[8*r + p] <= 1'b0;
-          end else if (arrive_valid[8*(r%2)+p] && arrive_row[2*(8*(r%2)+p) +: 2] == r/2) begin
+          end else if (row_arrive[8*r + p]) begin
             written[8*r + p] <= 1'b1;
           end
         end
@@ -258,6 +302,9 @@ module msu_spill_pack (
       out_read <= 1'b0;
       out_write <= 1'b0;
       beat <= 10'd0;
+      beat_after <= 10'd1;
+      beat_before <= 10'h3ff;
+      head_row_one_hot <= 8'd1;
       head_even <= 1'b1;
       done <= 1'b0;
     end else begin
@@ -267,6 +314,9 @@ module msu_spill_pack (
       if (pop) begin
         out_write <= !out_write;
         beat <= beat + 10'd1;
+        beat_after <= beat_after + 10'd1;
+        beat_before <= beat;
+        head_row_one_hot <= {head_row_one_hot[6:0], head_row_one_hot[7]};
         head_even <= !head_even;
       end
       done <= fire ? read_last : 1'b0;
