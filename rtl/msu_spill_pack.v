@@ -300,18 +300,28 @@ module msu_spill_pack (
       out_valid <= 1'b0;
       out_full <= 1'b0;
       out_read <= 1'b0;
-      out_write <= 1'b0;
-      beat <= 10'd0;
-      beat_after <= 10'd1;
-      beat_before <= 10'h3ff;
-      head_row_one_hot <= 8'd1;
-      head_even <= 1'b1;
       done <= 1'b0;
     end else begin
       out_valid <= fire ? fire_valid : keep_valid;
       out_full <= fire ? 1'b0 : keep_full;
       out_read <= fire ? !out_read : out_read;
-      if (pop) begin
+      done <= fire ? read_last : 1'b0;
+    end
+  end
+
+  // The head beat's registers load only with pop, reset or start, so that pop enables their
+  // clock gate rather than ending its path in their next values (synthesis had made pop the
+  // carry into the beat's increment)
+  always @(posedge clk) begin
+    if (reset || start || pop) begin
+      if (reset || start) begin
+        out_write <= 1'b0;
+        beat <= 10'd0;
+        beat_after <= 10'd1;
+        beat_before <= 10'h3ff;
+        head_row_one_hot <= 8'd1;
+        head_even <= 1'b1;
+      end else begin
         out_write <= !out_write;
         beat <= beat + 10'd1;
         beat_after <= beat_after + 10'd1;
@@ -319,7 +329,6 @@ module msu_spill_pack (
         head_row_one_hot <= {head_row_one_hot[6:0], head_row_one_hot[7]};
         head_even <= !head_even;
       end
-      done <= fire ? read_last : 1'b0;
     end
   end
 
