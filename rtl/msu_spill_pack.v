@@ -107,10 +107,11 @@ module msu_spill_pack (
   // head beat holds the descriptor's last word (the head advances when it leaves), zero_position
   // the zero words past the last color, and head_last that the head beat is the stream's last.
   // The next cycle's flags are decoded from registers for the head beat staying and for it
-  // leaving; pop only picks one of the two.
+  // leaving; pop only picks one of the two. zero_position is the zero fill of the fragment
+  // count on the last beat, formed after head_last from registers only.
   reg  [7:0] describe_position;
   reg        describe_last;
-  reg  [7:0] zero_position;
+  wire [7:0] zero_position;
   reg        head_last;
   reg  [9:0] last_beat;
   reg        last_known;
@@ -205,13 +206,15 @@ module msu_spill_pack (
     if (reset || start) begin
       last_known <= 1'b0;
       head_last <= 1'b0;
-      zero_position <= 8'd0;
     end else begin
       last_known <= fragments_valid;
       head_last <= next_last;
-      zero_position <= zero_fill & {8{next_last}};
     end
   end
+
+  // The fragment count is stable while head_last is set: it is written once, with
+  // fragments_valid, two cycles or more before head_last can rise.
+  assign zero_position = zero_fill & {8{head_last}};
   assign head_beat = beat[3:0];
   assign head_pop = pop;
 
