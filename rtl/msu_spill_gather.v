@@ -1,9 +1,11 @@
 // Gather of the spill engine: a window over four octets of the color stream and one read per
 // color bank a cycle. The window keeps its rows in age order with the oldest in row 0, so that
 // the decision starts from flops; when row 0 retires it moves to row 3 and the others move down.
-// Each word position offers its oldest eligible color of each row parity, from a younger row only
-// if row 0 does not want that bank, and each bank takes the oldest offer. Winners load the bank
-// request registers and a tag pipeline that meets the read data four edges later.
+// Which colors have a place in the buffer is registered with the rows, a cycle ahead, so that
+// the decision starts from that register too. Each word position offers its oldest eligible
+// color of each row parity, from a younger row only if row 0 does not want that bank, and each
+// bank takes the oldest offer. Winners load the bank request registers and a tag pipeline that
+// meets the read data four edges later.
 module msu_spill_gather (
   input  wire            clk,
   input  wire            reset,
@@ -28,30 +30,32 @@ module msu_spill_gather (
   output wire [16*2-1:0] arrive_row
 );
 
-  // window rows, oldest first
-  reg  [8*3-1:0] window_bank [0:3];
-  reg  [8*8-1:0] window_address [0:3];
-  reg  [3:0]     window_beat [0:3];
-  reg  [7:0]     window_step [0:3];
-  reg  [7:0]     window_pending [0:3];
-  reg  [3:0]     window_first_open;
-  reg  [3:0]     window_second_open;
-  reg  [2:0]     rows;
+  // Window rows, oldest first, row a in bits [w*a +: w] of each vector. The rows are vectors
+  // rather than arrays so that synthesis maps them to plain flops: arrays written in a clocked
+  // block became a memory whose write enable was later found constant, and the clock gate left
+  // behind with its enable tied high stops the timing of every path through these flops.
+  reg  [4*8*3-1:0] window_bank;
+  reg  [4*8*8-1:0] window_address;
+  reg  [4*4-1:0]   window_beat;
+  reg  [4*8-1:0]   window_step;
+  reg  [4*8-1:0]   window_pending;
+  reg  [4*8-1:0]   window_eligible;
+  reg  [2:0]       rows;
 
   // The banks and beats of rows past the count still reach arrive_bank and arrive_row through
   // offers that are not valid. A reset or start puts them back in the order of a ring of four
   // slots that starts again at slot 0; ring_head is the ring slot of row 0.
   reg  [1:0]     ring_head;
 
-  // Colors with a place in the buffer. The places are registered from the next head beat.
+  // Colors with a place in the buffer, registered from the next head beat, and row parities
   reg  [7:0] eligible [0:3];
   reg  [7:0] parity [0:3];
 
   always @(*) begin : eligibility
     integer a;
     for (a = 0; a < 4; a = a + 1) begin
-      eligible[a] = window_pending[a] & ((window_step[a] & {8{window_second_open[a]}}) | (~window_step[a] & {8{window_first_open[a]}}));
-      parity[a] = window_step[a] ^ {8{window_beat[a][0]}};
+      eligible[a] = window_eligible[8*a +: 8];
+      parity[a] = window_step[8*a +: 8] ^ {8{window_beat[4*a]}};
     end
   end
 
@@ -65,8 +69,27 @@ module msu_spill_gather (
     for (a = 0; a < 4; a = a + 1) begin
       for (p = 0; p < 8; p = p + 1) begin
         for (k = 0; k < 8; k = k + 1) begin
-          bank_decoded[a][8*p+k] = (window_bank[a][3*p +: 3] == k);
+          bank_decoded[a][8*p+k] = (window_bank[24*a+3*p +: 3] == k);
         end
+      end
+    end
+  end
+
+  // Equal banks of two colors, by color index c = 8 * row + position. The decisions below
+  // compare colors directly rather than through the decoded banks, which saves a decode and a
+  // select after each late term.
+  reg  [31:0] same_bank [0:31];
+
+  always @(*) begin : pairs
+    integer c;
+    integer d;
+    for (c = 0; c < 32; c = c + 1) begin
+      same_bank[c] = 32'd0;
+    end
+    for (d = 1; d < 32; d = d + 1) begin
+      for (c = 0; c < d; c = c + 1) begin
+        same_bank[d][c] = (window_bank[3*d +: 3] == window_bank[3*c +: 3]);
+        same_bank[c][d] = same_bank[d][c];
       end
     end
   end
@@ -78,6 +101,8 @@ module msu_spill_gather (
   always @(*) begin : claim
     integer a;
     integer p;
+    integer q;
+    reg yields;
     claimed = 8'd0;
     for (p = 0; p < 8; p = p + 1) begin
       claimed = claimed | (bank_decoded[0][8*p +: 8] & {8{eligible[0][p]}});
@@ -85,7 +110,11 @@ module msu_spill_gather (
     open[0] = eligible[0];
     for (a = 1; a < 4; a = a + 1) begin
       for (p = 0; p < 8; p = p + 1) begin
-        open[a][p] = eligible[a][p] && ((claimed & bank_decoded[a][8*p +: 8]) == 8'd0);
+        yields = 1'b0;
+        for (q = 0; q < 8; q = q + 1) begin
+          yields = yields | (eligible[0][q] && same_bank[8*a+p][q]);
+        end
+        open[a][p] = eligible[a][p] && !yields;
       end
     end
   end
@@ -132,19 +161,19 @@ module msu_spill_gather (
     integer b;
     integer p;
     integer q;
-    reg [7:0] older_banks;
     reg beaten;
     reg earlier;
     for (a = 0; a < 4; a = a + 1) begin
-      older_banks = 8'd0;
-      for (b = 1; b < a; b = b + 1) begin
-        older_banks = older_banks | offered_banks[b];
-      end
       for (p = 0; p < 8; p = p + 1) begin
-        beaten = ((older_banks & bank_decoded[a][8*p +: 8]) != 8'd0);
+        beaten = 1'b0;
+        for (b = 1; b < a; b = b + 1) begin
+          for (q = 0; q < 8; q = q + 1) begin
+            beaten = beaten | (offered[b][q] && same_bank[8*a+p][8*b+q]);
+          end
+        end
         for (q = 0; q < 8; q = q + 1) begin
           earlier = (parity[a][q] < parity[a][p]) || (parity[a][q] == parity[a][p] && q < p);
-          beaten = beaten | (offered[a][q] && earlier && window_bank[a][3*q +: 3] == window_bank[a][3*p +: 3]);
+          beaten = beaten | (offered[a][q] && earlier && same_bank[8*a+p][8*a+q]);
         end
         win[a][p] = offered[a][p] && !beaten;
       end
@@ -154,7 +183,6 @@ module msu_spill_gather (
   // offers by index o = 8 * parity + position; without an offer, the color of row 3
   reg  [15:0]     offer_win;
   reg  [16*3-1:0] offer_bank;
-  reg  [16*8-1:0] offer_address;
   reg  [16*2-1:0] offer_row;
 
   always @(*) begin : offer_index
@@ -175,42 +203,37 @@ module msu_spill_gather (
         for (a = 0; a < 4; a = a + 1) begin
           offer_win[8*e+p] = offer_win[8*e+p] | (win[a][p] && parity[a][p] == e);
         end
-        beat = window_beat[age] + {3'd0, window_step[age][p]};
-        offer_bank[3*(8*e+p) +: 3] = window_bank[age][3*p +: 3];
-        offer_address[8*(8*e+p) +: 8] = window_address[age][8*p +: 8];
+        beat = window_beat[4*age +: 4] + {3'd0, window_step[8*age+p]};
+        offer_bank[3*(8*e+p) +: 3] = window_bank[24*age+3*p +: 3];
         offer_row[2*(8*e+p) +: 2] = beat[2:1];
       end
     end
   end
 
-  // bank requests
+  // Bank requests. Each bank's address comes from its winning color directly; the winner is
+  // the offer of its word position and parity, so this is the address that offer carries.
   reg  [7:0]     request_valid;
   reg  [8*8-1:0] request_address;
 
   always @(*) begin : request
     integer k;
-    integer o;
+    integer a;
+    integer p;
     reg match;
     for (k = 0; k < 8; k = k + 1) begin
       request_valid[k] = claimed[k] || offered_banks[1][k] || offered_banks[2][k] || offered_banks[3][k];
       request_address[8*k +: 8] = 8'd0;
-      for (o = 0; o < 16; o = o + 1) begin
-        match = offer_win[o] && (offer_bank[3*o +: 3] == k);
-        request_address[8*k +: 8] = request_address[8*k +: 8] | (offer_address[8*o +: 8] & {8{match}});
+      for (a = 0; a < 4; a = a + 1) begin
+        for (p = 0; p < 8; p = p + 1) begin
+          match = win[a][p] && bank_decoded[a][8*p+k];
+          request_address[8*k +: 8] = request_address[8*k +: 8] | (window_address[64*a+8*p +: 8] & {8{match}});
+        end
       end
     end
   end
 
   // an eligible color is offered or yields to row 0, which then offers
-  reg any_offer;
-
-  always @(*) begin : offer_any
-    integer a;
-    any_offer = 1'b0;
-    for (a = 0; a < 4; a = a + 1) begin
-      any_offer = any_offer | (|eligible[a]);
-    end
-  end
+  wire any_offer = (window_eligible != 32'd0);
 
   always @(posedge clk) begin
     if (reset || start) begin
@@ -233,12 +256,12 @@ module msu_spill_gather (
     head_conflict = 1'b0;
     for (p = 0; p < 8; p = p + 1) begin
       for (q = p + 1; q < 8; q = q + 1) begin
-        head_conflict = head_conflict | (window_pending[0][p] && window_pending[0][q] && window_bank[0][3*p +: 3] == window_bank[0][3*q +: 3]);
+        head_conflict = head_conflict | (window_pending[p] && window_pending[q] && same_bank[p][q]);
       end
     end
   end
 
-  wire retire = (rows != 3'd0) && ((window_pending[0] & ~eligible[0]) == 8'd0) && !head_conflict;
+  wire retire = (rows != 3'd0) && ((window_pending[7:0] & ~eligible[0]) == 8'd0) && !head_conflict;
   assign row_ready = (rows != 3'd4);
   wire append = row_valid && row_ready;
 
@@ -259,11 +282,11 @@ module msu_spill_gather (
         updated_step[a] = row_step;
         updated_pending[a] = row_pending;
       end else begin
-        updated_bank[a] = window_bank[a];
-        updated_address[a] = window_address[a];
-        updated_beat[a] = window_beat[a];
-        updated_step[a] = window_step[a];
-        updated_pending[a] = window_pending[a] & ~win[a];
+        updated_bank[a] = window_bank[24*a +: 24];
+        updated_address[a] = window_address[64*a +: 64];
+        updated_beat[a] = window_beat[4*a +: 4];
+        updated_step[a] = window_step[8*a +: 8];
+        updated_pending[a] = window_pending[8*a +: 8] & ~win[a];
       end
     end
   end
@@ -294,6 +317,16 @@ module msu_spill_gather (
     end
   end
 
+  // next cycle's eligible colors of each row, before the rows move down
+  reg [7:0] next_eligible [0:3];
+
+  always @(*) begin : next_places
+    integer a;
+    for (a = 0; a < 4; a = a + 1) begin
+      next_eligible[a] = updated_pending[a] & ((updated_step[a] & {8{second_open[a]}}) | (~updated_step[a] & {8{first_open[a]}}));
+    end
+  end
+
   // the retire settles late, so it only selects
   wire [2:0] rows_same = rows + {2'd0, append};
   wire [2:0] rows_fewer = rows_same - 3'd1;
@@ -306,30 +339,29 @@ module msu_spill_gather (
       younger = a + 1;
       ring = a - ring_head;
       if (reset || start) begin
-        window_pending[a] <= 8'd0;
-        window_bank[a] <= updated_bank[ring];
-        window_beat[a] <= updated_beat[ring];
-        window_step[a] <= updated_step[ring];
+        window_pending[8*a +: 8] <= 8'd0;
+        window_eligible[8*a +: 8] <= 8'd0;
+        window_bank[24*a +: 24] <= updated_bank[ring];
+        window_beat[4*a +: 4] <= updated_beat[ring];
+        window_step[8*a +: 8] <= updated_step[ring];
       end else if (retire) begin
-        window_pending[a] <= updated_pending[younger];
-        window_bank[a] <= updated_bank[younger];
-        window_beat[a] <= updated_beat[younger];
-        window_step[a] <= updated_step[younger];
+        window_pending[8*a +: 8] <= updated_pending[younger];
+        window_eligible[8*a +: 8] <= next_eligible[younger];
+        window_bank[24*a +: 24] <= updated_bank[younger];
+        window_beat[4*a +: 4] <= updated_beat[younger];
+        window_step[8*a +: 8] <= updated_step[younger];
       end else begin
-        window_pending[a] <= updated_pending[a];
-        window_bank[a] <= updated_bank[a];
-        window_beat[a] <= updated_beat[a];
-        window_step[a] <= updated_step[a];
+        window_pending[8*a +: 8] <= updated_pending[a];
+        window_eligible[8*a +: 8] <= next_eligible[a];
+        window_bank[24*a +: 24] <= updated_bank[a];
+        window_beat[4*a +: 4] <= updated_beat[a];
+        window_step[8*a +: 8] <= updated_step[a];
       end
-      // addresses and places of rows past the count are never read
+      // addresses of rows past the count are never read
       if (retire) begin
-        window_address[a] <= updated_address[younger];
-        window_first_open[a] <= first_open[younger];
-        window_second_open[a] <= second_open[younger];
+        window_address[64*a +: 64] <= updated_address[younger];
       end else begin
-        window_address[a] <= updated_address[a];
-        window_first_open[a] <= first_open[a];
-        window_second_open[a] <= second_open[a];
+        window_address[64*a +: 64] <= updated_address[a];
       end
     end
   end
