@@ -141,11 +141,15 @@ The back-end read passes five registers, which gives the 5-cycle latency:
 the input register in ``msu_be`` by the west edge, the collar's request
 register, the macro's own input register, the collar's read-data register and
 the response register in ``msu_be``. Between the input register and the collar
-there is one full cycle for the lane steering, the conflict check and up to
-280 um of wire, and the return path has the same. Each lane is steered to the
-bank its pixel or slot maps to. The conflict check marks idle and dropped lanes
-(interface document, Lane rules) before the request leaves the input stage,
-and a dropped lane does not reach a bank. Responses go through an 8-entry queue
+there is one full cycle for the lane steering and up to 280 um of wire, and
+the return path has the same. Each lane is steered to the bank its pixel or
+slot maps to. The conflict check marks idle and dropped lanes (interface
+document, Lane rules) as the request enters: the lane compares and the bank
+decode run between the port and the input register, which holds each lane's
+bank one-hot with its keep and repeat bits, so that the steering after it is
+a four-way AND-OR, and a dropped lane does not reach a bank. (Release 1.0 ran
+the checks after the input register; the 1,100 MHz grade's branch moved them
+ahead of it, which takes part of the ``be_`` input budget.) Responses go through an 8-entry queue
 behind the response register. ``be_req_ready`` is a register and falls early
 enough that every read in flight finds a queue entry.
 
@@ -828,7 +832,7 @@ and back the same way. The outbound stage at SS:
      - Estimate
    * - Clock to output of the input register
      - 50 ps
-   * - Lane steering, conflict check and owner select
+   * - Lane steering and owner select (release 1.0: with the conflict check)
      - 150 ps
    * - 280 um of buffered wire
      - 255 ps
