@@ -21,6 +21,34 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ## Status
 
+### The 1,100 MHz grade (branch grade-1100, work in progress)
+
+This branch builds the block with the 1,100 MHz constraints (clk 909 ps,
+rclk 1,818 ps, `constraints/grade_1100/`) and is to sign one layout off under
+both `signoff/realgar_msu.toml` and `signoff/realgar_msu_1100.toml`. It is
+**not signed off**: no layout of the branch has been routed yet. Figures from
+the branch's runs at 6faf59c (runs/runs.rst, section "The 1,100 MHz grade"):
+
+| step | g01 (release RTL) | g04 (3f1b25f) |
+|---|---|---|
+| setup, placed, ideal clocks (with the gates' lead from g02 on) | -25.2 ps | +21.8 ps (gate: +40) |
+| setup / hold SS / hold FF after the trees and repair | -45.9 / +11.5 / +5.9 ps | +16.3 / +10.5 / +7.5 ps |
+| global route: overflow; setup, hold SS / FF after repair | not run | 0; +8.1, +5.2 / +3.0 ps |
+| cells, placed utilization, SLVT | 60,429, 49.4%, 9.7% | 64,146, 52.6%, 6.7% |
+
+Closed on the branch: the grade's constraints (sign-off's sdc, constrained
+and exceptions checks of both configurations pass on an early run, review
+finding G1); the placed reading by unit and cause with the port groups and
+the gating checks; the packer's select decoded a cycle ahead; the L2 ports
+(G2: `l2_spill_ready` reaches four flops, no port reaches a clock gate's
+enable); the one clock trunk; the ECO's hold bound at every data pin; the
+gate before routing (G3). Open: the spill gather's arbitration (the only
+endpoints under +40 ps at placement), routing, the ECO rounds and sign-off
+of both configurations, the hand-off views' early arcs, the drc coverage
+by seeds, and the release.
+
+### Release 1.0
+
 Release 1.0 is commit 9412b60 (tag release-1.0), whose message begins
 "Release 1.0: the fourth ECO round". The design is **signed off**: run r20,
 one `make signoff` from a clean checkout of 9412b60 with build/ empty
