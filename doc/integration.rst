@@ -159,6 +159,32 @@ connections to these sites, and nothing of its own over the block on M1 to
 M7, which the block's signals use (M2 to M7) along with its clock trees (M4
 to M7).
 
+The 1,100 MHz grade
+===================
+
+The block is being made to sign off at a second grade, ``clk`` at 909 ps
+(1.1 GHz) and ``rclk`` at 1,818 ps, on the same layout as the 1.0 GHz grade
+(doc/spec.rst, The 1,100 MHz grade). Until a layout of it is signed off, the
+figures here for that grade are estimates or come from the runs named.
+
+* Clocks. The parent gives ``rclk`` the same window behind every second
+  ``clk`` edge at either grade (0 to 80 ps at SS, 0 to 50 ps at FF). The
+  clock trees of the grade's branch give the gated and ungated registers one
+  trunk: on run g04's trees, before routing, the ``clk`` registers sit at
+  357 to 366 ps on the mean at SS and the ``rclk`` registers at 450 to
+  457 ps, so the parent's balance figures change with that layout and are
+  given with it.
+* Ports. The parent meets the same shares of the period: 318.15, 454.5,
+  409.05 ps outside the block on ``be_``, ``l2_`` and ``cmd_`` and 818.1 ps
+  on ``axi_`` at 1.1 GHz, against 350, 500, 450 and 900 ps at 1.0 GHz.
+* Power. At 1.1 GHz the macros take 3.3 and 1.1 mW at one access per cycle
+  (color and pointer SRAM) against 3.0 and 1.0 mW, and the block about
+  139 mW at the workload (126.7 mW times 1.1, an estimate), about 200 mA
+  per rail.
+* IR drop. The static drop follows the current: about 2.2% on VDD and 1.3%
+  on VSS at 1.1 GHz, from 2.02% and 1.21% at 1.0 GHz (r19), inside the 3%
+  share with the same grid and feed points.
+
 Timing views
 ============
 

@@ -9,40 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_signal_layers
 set_clock_wire_rc
 
-# Clock gates with their enable tied high
-# Such a gate passes every edge, so it serves no function, and OpenSTA
-# passes no edge through it, which leaves its registers untimed and out of
-# the tree. Its registers go onto its clock.
-set open_gates {}
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set driver [[[$inst findITerm ENA] getNet] getFirstOutput]
-  if { $driver != "NULL" && [string match TIEHI* [[[$driver getInst] getMaster] getName]] } {
-    lappend open_gates $inst
-  }
-}
-foreach inst $open_gates {
-  set enable [[$inst findITerm ENA] getNet]
-  set driver [$enable getFirstOutput]
-  set clock [[$inst findITerm CLK] getNet]
-  set gated [[$inst findITerm GCLK] getNet]
-  foreach iterm [$gated getITerms] {
-    if { [$iterm getInst] != $inst } {
-      $iterm disconnect
-      $iterm connect $clock
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $gated
-  if { [llength [$enable getITerms]] == 1 } {
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $enable
-  }
-}
-
-# Clock gates were split by location and sized at placement (place.tcl)
+# Clock gates with their enable tied high were removed, and the others
+# split by location and sized, at placement (place.tcl)
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, unbalanced
@@ -391,7 +359,6 @@ for { set round 0 } { $round < 2 } { incr round } {
 # Tree report
 # The structure that this stage built, read by the repair stage's report
 set report [open $reports/cts_tree.txt w]
-puts $report "open clock gates removed   [llength $open_gates]"
 puts $report "clock gates                [llength [get_cells -filter {ref_name =~ ICG*} *]] (split by location at placement)"
 puts $report "ungated delay buffers      $ungated_buffers"
 puts $report "gate group delay buffers   $gate_buffers"

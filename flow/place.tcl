@@ -13,6 +13,42 @@ remove_buffers
 set_signal_layers
 global_placement -timing_driven -routability_driven -density 0.60
 
+# Clock gates with their enable tied high
+# Such a gate passes every edge, so it serves no function, and OpenSTA
+# passes no edge through it, which leaves its registers untimed and out of
+# the tree. Its registers go onto its clock. Done first at placement, so
+# that placement's repairs and readings time those registers (release 1.0
+# removed these gates at the tree stage, and the 176 flops of the spill
+# gather's window rows behind two of them had no timed path at placement).
+set open_gates {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set driver [[[$inst findITerm ENA] getNet] getFirstOutput]
+  if { $driver != "NULL" && [string match TIEHI* [[[$driver getInst] getMaster] getName]] } {
+    lappend open_gates $inst
+  }
+}
+foreach inst $open_gates {
+  set enable [[$inst findITerm ENA] getNet]
+  set driver [$enable getFirstOutput]
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $clock
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  if { [llength [$enable getITerms]] == 1 } {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $enable
+  }
+}
+
 # Clock gates split by location
 # Done here, once the registers have places and before the repairs, so
 # that the enable nets to each gate's parts are buffered and timed with
@@ -128,7 +164,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-puts "clock gates split by location: $gates_before gates, $gates_added added"
+puts "clock gates: [llength $open_gates] with the enable tied high removed; split by location: $gates_before gates, $gates_added added"
 
 # Port buffers
 # Every port that switches gets a buffer beside its pin, so that the parent
