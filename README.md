@@ -27,7 +27,7 @@ This branch builds the block with the 1,100 MHz constraints (clk 909 ps,
 rclk 1,818 ps, `constraints/grade_1100/`) and is to sign one layout off under
 both `signoff/realgar_msu.toml` and `signoff/realgar_msu_1100.toml`. It is
 **not signed off**: no layout of the branch has been routed yet. Figures from
-the branch's runs at 6faf59c (runs/runs.rst, section "The 1,100 MHz grade"):
+the branch's runs at 8db3296 (runs/runs.rst, section "The 1,100 MHz grade"):
 
 | step | g01 (release RTL) | g04 (3f1b25f) |
 |---|---|---|
@@ -43,9 +43,13 @@ the gating checks; the packer's select decoded a cycle ahead; the L2 ports
 (G2: `l2_spill_ready` reaches four flops, no port reaches a clock gate's
 enable); the one clock trunk; the ECO's hold bound at every data pin; the
 gate before routing (G3). Open: the spill gather's arbitration (the only
-endpoints under +40 ps at placement), routing, the ECO rounds and sign-off
-of both configurations, the hand-off views' early arcs, the drc coverage
-by seeds, and the release.
+endpoints under +40 ps at placement; a further step on branch rtl-gather
+reached +6.9 ps worst but failed the mutant check, 24 of 30, and is not
+merged), routing, the ECO rounds and sign-off of both configurations, the
+hand-off views' early arcs, the drc coverage by seeds, and the release.
+Later steps of branch rtl-pack2 also failed the mutant check (25 of 30) and
+are not merged; the mutant check cannot gain tests, since the bench is
+locked for this job.
 
 ### Release 1.0
 
