@@ -22,7 +22,12 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 ## Status
 
 Release 1.0 is commit 9412b60 (tag release-1.0), whose message begins
-"Release 1.0: the fourth ECO round". The design is **signed off**: run r20,
+"Release 1.0: the fourth ECO round". A checkout of the tag rebuilds and
+signs off as before once the locked files are copied into it: the lock
+has since gained the 1,100 MHz grade's limits
+(signoff/realgar_msu_1100.limits.toml, on main from eec64e5), which the
+tag's tree lacks, so sign-off's lock check fails on a bare checkout of the
+tag. The design is **signed off**: run r20,
 one `make signoff` from a clean checkout of 9412b60 with build/ empty
 (8 threads, 16:55:50 to 21:11:22 UTC on 2026-12-23, 4 h 15 min, exit
 status 0), ended in **SIGNOFF PASS** (31 checks passed; frozen, antenna
@@ -93,7 +98,10 @@ cause:
   global route in the frozen outline (53.8% placed utilization, 0 overflow,
   setup -17.4 ps after repair at global route, as the release RTL's
   -17.1 ps); it has not been routed or signed off.
-- Four mutant survivors with no port effect are listed in runs/runs.rst.
+- The mutant check leaves 4 of its 30 mutants and 1 of its 20 control
+  mutants alive (86.7% and 95% caught, over the bars of 85% and 70%); the
+  five survivors, which change no port behaviour that the bench can hold
+  to, are described in runs/runs.rst.
 - A weakness, not a failure: the final margins are thin (setup +0.5 ps at
   SS on the spill packer's output registers, hold +0.2 ps at FF on two of
   their scan inputs, which the clock delay step of the ECO rounds delays
