@@ -36,13 +36,16 @@ the branch's runs at 8db3296 (runs/runs.rst, section "The 1,100 MHz grade"):
 | global route: overflow; setup, hold SS / FF after repair | not run | 0; +8.1, +5.2 / +3.0 ps |
 | cells, placed utilization, SLVT | 60,429, 49.4%, 9.7% | 64,146, 52.6%, 6.7% |
 
-Closed on the branch: the grade's constraints (sign-off's sdc, constrained
-and exceptions checks of both configurations pass on an early run, review
-finding G1); the placed reading by unit and cause with the port groups and
-the gating checks; the packer's select decoded a cycle ahead; the L2 ports
-(G2: `l2_spill_ready` reaches four flops, no port reaches a clock gate's
-enable); the one clock trunk; the ECO's hold bound at every data pin; the
-gate before routing (G3). Open: the spill gather's arbitration (the only
+Done on the branch, as far as the runs named show it: the grade's
+constraints (sign-off's sdc, constrained and exceptions checks of both
+configurations pass on an early run, review finding G1); the placed reading
+by unit and cause with the port groups and the gating checks; the packer's
+select decoded a cycle ahead; the L2 ports (G2: `l2_spill_ready` reaches
+four flops, no port reaches a clock gate's enable, read at placement and
+global route only); the one clock trunk (runs g01 to g04, to global route);
+the gate before routing (G3; seen to fail on g01, g03 and g04 at +40 ps).
+Written but not yet run: the ECO's hold bound at every data pin (no layout
+of the branch has reached the ECO rounds). Open: the spill gather's arbitration (the only
 endpoints under +40 ps at placement; a further step on branch rtl-gather
 reached +6.9 ps worst but failed the mutant check, 24 of 30, and is not
 merged), routing, the ECO rounds and sign-off of both configurations, the
