@@ -172,7 +172,14 @@ each mode. The abstract and the two models are committed in ``views/`` by
 ``make views-commit``; views/README.md says which run they come from and
 what the models leave out: on-chip-variation derates, the ``rclk`` window,
 clock uncertainty, the input slew, and an early clock-to-output arc, so a
-hold check at the top against the block's outputs is optimistic. ``make
+hold check at the top against the block's outputs is optimistic. The model
+writer (OpenROAD's write_timing_model) writes only the latest arc; on r21's
+final layout (release 1.0's flow again) ``make check-models`` measures that
+it exceeds the flat earliest clock to output by up to 85.9 ps at FF
+(``cmd_done_valid``) and 191.0 ps at SS, the margin that the parent's hold
+check on the block's outputs must add, and that with the flat earliest arcs
+the outputs still meet the output hold budget by 44.1 ps at FF and 91.4 ps
+at SS. ``make
 check-models`` compares every arc with flat timing of the same database and
 with the port budgets. Timing figures that pass through an SRAM rest on its
 typical-only view and are estimates. The port budgets of the interfaces

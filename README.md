@@ -21,7 +21,8 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ## Status
 
-Release 1.0 is commit 9412b60 (tag release-1.0), whose message begins
+Release 1.0 is commit 9412b60 (tag release-1.0; a clone without the tag
+makes it with `git tag release-1.0 9412b60`), whose message begins
 "Release 1.0: the fourth ECO round". A checkout of the tag rebuilds and
 signs off as before once the locked files are copied into it: the lock
 has since gained the 1,100 MHz grade's limits
@@ -55,6 +56,7 @@ The worst path of every group, mode and corner is in `runs/r19_paths.txt`
 | cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000); at most 150,000 | 59,587 | r16 synthesis |
 | die area (bounding box of the L) | <= 32,142 um2 | 32,141.3 um2 (S = 179.28 um) | r16 |
 | utilization over the L | 52% before repair | 49.1% placed, 56.7% final | r20 |
+| SLVT share of the cells | <= 35% | 8.17% final (5,736 of 70,186 cells) | `checks/vt_share.tcl` on r21's final layout (the release flow again, line for line) |
 | setup, SS, placed (ideal clocks) | >= 0 | +40.4 ps | r20 placement |
 | setup / hold SS / hold FF after the trees and repair | >= 0 | +4.9 / +11.7 / +6.3 ps | r20 clock tree stage |
 | global route overflow | 0 | 0 (31.8% of the resources) | r20 global route |
@@ -98,6 +100,23 @@ cause:
   global route in the frozen outline (53.8% placed utilization, 0 overflow,
   setup -17.4 ps after repair at global route, as the release RTL's
   -17.1 ps); it has not been routed or signed off.
+- `model_early_arcs` (a 'tool:' row): OpenROAD's model writer gives each
+  output only its latest clock-to-output arc, so the parent's hold check on
+  the block's outputs is optimistic; `make check-models` on r21's final
+  layout measures the gap, up to 85.9 ps at FF and 191.0 ps at SS, which the
+  integration notes give the parent to add. The check of the models against
+  flat timing (`checks/model_vs_flat.py`) is the own check that stands in.
+- The 1,100 MHz grade (a second sign-off configuration,
+  `signoff/realgar_msu_1100.toml`, whose locked limits are in
+  `signoff/realgar_msu_1100.limits.toml`, on one layout with the 1.0 GHz
+  grade) is work in progress on the branch grade-1100, kept on main as
+  patches in [branches/grade-1100/](branches/grade-1100/README.md); it is
+  not routed or signed off. Its best figures so far (run g04 of the branch,
+  the release RTL with the grade's RTL and flow changes): setup +21.8 ps
+  placed with ideal clocks against a gate of +40 ps, +16.3 ps after the
+  clock trees and repair, +8.1 ps after global routing and repair without
+  overflow; the spill gather holds the only endpoints under +40 ps at
+  placement.
 - The mutant check leaves 4 of its 30 mutants and 1 of its 20 control
   mutants alive (86.7% and 95% caught, over the bars of 85% and 70%); the
   five survivors, which change no port behaviour that the bench can hold
