@@ -6,9 +6,9 @@ off both grades. A session keeps only main, so the branch is kept here as
 text, written by `make_patches.sh` in this folder (generated files, not to be
 edited by hand):
 
-- `grade-1100.patch`: the branch's whole change against main at the commit
-  that adds this folder (`git diff --binary main grade-1100`), run records
-  and pictures included.
+- `grade-1100.patch`: the branch's whole change against main as of the
+  commit that last wrote this folder (`git diff --binary main grade-1100`,
+  this folder left out), run records and pictures included.
 - `grade-1100.log`: the branch's commit messages, oldest first, which say
   what each step changed and gained.
 - `rtl-pack2-after-678c3f8.patch`, `rtl-gather-after-e9175e6.patch`: later
@@ -16,12 +16,12 @@ edited by hand):
   their mutant checks failed (runs/runs.rst on the branch, "The gather after
   g04"), as mail-format patches with their messages.
 
-To take the branch up again from main at that commit:
+To take the branch up again from that commit of main:
 
     git switch -c grade-1100
     git apply --binary branches/grade-1100/grade-1100.patch
     git add -A && git commit -m "The 1,100 MHz grade's branch, from branches/grade-1100/grade-1100.patch"
 
 Applied to that commit, the patch gives the branch's tree exactly (the same
-git tree hash, checked when the folder was written). The branch's README and
+git tree hash, checked each time the folder was written). The branch's README and
 runs/runs.rst give its status and figures.
