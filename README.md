@@ -34,7 +34,14 @@ one `make signoff` from a clean checkout of 9412b60 with build/ empty
 status 0), ended in **SIGNOFF PASS** (31 checks passed; frozen, antenna
 and levels not applicable), and every own check of `make check-final
 check-faults` passed and failed on its planted fault
-(`runs/r20_signoff.txt`). `signoff run --release` on r20's build passed as well (SIGNOFF PASS under the release bars), and the CI of ca5d6cb passed in 803 s with an empty HOME. One own throughput target,
+(`runs/r20_signoff.txt`). `signoff run --release` on r20's build passed as well (SIGNOFF PASS under the release bars), and the CI of ca5d6cb passed in 803 s with an empty HOME.
+On a new machine, run r21 (`make signoff` of eec64e5, which is 9412b60's
+RTL and flow with the 1,100 MHz grade's locked limits beside the unchanged
+ones, build/ empty, 8 threads, 02:50:06 to 07:41:42 UTC on 2026-12-24,
+exit status 0) repeated r20 line for line and ended in **SIGNOFF PASS**
+(31 checks passed, the same three not applicable; every own check and its
+planted fault passed; `runs/r21_signoff.txt`), and the CI of a04a1a0
+passed in 861 s with an empty HOME. One own throughput target,
 which sign-off does not measure, stays open (below). The figures below are
 r20's, which equal those of r19, the trial of the fourth ECO round on a
 copy of r17's build that the release commit's views and record come from;
