@@ -38,7 +38,9 @@ check-faults` passed and failed on its planted fault
 On a new machine, run r21 (`make signoff` of eec64e5, which is 9412b60's
 RTL and flow with the 1,100 MHz grade's locked limits beside the unchanged
 ones, build/ empty, 8 threads, 02:50:06 to 07:41:42 UTC on 2026-12-24,
-exit status 0) repeated r20 line for line and ended in **SIGNOFF PASS**
+exit status 0) repeated r20's figures (the same cells, area and slacks,
+a final picture equal byte for byte to r19's, the record check 19 of 19)
+and ended in **SIGNOFF PASS**
 (31 checks passed, the same three not applicable; every own check and its
 planted fault passed; `runs/r21_signoff.txt`), and the CI of a04a1a0
 passed in 861 s with an empty HOME. One own throughput target,
@@ -63,7 +65,7 @@ The worst path of every group, mode and corner is in `runs/r19_paths.txt`
 | cells (synthesis, with buffers) | about 50,000 (estimate, corrected to 60,000); at most 150,000 | 59,587 | r16 synthesis |
 | die area (bounding box of the L) | <= 32,142 um2 | 32,141.3 um2 (S = 179.28 um) | r16 |
 | utilization over the L | 52% before repair | 49.1% placed, 56.7% final | r20 |
-| SLVT share of the cells | <= 35% | 8.17% final (5,736 of 70,186 cells) | `checks/vt_share.tcl` on r21's final layout (the release flow again, line for line) |
+| SLVT share of the cells | <= 35% | 8.17% final (5,736 of 70,186 cells) | `checks/vt_share.tcl` on r21's final layout (release 1.0's RTL and flow again; its figures equal r20's) |
 | setup, SS, placed (ideal clocks) | >= 0 | +40.4 ps | r20 placement |
 | setup / hold SS / hold FF after the trees and repair | >= 0 | +4.9 / +11.7 / +6.3 ps | r20 clock tree stage |
 | global route overflow | 0 | 0 (31.8% of the resources) | r20 global route |
