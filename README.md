@@ -95,7 +95,8 @@ views (r19's, rebuilt equal in r20) with their own check against flat
 timing; every own check of `make check-final check-faults`, each seen to
 fail on its planted fault. The whole flow repeats exactly from a clean
 checkout at 8 threads (r16 gave r15's figures stage by stage, r18 gave
-r17's, and r20 gave r18's first three rounds and r19's fourth).
+r17's, r20 gave r18's first three rounds and r19's fourth, and r21, on a
+new machine, gave r20's figures).
 
 What is open, in [signoff/pending](signoff/pending) with its figure and
 cause:
@@ -108,7 +109,9 @@ cause:
   the bound, for about 2,340 flops more. Run t-spill took that RTL through
   global route in the frozen outline (53.8% placed utilization, 0 overflow,
   setup -17.4 ps after repair at global route, as the release RTL's
-  -17.1 ps); it has not been routed or signed off.
+  -17.1 ps); it has not been routed or signed off. That branch was lost
+  with the machine that held it (a session keeps only main); its figures
+  stay in runs/runs.rst.
 - `model_early_arcs` (a 'tool:' row): OpenROAD's model writer gives each
   output only its latest clock-to-output arc, so the parent's hold check on
   the block's outputs is optimistic; `make check-models` on r21's final
