@@ -162,10 +162,14 @@ check-faults: final views check-reset-x-fault
 	  check-floorplan-faults check-models-fault
 
 # Every stage to GDS, the views and our own checks, then the full sign-off
-# run
+# run of each grade on the one layout: 1.0 GHz (realgar_msu) and 1,100 MHz
+# (realgar_msu_1100). Both run whatever the first one's verdict, and the
+# target fails if either does.
+SIGNOFF_CONFIGS = signoff/realgar_msu.toml signoff/realgar_msu_1100.toml
 .PHONY: signoff
 signoff: check-final check-faults
-	signoff run signoff/realgar_msu.toml
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config || status=1; done; exit $$status
 
 # Continuous integration: the model, the bench through sign-off, the
 # four-state reset simulation, and the flow through placement and scan

@@ -23,11 +23,13 @@ $(eval $(call openroad_stage,5_1_global_route,$(FLOW_BUILD)/4_2_cts.odb,global_r
 
 # The gate before routing (flow/placement_gate.tcl): the scan-stitched
 # placement, with ideal clocks at the slow corner, must meet setup by the
-# margin in the func and bist modes, or routing does not start. The margin
-# is release 1.0's loss from placement to the final layout, 40 ps. A trial
-# that routes from a placement under it sets PLACEMENT_GATE_MARGIN on the
-# command line, and its record says so.
-PLACEMENT_GATE_MARGIN ?= 40
+# margin in the func and bist modes, or routing does not start. Release
+# 1.0 lost 40 ps from placement to the final layout, the bar while no tree
+# of the single trunk had been built. Since then trial trees of the trunk
+# have measured the loss from placement to the repaired trees: 1.7 ps in
+# g03 and 5.5 ps in g04 (runs/g03_clock_trees.txt,
+# runs/g04_cts_global_route.txt). The margin is the larger loss plus 10 ps.
+PLACEMENT_GATE_MARGIN ?= 15.5
 GATE_MODES = func bist
 $(FLOW_BUILD)/placement_gate.txt: $(FLOW_BUILD)/4_1_scan.odb flow/placement_gate.tcl $(CONSTRAINTS)
 	rm -f $@.new
