@@ -131,15 +131,20 @@ check-scanned: $(FLOW_BUILD)/4_1_scan.odb
 check-vt: $(FLOW_BUILD)/4_place.odb
 	ODB=$< $(CHECK) checks/vt_share.tcl
 
+# The constraints and taps of each grade on the placed database
 check-early: $(FLOW_BUILD)/4_place.odb
 	signoff run signoff/realgar_msu.toml --early $< --out build/signoff/early
+	signoff run signoff/realgar_msu_1100.toml --early $< --out build/signoff/early_1100
 
 test-model:
 	python3 -m pytest -q tests
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+# The bench, coverage and mutants judge the RTL, which both grades share;
+# the lock and the design description are read for each grade
 signoff-ci:
 	signoff run signoff/realgar_msu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+	signoff run signoff/realgar_msu_1100.toml --only lock,design --out build/signoff/ci_1100
 
 # Own checks of the final database and views: the scan flush through every
 # chain, the IR feed points, the abstract, the floorplan rules and the
