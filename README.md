@@ -156,9 +156,10 @@ cause:
 - The 1,100 MHz grade (a second sign-off configuration,
   `signoff/realgar_msu_1100.toml`, whose locked limits are in
   `signoff/realgar_msu_1100.limits.toml`, on one layout with the 1.0 GHz
-  grade) is work in progress on the branch grade-1100, kept on main as
-  patches in [branches/grade-1100/](branches/grade-1100/README.md); it is
-  not routed or signed off. Its best figures so far (run g04 of the branch,
+  grade) is in this tree, with the grade's RTL and flow changes; its first
+  routed layout is the release run r22 (`make signoff` from a clean
+  checkout, both grades), and until r22's record lands here the grade is
+  not signed off. Its best figures before routing (run g04 of the branch,
   the release RTL with the grade's RTL and flow changes): setup +21.8 ps
   placed with ideal clocks against a gate of +40 ps, +16.3 ps after the
   clock trees and repair, +8.1 ps after global routing and repair without
