@@ -107,7 +107,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp
 
 # Stages after placement, the hand-off views and the IR feed points
-include flow/backend.mk flow/views.mk flow/bumps.mk flow/ir.mk
+include flow/backend.mk flow/views.mk flow/bumps.mk flow/ir.mk flow/drc_seeds.mk
 
 # Worst path of each path group in every mode and corner
 include flow/paths.mk
