@@ -415,6 +415,16 @@ run. The earlier candidate (RTL of 062c466, runs r09 and r11) had S = 177.12
 um; the spill port's spare register and the gather's rows in age order, which
 the worst paths of r09 and r11 at global route called for, added 257 flops.
 
+The 1,100 MHz grade's RTL (release 1.1) keeps S = 179.28 um, as the grade
+requires, and is larger: the decoded selects, the port registers and the
+registered eligibility of the packer, describer and gather (`The 1,100 MHz
+grade`_) bring the floorplan's cells with flops at their scan size to
+9,488.9 um\ :sup:`2`, 55.11% of the L, against 8,773.3 um\ :sup:`2` and
+52.14% for release 1.0's RTL on the same flow (the CI's floorplan check of
+each). The planned utilization is corrected to 55.1% for this RTL; the
+outline is not changed, and the floorplan check holds the netlist to that
+figure within a point.
+
 Pins
 ----
 
