@@ -1078,6 +1078,13 @@ and the refill engine about 200 cells smaller, so both values give about the
 same count, above 50,000, and 16 keeps the most margin on the spill bound. The
 planned size of about 50,000 cells is therefore corrected to about 60,000.
 
+Release 1.0's RTL synthesized to 59,587 cells (run r16). The 1,100 MHz
+grade's RTL (release 1.1) adds registers and decoded selects for its clock
+(`The 1,100 MHz grade`_): 63,966 cells and 12,184.9 um\ :sup:`2` with the
+macros in synthesis (run r22), so the planned size is corrected again, to
+about 64,000 cells, still far under the ceiling of 150,000. Nothing was
+added or removed to reach a size.
+
 Verification
 ============
 

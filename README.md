@@ -25,34 +25,44 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 This branch builds the block with the 1,100 MHz constraints (clk 909 ps,
 rclk 1,818 ps, `constraints/grade_1100/`) and is to sign one layout off under
-both `signoff/realgar_msu.toml` and `signoff/realgar_msu_1100.toml`. It is
-**not signed off**: no layout of the branch has been routed yet. Figures from
-the branch's runs at 8db3296 (runs/runs.rst, section "The 1,100 MHz grade"):
+both `signoff/realgar_msu.toml` and `signoff/realgar_msu_1100.toml`
+(`make signoff` runs both). It is **not signed off**: its first routed
+layout, run r22 (`make signoff` of the branch merged with main, from a clean
+checkout, 8 threads), stopped in the third ECO round on a router error
+(DRT-1231, a scan-enable pin without an access point on a net the round had
+not touched), so no final layout, views or sign-off exist yet
+(runs/runs.rst, r22; `runs/r22_route_eco.txt`). Figures at 909 ps, SS for
+setup:
 
-| step | g01 (release RTL) | g04 (3f1b25f) |
+| step | g01 (release RTL) | r22 (the grade's RTL and flow) |
 |---|---|---|
-| setup, placed, ideal clocks (with the gates' lead from g02 on) | -25.2 ps | +21.8 ps (gate: +40) |
+| setup, placed, ideal clocks (with the gates' lead) | -25.2 ps | +21.8 ps (gate: 15.5 ps, the trunk's measured loss plus 10) |
 | setup / hold SS / hold FF after the trees and repair | -45.9 / +11.5 / +5.9 ps | +16.3 / +10.5 / +7.5 ps |
 | global route: overflow; setup, hold SS / FF after repair | not run | 0; +8.1, +5.2 / +3.0 ps |
-| cells, placed utilization, SLVT | 60,429, 49.4%, 9.7% | 64,146, 52.6%, 6.7% |
+| detailed route: router violations; setup (TNS), hold SS / FF | not run | 2 (0 after the first ECO round); -11.2 (-29), +8.1 / -1.2 ps |
+| after the first / second ECO round: setup, hold SS / FF | not run | +9.4, +7.7 / -0.5 ps; +9.3, +10.8 / +9.5 ps |
+| cells: synthesis; placed, utilization, SLVT | 59,587; 60,429, 49.4%, 9.7% | 63,966; 64,146, 52.6%, 6.7% |
 
 Done on the branch, as far as the runs named show it: the grade's
 constraints (sign-off's sdc, constrained and exceptions checks of both
-configurations pass on an early run, review finding G1); the placed reading
-by unit and cause with the port groups and the gating checks; the packer's
+configurations pass on an early run, review finding G1, and in the CI of
+f8b0422, which passed in 902 s with an empty HOME); the placed reading by
+unit and cause with the port groups and the gating checks; the packer's
 select decoded a cycle ahead; the L2 ports (G2: `l2_spill_ready` reaches
-four flops, no port reaches a clock gate's enable, read at placement and
-global route only); the one clock trunk (runs g01 to g04, to global route);
-the gate before routing (G3; seen to fail on g01, g03 and g04 at +40 ps).
-Written but not yet run: the ECO's hold bound at every data pin (no layout
-of the branch has reached the ECO rounds). Open: the spill gather's arbitration (the only
-endpoints under +40 ps at placement; a further step on branch rtl-gather
-reached +6.9 ps worst but failed the mutant check, 24 of 30, and is not
-merged), routing, the ECO rounds and sign-off of both configurations, the
-hand-off views' early arcs, the drc coverage by seeds, and the release.
-Later steps of branch rtl-pack2 also failed the mutant check (25 of 30) and
-are not merged; the mutant check cannot gain tests, since the bench is
-locked for this job.
+four flops, no port reaches a clock gate's enable); the one clock trunk;
+the gate before routing (G3, at the loss that the trunk's trial trees
+measured plus 10 ps); the ECO's hold bound at every data pin (r22's second
+round: hold +9.5 ps at FF). The floorplan's planned utilization is
+corrected to the grade's RTL, 55.1% of the outline that the RTL freeze
+fixed at 52.14% (doc/spec.rst, Outline). `make drc-seeds` runs sign-off's
+drc check on further draws of windows and counts them
+(`flow/drc_windows.py`; on release 1.0's layout the full run and seed 1
+drew 102 of 324 windows); it has not run on a layout of the grade.
+Open: the ECO round's cure for DRT-1231 (destroy the wires of the net whose
+pin has no access point, and route again), then the final layout, its
+views committed, both sign-offs, the drc seeds and the clean-checkout
+release run; the spill gather's further arbitration steps, which failed
+the mutant check (24 and 25 of 30) and are kept in branches/unmerged/.
 
 ### Release 1.0
 
