@@ -244,10 +244,13 @@ or check that shows each closed, or says that it is open.
      - The ready drives a few flops only; the fill valid is registered before
        the gate or its gating check is met at SS; the placed reading covers
        the gating checks.
-     - Open. The placed reading (``flow/timing_reading.tcl``) lists the port
-       groups and the gating checks, with the gates' lead (run g02:
-       ``l2_spill_ready`` -4.5 ps, ``l2_fill_valid`` to its gate +18.6 ps
-       at placement); the RTL changes are on the grade's branch.
+     - Open until a sign-off of the grade. The placed reading
+       (``flow/timing_reading.tcl``) lists the port groups and the gating
+       checks, with the gates' lead (run g02: ``l2_spill_ready`` -4.5 ps,
+       ``l2_fill_valid`` to its gate +18.6 ps at placement). With the RTL
+       changes (run g04, repeated by r22): no ``l2_`` input reaches a gate
+       enable, the worst ``l2_`` input path +113.3 ps (``l2_fill_valid``),
+       the ``l2_`` outputs +42.9 ps, placed (``runs/g04_place_reading.txt``).
    * - G3
      - The placement gate lets a run go on to a certain miss: release 1.0 lost
        about 40 ps after placement, so a placement at -45.5 ps (5% of 909)
@@ -257,5 +260,8 @@ or check that shows each closed, or says that it is open.
        the loss that a trial tree of the new trunk measures plus 10 ps.
      - ``flow/placement_gate.tcl`` stops the flow before global routing below
        +40 ps (it failed on run g01 at -25.2 ps). Trial g01's trunk lost
-       20.7 ps from placement to the repaired trees; the gate stays at 40 ps
-       until a layout of the trunk has been measured to the end.
+       20.7 ps from placement to the repaired trees; the later RTL's trial
+       trees lost 1.7 ps (g03) and 5.5 ps (g04), so the gate stands at
+       15.5 ps (``flow/backend.mk``). Run r22 passed it at +21.8 ps and
+       read +9.3 ps at 909 ps after two ECO rounds of the routed layout
+       (``runs/r22_route_eco.txt``); open until a sign-off of the grade.
