@@ -46,7 +46,7 @@ setup:
 Done on the branch, as far as the runs named show it: the grade's
 constraints (sign-off's sdc, constrained and exceptions checks of both
 configurations pass on an early run, review finding G1, and in the CI of
-f8b0422, which passed in 902 s with an empty HOME); the placed reading by
+c521a70 (tree 7940a6a9347a), which passed in 902 s with an empty HOME); the placed reading by
 unit and cause with the port groups and the gating checks; the packer's
 select decoded a cycle ahead; the L2 ports (G2: `l2_spill_ready` reaches
 four flops, no port reaches a clock gate's enable); the one clock trunk;
