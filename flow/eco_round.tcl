@@ -713,35 +713,35 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
   # net that the round did not touch, when a new or moved neighbour leaves
   # the pin no access point (run r22, third round:
   # u_be.queue_data[6][189]$_DFFE_PP_/SE). Such a pin's net then loses its
-  # wire as well and the router runs again, up to three times; the pins
-  # are read from the DRT-1231 lines of this session's log, and any other
-  # error, or DRT-1231 with no pin read, stops the round.
-  proc eco_pins_without_access { log } {
-    if { ![file exists $log] } {
-      error "eco: DRT-1231, but the session's log $log is missing"
-    }
+  # wire as well and the router runs again, up to three times. The pins
+  # are read from the router's own DRT-1231 lines, which utl::teeString
+  # copies while they go to the log (the log file itself is not yet
+  # written when the error returns); any other error, or DRT-1231 with no
+  # new pin read, stops the round.
+  proc eco_pins_without_access { output } {
     set pins {}
-    set stream [open $log r]
-    foreach line [split [read $stream] "\n"] {
+    foreach line [split $output "\n"] {
       if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
         lappend pins $pin
       }
     }
-    close $stream
     return [lsort -unique $pins]
   }
-  proc eco_detailed_route { drc_report log } {
+  proc eco_detailed_route { drc_report } {
     set block [ord::get_db_block]
     set cleared {}
     for { set attempt 1 } { 1 } { incr attempt } {
-      if { ![catch { detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30 } message] } {
+      utl::teeStringBegin
+      set failed [catch { detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30 } message]
+      set output [utl::teeStringEnd]
+      if { !$failed } {
         return
       }
       if { ![string match *DRT-1231* $message] || $attempt > 3 } {
         error $message
       }
       set nets {}
-      foreach pin [eco_pins_without_access $log] {
+      foreach pin [eco_pins_without_access $output] {
         # The log escapes the brackets of a name; the database may not
         set slash [string last / $pin]
         set name [string range $pin 0 [expr { $slash - 1 }]]
@@ -759,7 +759,7 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
         }
       }
       if { ![llength $nets] } {
-        error "eco: detailed_route stopped with DRT-1231 and no new pin's net was found in $log"
+        error "eco: detailed_route stopped with DRT-1231 and named no pin on a net not yet cleared"
       }
       foreach net $nets {
         puts "eco: DRT-1231, attempt $attempt: the wire of [$net getName] is destroyed and routed again"
@@ -798,7 +798,7 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
   }
   set changed_nets [dict size $touched]
   global_route -end_incremental
-  eco_detailed_route $reports/${eco_to}_drc.rpt $flow_build/logs/${eco_to}.log
+  eco_detailed_route $reports/${eco_to}_drc.rpt
   set router_violations [detailed_route_num_drvs]
   filler_placement $filler_cells
   global_connect
