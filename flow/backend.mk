@@ -41,10 +41,10 @@ $(FLOW_BUILD)/5_1_global_route.stamp: $(FLOW_BUILD)/placement_gate.txt
 .PHONY: placement-gate
 placement-gate: $(FLOW_BUILD)/placement_gate.txt
 $(eval $(call openroad_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,route,flow/corners.tcl))
-$(eval $(call openroad_stage,5_2_eco,$(FLOW_BUILD)/5_route.odb,eco,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
-$(eval $(call openroad_stage,5_3_eco,$(FLOW_BUILD)/5_2_eco.odb,eco_second,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
-$(eval $(call openroad_stage,5_4_eco,$(FLOW_BUILD)/5_3_eco.odb,eco_third,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
-$(eval $(call openroad_stage,5_5_eco,$(FLOW_BUILD)/5_4_eco.odb,eco_fourth,flow/eco_round.tcl flow/corners.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,5_2_eco,$(FLOW_BUILD)/5_route.odb,eco,flow/eco_round.tcl flow/eco_route.tcl flow/corners.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,5_3_eco,$(FLOW_BUILD)/5_2_eco.odb,eco_second,flow/eco_round.tcl flow/eco_route.tcl flow/corners.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,5_4_eco,$(FLOW_BUILD)/5_3_eco.odb,eco_third,flow/eco_round.tcl flow/eco_route.tcl flow/corners.tcl flow/extract.tcl))
+$(eval $(call openroad_stage,5_5_eco,$(FLOW_BUILD)/5_4_eco.odb,eco_fourth,flow/eco_round.tcl flow/eco_route.tcl flow/corners.tcl flow/extract.tcl))
 $(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/5_5_eco.odb,finish,\
   flow/corners.tcl flow/clock_report.tcl flow/final_timing.tcl,$(call final_timing)))
 

@@ -59,11 +59,6 @@ read_stage_db $eco_from
 set_signal_layers
 set_clock_wire_rc
 
-# Row fillers of the three threshold flavours
-set filler_cells {}
-foreach flavour {L R SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
 set block [ord::get_db_block]
 
 # Worst slack of one corner, in ps
@@ -709,39 +704,56 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
   }
   check_placement -verbose
 
-  # The router can stop with DRT-1231 on a pin that kept its old wire on a
-  # net that the round did not touch, when a new or moved neighbour leaves
-  # the pin no access point (run r22, third round:
-  # u_be.queue_data[6][189]$_DFFE_PP_/SE). Such a pin's net then loses its
-  # wire as well and the router runs again, up to three times. The pins
-  # are read from the router's own DRT-1231 lines, which utl::teeString
-  # copies while they go to the log (the log file itself is not yet
-  # written when the error returns); any other error, or DRT-1231 with no
-  # new pin read, stops the round.
-  proc eco_pins_without_access { output } {
+  # The detailed route, fill and connection run in a session of their own
+  # (flow/eco_route.tcl), from the unrouted database that this session
+  # writes. The router can stop with DRT-1231 on a pin that kept its old
+  # wire on a net that the round did not change, when a new or moved
+  # neighbour leaves the pin no access point (run r22, third round:
+  # u_be.queue_data[6][189]$_DFFE_PP_/SE). The net of each pin that such
+  # an attempt's log names then loses its wire as well, and a new session
+  # routes the unrouted database again, up to three times. Any other
+  # failure, or DRT-1231 with no new net named, stops the round.
+  proc eco_pins_without_access { log } {
+    set file [open $log]
+    set text [read $file]
+    close $file
     set pins {}
-    foreach line [split $output "\n"] {
+    foreach line [split $text "\n"] {
       if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
         lappend pins $pin
       }
     }
     return [lsort -unique $pins]
   }
-  proc eco_detailed_route { drc_report } {
+  proc eco_route_in_own_session { unrouted routed } {
     set block [ord::get_db_block]
     set cleared {}
+    set count_file $::reports/${routed}_violations.txt
+    file delete $count_file
     for { set attempt 1 } { 1 } { incr attempt } {
-      utl::teeStringBegin
-      set failed [catch { detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30 } message]
-      set output [utl::teeStringEnd]
+      set log $::flow_build/logs/${routed}_route_$attempt.log
+      set failed [catch { exec env ECO_ROUTE_FROM=$unrouted ECO_ROUTE_TO=$routed \
+        ECO_ROUTE_DRC=$::reports/${routed}_drc.rpt ECO_ROUTE_COUNT=$count_file \
+        ECO_ROUTE_CLEAR=$cleared openroad -no_init -exit -threads [thread_count] \
+        flow/eco_route.tcl >& $log } message]
       if { !$failed } {
-        return
+        set file [open $count_file]
+        set count [string trim [read $file]]
+        close $file
+        if { ![string is integer -strict $count] } {
+          error "eco: the routing session wrote '$count' as its count of violations"
+        }
+        return $count
       }
-      if { ![string match *DRT-1231* $message] || $attempt > 3 } {
-        error $message
+      set pins [eco_pins_without_access $log]
+      if { ![llength $pins] } {
+        error "eco: the routing session failed (log $log): $message"
       }
-      set nets {}
-      foreach pin [eco_pins_without_access $output] {
+      if { $attempt > 3 } {
+        error "eco: the routing session stopped on DRT-1231 in $attempt attempts (log $log)"
+      }
+      set new 0
+      foreach pin $pins {
         # The log escapes the brackets of a name; the database may not
         set slash [string last / $pin]
         set name [string range $pin 0 [expr { $slash - 1 }]]
@@ -752,21 +764,19 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
         if { $inst == "NULL" } {
           error "eco: DRT-1231 names $pin, whose cell is not in the database"
         }
-        set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+        set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+        if { $iterm == "NULL" } {
+          error "eco: DRT-1231 names $pin, which the cell does not have"
+        }
+        set net [$iterm getNet]
         if { $net != "NULL" && ![$net isSpecial] && [lsearch -exact $cleared [$net getName]] < 0 } {
-          lappend nets $net
           lappend cleared [$net getName]
+          incr new
+          puts "eco: DRT-1231 in attempt $attempt on $pin: net [$net getName] is cleared in the next"
         }
       }
-      if { ![llength $nets] } {
-        error "eco: detailed_route stopped with DRT-1231 and named no pin on a net not yet cleared"
-      }
-      foreach net $nets {
-        puts "eco: DRT-1231, attempt $attempt: the wire of [$net getName] is destroyed and routed again"
-        set wire [$net getWire]
-        if { $wire != "NULL" } {
-          odb::dbWire_destroy $wire
-        }
+      if { !$new } {
+        error "eco: the routing session stopped on DRT-1231 and named no net not yet cleared (log $log)"
       }
     }
   }
@@ -798,16 +808,14 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
   }
   set changed_nets [dict size $touched]
   global_route -end_incremental
-  eco_detailed_route $reports/${eco_to}_drc.rpt
-  set router_violations [detailed_route_num_drvs]
-  filler_placement $filler_cells
-  global_connect
-  check_placement -verbose
+  write_db $flow_build/${eco_to}_unrouted.odb
+  set router_violations [eco_route_in_own_session ${eco_to}_unrouted $eco_to]
 
 } else {
   # The routing stage's list of violations stands for this database
   file copy -force $reports/$eco_from_drc.rpt $reports/${eco_to}_drc.rpt
   set router_violations "unchanged"
+  write_db $flow_build/$eco_to.odb
 }
 
 set report [open $reports/${eco_to}.txt w]
@@ -818,5 +826,3 @@ puts $report "nets routed again      $changed_nets"
 puts $report "router violations      $router_violations"
 close $report
 puts [exec cat $reports/${eco_to}.txt]
-
-write_db $flow_build/$eco_to.odb
