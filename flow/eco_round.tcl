@@ -80,6 +80,24 @@ proc cell_states { } {
   return $states
 }
 
+# The net of every pin of every cell but the fillers, to tell a round that
+# changed nothing
+proc connection_states { } {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match FILLER* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr { $net == "NULL" ? "" : [$net getName] }]
+    }
+    dict set states [$inst getName] $nets
+  }
+  return $states
+}
+
 # Parasitics from the kit's extraction rules, as the final stage has them,
 # extracted in a session of their own (flow/extract.tcl)
 proc extract_in_own_session { db spef } {
@@ -654,6 +672,7 @@ puts [lindex $timing_lines end]
 set changed_nets 0
 if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins > 0 || $clock_gates_over > 0 } {
   set before [cell_states]
+  set connections_before [connection_states]
   remove_fillers
   global_route -start_incremental
   if { $clock_gates_over > 0 } {
@@ -807,9 +826,18 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
     }
   }
   set changed_nets [dict size $touched]
-  global_route -end_incremental
-  write_db $flow_build/${eco_to}_unrouted.odb
-  set router_violations [eco_route_in_own_session ${eco_to}_unrouted $eco_to]
+  if { $changed_nets == 0 && [connection_states] == $connections_before } {
+    # The steps above changed no cell and no connection (run r23's fourth
+    # round, whose router pass over the unchanged database took 25
+    # minutes): the input database and its list of violations stand
+    file copy -force $reports/$eco_from_drc.rpt $reports/${eco_to}_drc.rpt
+    file copy -force $flow_build/$eco_from.odb $flow_build/$eco_to.odb
+    set router_violations "unchanged (no cell or connection changed)"
+  } else {
+    global_route -end_incremental
+    write_db $flow_build/${eco_to}_unrouted.odb
+    set router_violations [eco_route_in_own_session ${eco_to}_unrouted $eco_to]
+  }
 
 } else {
   # The routing stage's list of violations stands for this database
