@@ -36,7 +36,9 @@ check-floorplan-faults:
 	grep -e 'fail: chain 12 from scan_in\[12\] forks after' $(FLOORPLAN_FAULTS)/chain.log
 	grep -e 'fail: 14 chains traced from scan_in to scan_out, expected 16' $(FLOORPLAN_FAULTS)/chain.log
 	grep -e 'fail: .* scan flops on no chain' $(FLOORPLAN_FAULTS)/chain.log
-	grep -e 'fail: chain 3: .* flops traced, .* has 698' $(FLOORPLAN_FAULTS)/chain.log
+	@# chain 3's length in the flow's chain list (698 in release 1.0's netlist)
+	grep -e "fail: chain 3: .* flops traced, .* has $$(awk '$$1 == 3' $(FLOW_BUILD)/scan_chains.txt | wc -l)\$$" \
+	  $(FLOORPLAN_FAULTS)/chain.log
 	@# A scan enable tied low, by the scan flush check's fault
 	ODB=$(FLOORPLAN_SCAN_DB) FAULT=enable FAULT_ODB=$(FLOORPLAN_FAULTS)/enable.odb $(FLOORPLAN_CHECK) \
 	  checks/faults/broken_chain.tcl
