@@ -14,9 +14,10 @@ set eco_to 5_5_eco
 set eco_setup_margin 10
 set eco_hold_margin 5
 set eco_lock_unchanged 1
-set eco_clock_slew_limit 85
+set eco_clock_slew_limit 75
 set eco_skew_margin 15
 set eco_slew_margin 10
+set eco_port_buffer_limit 5
 set eco_split_limit 30
 set eco_split_loads 32
 source flow/eco_round.tcl

@@ -24,6 +24,9 @@
 #   eco_slew_margin          ps; 0: none. Otherwise each net with a pin
 #                            within this margin of its slew limit on the
 #                            extracted wires gets a buffer (below)
+#   eco_port_buffer_limit    um; 0: none. Otherwise each output port's
+#                            buffer farther than this from its pin is
+#                            moved beside it (below)
 # Where setup and hold are met at both corners and no pin is over a limit,
 # the database passes through unchanged. flow/eco.tcl, flow/eco_second.tcl
 # and flow/eco_third.tcl set the three rounds.
@@ -38,7 +41,8 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-foreach { name value } { eco_skew_margin 0 eco_slew_margin 0 eco_wire_limit 0 eco_split_limit 0 eco_split_loads 32 } {
+foreach { name value } { eco_skew_margin 0 eco_slew_margin 0 eco_wire_limit 0 eco_split_limit 0 eco_split_loads 32 \
+                          eco_port_buffer_limit 0 } {
   if { ![info exists $name] } {
     set $name $value
   }
@@ -109,7 +113,10 @@ foreach corner $corners {
   read_spef -corner $corner $flow_build/$eco_from.spef
 }
 # Clock-pin slew at the slow corner with the extracted wires. Sign-off
-# holds clock pins to 60 ps at the typical corner, about 85 ps here.
+# holds clock pins to 60 ps at the typical corner. Run r23 read 81.9 ps
+# here on the pin that sign-off read at 62.4 ps (3 pins over 60 ps, under
+# a packer row's clock gate), so 60 ps there is about 79 ps here; the
+# rounds set 75 ps (85 ps until r23).
 proc eco_sink_slews { gate } {
   set slews {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -551,6 +558,67 @@ proc eco_split_drivers { margin wire_limit max_loads } {
   return "split drivers: $copies copies on nets with a wire over $wire_limit ps on a path under $margin ps"
 }
 
+# Output port buffers beside their pins
+# The placement stage puts a buffer beside each output pin, but later
+# legalization and repair move some of them away. The timing model that the
+# parent reads has no resistance for the wire from the buffer to the pin:
+# in run r23 the buffer of l2_spill_data[116], 12.8 um from its pin (the
+# farthest of 557 output buffers; 117 over 5 um), had a clock-to-output
+# arc 9.0 ps faster in the model than in flat timing at the slow corner,
+# against 6 ps allowed (make check-models), while the next farthest, at
+# 9.7 um and less, stayed within it. Each output port whose net has one
+# load, a buffer, farther from the pin than the limit gets that buffer
+# moved to the pin, inside the core; legalization then puts it on the
+# nearest free site, and its nets are routed again.
+proc eco_port_buffers_far { limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1 } {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set box [$inst getBBox]
+    set distance [expr { (abs(([$pin_box xMin] + [$pin_box xMax]) - ([$box xMin] + [$box xMax])) \
+      + abs(([$pin_box yMin] + [$pin_box yMax]) - ([$box yMin] + [$box yMax]))) / 2.0 / $dbu }]
+    if { $distance > $limit } {
+      lappend far [list $inst $bterm $distance]
+    }
+  }
+  return $far
+}
+proc eco_port_buffers { limit } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  set farthest 0.0
+  foreach entry [eco_port_buffers_far $limit] {
+    lassign $entry inst bterm distance
+    set farthest [expr { max($farthest, $distance) }]
+    set pin_box [$bterm getBBox]
+    set box [$inst getBBox]
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2 }]
+    set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2 }]
+    set x [expr { min(max($x, [$core xMin]), [$core xMax] - $width) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax] - $height) }]
+    $inst setLocation $x $y
+    incr moved
+  }
+  return [format "port buffers: %d output buffers over %s um from their pin (farthest %.1f um) moved to it" \
+    $moved $limit $farthest]
+}
+
 # Centre of a pin's instance, in um
 proc eco_pin_place { pin } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -669,8 +737,15 @@ if { $eco_slew_margin > 0 } {
 set clock_gates_over [expr { $eco_clock_slew_limit > 0 ? [llength [eco_gates_over $eco_clock_slew_limit]] : 0 }]
 lappend timing_lines [format "%-22s %d clock gates with a register clock pin over %s ps" "" $clock_gates_over $eco_clock_slew_limit]
 puts [lindex $timing_lines end]
+set far_port_buffers 0
+if { $eco_port_buffer_limit > 0 } {
+  set far_port_buffers [llength [eco_port_buffers_far $eco_port_buffer_limit]]
+  lappend timing_lines [format "%-22s %d output port buffers over %s um from their pin" "" \
+    $far_port_buffers $eco_port_buffer_limit]
+  puts [lindex $timing_lines end]
+}
 set changed_nets 0
-if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins > 0 || $clock_gates_over > 0 } {
+if { $far_port_buffers > 0 || $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins > 0 || $clock_gates_over > 0 } {
   set before [cell_states]
   set connections_before [connection_states]
   remove_fillers
@@ -689,6 +764,10 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
   }
   if { $eco_split_limit > 0 && [corner_slack slow max] < $eco_skew_margin } {
     lappend timing_lines [format "%-22s %s" "" [eco_split_drivers $eco_skew_margin $eco_split_limit $eco_split_loads]]
+    puts [lindex $timing_lines end]
+  }
+  if { $far_port_buffers > 0 } {
+    lappend timing_lines [format "%-22s %s" "" [eco_port_buffers $eco_port_buffer_limit]]
     puts [lindex $timing_lines end]
   }
   if { $slew_pins > 0 } {

@@ -17,5 +17,5 @@ set eco_to 5_3_eco
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_lock_unchanged 1
-set eco_clock_slew_limit 85
+set eco_clock_slew_limit 75
 source flow/eco_round.tcl

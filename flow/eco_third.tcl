@@ -16,7 +16,8 @@ set eco_to 5_4_eco
 set eco_setup_margin 10
 set eco_hold_margin 5
 set eco_lock_unchanged 1
-set eco_clock_slew_limit 85
+set eco_clock_slew_limit 75
 set eco_skew_margin 15
 set eco_slew_margin 10
+set eco_port_buffer_limit 5
 source flow/eco_round.tcl
