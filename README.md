@@ -26,22 +26,30 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 This branch builds the block with the 1,100 MHz constraints (clk 909 ps,
 rclk 1,818 ps, `constraints/grade_1100/`) and is to sign one layout off under
 both `signoff/realgar_msu.toml` and `signoff/realgar_msu_1100.toml`
-(`make signoff` runs both). It is **not signed off**: its first routed
-layout, run r22 (`make signoff` of the branch merged with main, from a clean
-checkout, 8 threads), stopped in the third ECO round on a router error
-(DRT-1231, a scan-enable pin without an access point on a net the round had
-not touched), so no final layout, views or sign-off exist yet
-(runs/runs.rst, r22; `runs/r22_route_eco.txt`). Figures at 909 ps, SS for
+(`make signoff` runs both). It is **not signed off**. Its first final
+layout is the trial r23 (commit e16b4b0's record): run r22's database
+(`make signoff` of the branch merged with main, from a clean checkout)
+through its second ECO round, then the third and fourth rounds and the
+final stage by hand and by make with this branch's later flow, so not a
+clean-checkout run. Both sign-offs of r23 pass slack (54 of 54 items; at
+909 ps setup +9.2 ps SS, hold +9.7 ps FF; at 1.0 ns setup +63.1 ps),
+drc, lvs, equiv, gatesim, ir, power, electrical and routing, and fail on
+three clock pins at 62.4 ps against 60 ps (TT), on the own model check
+(one output buffer 12.8 um from its pin: the model's arc 9 ps fast), and on
+the views, which are still release 1.0's (runs/runs.rst, r23;
+`runs/r23_signoff.txt`, `runs/r23_final.png`). Figures at 909 ps, SS for
 setup:
 
-| step | g01 (release RTL) | r22 (the grade's RTL and flow) |
+| step | g01 (release RTL) | r22 / r23 (the grade's RTL and flow) |
 |---|---|---|
 | setup, placed, ideal clocks (with the gates' lead) | -25.2 ps | +21.8 ps (gate: 15.5 ps, the trunk's measured loss plus 10) |
 | setup / hold SS / hold FF after the trees and repair | -45.9 / +11.5 / +5.9 ps | +16.3 / +10.5 / +7.5 ps |
 | global route: overflow; setup, hold SS / FF after repair | not run | 0; +8.1, +5.2 / +3.0 ps |
 | detailed route: router violations; setup (TNS), hold SS / FF | not run | 2 (0 after the first ECO round); -11.2 (-29), +8.1 / -1.2 ps |
-| after the first / second ECO round: setup, hold SS / FF | not run | +9.4, +7.7 / -0.5 ps; +9.3, +10.8 / +9.5 ps |
+| after the first / second / third ECO round: setup, hold SS / FF | not run | +9.4, +7.7 / -0.5; +9.3, +10.8 / +9.5; +8.6, +11.3 / +9.7 ps |
+| final layout (r23): setup, hold FF in the flow; sign-off slack at 909 ps / 1.0 ns | not run | +9.2, +9.7 ps; PASS / PASS |
 | cells: synthesis; placed, utilization, SLVT | 59,587; 60,429, 49.4%, 9.7% | 63,966; 64,146, 52.6%, 6.7% |
+| final cells, area, utilization of the L (r23) | not run | 73,461, 10,564 um2, 59.6% |
 
 Done on the branch, as far as the runs named show it: the grade's
 constraints (sign-off's sdc, constrained and exceptions checks of both
@@ -52,17 +60,34 @@ select decoded a cycle ahead; the L2 ports (G2: `l2_spill_ready` reaches
 four flops, no port reaches a clock gate's enable); the one clock trunk;
 the gate before routing (G3, at the loss that the trunk's trial trees
 measured plus 10 ps); the ECO's hold bound at every data pin (r22's second
-round: hold +9.5 ps at FF). The floorplan's planned utilization is
-corrected to the grade's RTL, 55.1% of the outline that the RTL freeze
-fixed at 52.14% (doc/spec.rst, Outline). `make drc-seeds` runs sign-off's
-drc check on further draws of windows and counts them
+round: hold +9.5 ps at FF). The ECO rounds route in sessions of their own
+and, after DRT-1231, route the unrouted database again with the named
+pins' nets cleared (r22's third round: 0 router violations; the earlier
+cure, which routed again in the same session, left 1,017); a round that
+changes nothing passes its database through. The floorplan's planned
+utilization is corrected to the grade's RTL, 55.1% of the outline that the
+RTL freeze fixed at 52.14% (doc/spec.rst, Outline). `make drc-seeds` runs
+sign-off's drc check on further draws of windows and counts them
 (`flow/drc_windows.py`; on release 1.0's layout the full run and seed 1
 drew 102 of 324 windows); it has not run on a layout of the grade.
-Open: the ECO round's cure for DRT-1231 (destroy the wires of the net whose
-pin has no access point, and route again), then the final layout, its
-views committed, both sign-offs, the drc seeds and the clean-checkout
-release run; the spill gather's further arbitration steps, which failed
-the mutant check (24 and 25 of 30) and are kept in branches/unmerged/.
+
+After r23 the rounds hold clock-gate sinks to 75 ps at SS (85 before) and
+the third and fourth rounds move output buffers over 5 um from their pins
+back beside them (45c100b). Tried on r23's database as its fourth round
+again (r23b, `runs/r23b_eco4_clocks_slack.txt`): four clock-gate size
+steps, 117 buffers moved (62 still over 5 um after legalization, none
+over 8 um), 234 nets routed again, 0 router violations; then the own model
+check passes (largest clock-to-output difference 5.0 ps at SS) and
+sign-off's clocks and slack checks pass under both configurations (worst
+clock pin 49.7 ps at TT; setup +9.2 ps at 909 ps and +64.0 ps at 1.0 ns;
+hold +4.5 ps at FF, down from +9.7 ps, after the gates' size steps). The
+other checks were not run on r23b, and its views were not committed.
+
+Open: the clean-checkout release run of this tree (about five hours), then
+its views committed, both sign-offs with `--release --record`, the drc
+seeds on its layout, and the merge; the spill gather's further arbitration
+steps, which failed the mutant check (24 and 25 of 30) and are kept in
+branches/unmerged/.
 
 ### Release 1.0
 
@@ -166,15 +191,14 @@ cause:
 - The 1,100 MHz grade (a second sign-off configuration,
   `signoff/realgar_msu_1100.toml`, whose locked limits are in
   `signoff/realgar_msu_1100.limits.toml`, on one layout with the 1.0 GHz
-  grade) is in this tree, with the grade's RTL and flow changes; its first
-  routed layout is the release run r22 (`make signoff` from a clean
-  checkout, both grades), and until r22's record lands here the grade is
-  not signed off. Its best figures before routing (run g04 of the branch,
-  the release RTL with the grade's RTL and flow changes): setup +21.8 ps
-  placed with ideal clocks against a gate of +40 ps, +16.3 ps after the
-  clock trees and repair, +8.1 ps after global routing and repair without
-  overflow; the spill gather holds the only endpoints under +40 ps at
-  placement.
+  grade) is in this tree, with the grade's RTL and flow changes, and is
+  not signed off. Its first final layout, the trial r23 (r22's clean-checkout
+  run through two ECO rounds, the rest by hand and by make with this
+  tree's later flow), passes slack in both sign-offs (setup +9.2 ps at
+  909 ps SS) and fails on three clock pins' slew at TT, on the own model
+  check at one output and on the views, which are release 1.0's; the
+  flow's fixes for the first two are in this tree, not yet in a
+  clean-checkout run (see Status above).
 - The mutant check leaves 4 of its 30 mutants and 1 of its 20 control
   mutants alive (86.7% and 95% caught, over the bars of 85% and 70%); the
   five survivors, which change no port behaviour that the bench can hold
