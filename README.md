@@ -69,7 +69,7 @@ utilization is corrected to the grade's RTL, 55.1% of the outline that the
 RTL freeze fixed at 52.14% (doc/spec.rst, Outline). `make drc-seeds` runs
 sign-off's drc check on further draws of windows and counts them
 (`flow/drc_windows.py`; on release 1.0's layout the full run and seed 1
-drew 102 of 324 windows); it has not run on a layout of the grade.
+drew 102 of 324 windows); on r23b the full run and seeds 1 and 2 drew 126 of 324 windows, all passed.
 
 After r23 the rounds hold clock-gate sinks to 75 ps at SS (85 before) and
 the third and fourth rounds move output buffers over 5 um from their pins
@@ -80,8 +80,13 @@ over 8 um), 234 nets routed again, 0 router violations; then the own model
 check passes (largest clock-to-output difference 5.0 ps at SS) and
 sign-off's clocks and slack checks pass under both configurations (worst
 clock pin 49.7 ps at TT; setup +9.2 ps at 909 ps and +64.0 ps at 1.0 ns;
-hold +4.5 ps at FF, down from +9.7 ps, after the gates' size steps). The
-other checks were not run on r23b, and its views were not committed.
+hold +4.5 ps at FF, down from +9.7 ps, after the gates' size steps). The full
+sign-off of r23b then passed 28 checks under each configuration and failed
+only on the views (release 1.0's are committed) and the record (no row for
+the grade yet; release 1.0's figures for the 1.0 GHz one)
+(`runs/r23b_signoff.txt`). The drc check on two further draws passed
+(126 of 324 windows drawn with the full run). r23b's views were not
+committed: the release layout comes from the clean-checkout run.
 
 Open: the clean-checkout release run of this tree (about five hours), then
 its views committed, both sign-offs with `--release --record`, the drc
