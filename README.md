@@ -123,7 +123,13 @@ cause:
   `signoff/realgar_msu_1100.limits.toml`, on one layout with the 1.0 GHz
   grade) is work in progress on the branch grade-1100, kept on main as
   patches in [branches/grade-1100/](branches/grade-1100/README.md); it is
-  not routed or signed off. Its best figures so far (run g04 of the branch,
+  not signed off. Its first routed layout, run r22 (`make signoff` of the
+  branch merged with main, from a clean checkout), read +9.3 ps setup at
+  909 ps (SS) and +10.8/+9.5 ps hold (SS/FF) after two ECO rounds, then
+  stopped in the third round on a router error (DRT-1231, a pin without an
+  access point on a net the round had not touched), so it has no final
+  layout or sign-off (the branch's runs/runs.rst, r22). Its figures before
+  routing (run g04 of the branch,
   the release RTL with the grade's RTL and flow changes): setup +21.8 ps
   placed with ideal clocks against a gate of +40 ps, +16.3 ps after the
   clock trees and repair, +8.1 ps after global routing and repair without

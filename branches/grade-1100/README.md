@@ -25,3 +25,10 @@ To take the branch up again from that commit of main:
 Applied to that commit, the patch gives the branch's tree exactly (the same
 git tree hash, checked each time the folder was written). The branch's README and
 runs/runs.rst give its status and figures.
+
+The patch leaves out the folder `branches/` of either tree. The branch, since
+its merge of main for run r22, no longer has `branches/grade-1100/`; it has
+`branches/unmerged/` instead (its own README, `make_patches.sh` and the same
+two RTL patches as here), which is made again by
+`bash branches/unmerged/make_patches.sh` once the side branches exist, or by
+copying the two patches from this folder.
