@@ -123,18 +123,19 @@ cause:
   `signoff/realgar_msu_1100.limits.toml`, on one layout with the 1.0 GHz
   grade) is work in progress on the branch grade-1100, kept on main as
   patches in [branches/grade-1100/](branches/grade-1100/README.md); it is
-  not signed off. Its first routed layout, run r22 (`make signoff` of the
-  branch merged with main, from a clean checkout), read +9.3 ps setup at
-  909 ps (SS) and +10.8/+9.5 ps hold (SS/FF) after two ECO rounds, then
-  stopped in the third round on a router error (DRT-1231, a pin without an
-  access point on a net the round had not touched), so it has no final
-  layout or sign-off (the branch's runs/runs.rst, r22). Its figures before
-  routing (run g04 of the branch,
-  the release RTL with the grade's RTL and flow changes): setup +21.8 ps
-  placed with ideal clocks against a gate of +40 ps, +16.3 ps after the
-  clock trees and repair, +8.1 ps after global routing and repair without
-  overflow; the spill gather holds the only endpoints under +40 ps at
-  placement.
+  not signed off. Its first final layout, the trial r23 (run r22's
+  clean-checkout database through two ECO rounds, then the rest with the
+  branch's later flow by hand and by make), passed slack under both
+  configurations (setup +9.2 ps at 909 ps SS, +63.1 ps at 1.0 ns; hold
+  +9.7 ps at FF) and drc, lvs, equiv, gatesim, ir and the other physical
+  checks, and failed on three clock pins' slew (62.4 ps against 60 at TT),
+  on the own model check at one output whose buffer stood 12.8 um from its
+  pin, and on the views, which are release 1.0's. The branch's fixes for
+  the first two, tried on r23's database (r23b), pass the model check and
+  sign-off's clocks and slack checks under both configurations (hold at FF
+  +4.5 ps); r23b's full sign-off then failed under each only on the views
+  and the record. The clean-checkout run of the branch, its views and the
+  release sign-off are open (the branch's runs/runs.rst, r22, r23, r23b).
 - The mutant check leaves 4 of its 30 mutants and 1 of its 20 control
   mutants alive (86.7% and 95% caught, over the bars of 85% and 70%); the
   five survivors, which change no port behaviour that the bench can hold
