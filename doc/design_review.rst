@@ -208,7 +208,7 @@ The 1,100 MHz grade
 
 The plan's section on the 1,100 MHz grade was reviewed by one reviewer after
 release 1.0, who found three faults (G1 to G3). The last column names the run
-or check that shows each closed, or says that it is open.
+or check that shows each closed.
 
 .. list-table::
    :header-rows: 1
@@ -230,10 +230,10 @@ or check that shows each closed, or says that it is open.
        454.5, 409.05, 818.1 ps); ``constraints/common.tcl`` computes each as
        a whole number of percent times the grade's period over 100, so the
        constraints state the same values.
-     - Closed: sign-off's sdc (30 of 30), constrained (26 of 26) and
-       exceptions checks of ``realgar_msu_1100`` pass on run g01's placed
-       database (``signoff run --early``, runs.rst, trial g01); on the final
-       layout, the release run of the grade.
+     - Closed: sign-off's sdc, constrained and exceptions checks of
+       ``realgar_msu_1100`` pass on run g01's placed database (``signoff run
+       --early``, runs.rst, trial g01) and on the final layout of the
+       release run r24 (``runs/r24_signoff.txt``).
    * - G2
      - Two L2 port paths are short by the scaled budget: ``l2_spill_ready``
        selects the 256 packer output registers (+7.7 ps at 1.0 GHz, so about
@@ -244,13 +244,16 @@ or check that shows each closed, or says that it is open.
      - The ready drives a few flops only; the fill valid is registered before
        the gate or its gating check is met at SS; the placed reading covers
        the gating checks.
-     - Open until a sign-off of the grade. The placed reading
+     - Closed by run r24's sign-off of the grade (slack passes in every
+       mode and corner at 909 ps, port groups and gating checks included;
+       ``runs/r24_signoff.txt``). The placed reading
        (``flow/timing_reading.tcl``) lists the port groups and the gating
        checks, with the gates' lead (run g02: ``l2_spill_ready`` -4.5 ps,
        ``l2_fill_valid`` to its gate +18.6 ps at placement). With the RTL
-       changes (run g04, repeated by r22): no ``l2_`` input reaches a gate
-       enable, the worst ``l2_`` input path +113.3 ps (``l2_fill_valid``),
-       the ``l2_`` outputs +42.9 ps, placed (``runs/g04_place_reading.txt``).
+       changes (run g04, whose placement r22 and r24 repeated line for line):
+       ``l2_spill_ready`` reaches four flops, no ``l2_`` input reaches a gate enable, the worst ``l2_``
+       input path +113.3 ps (``l2_fill_valid``), the ``l2_`` outputs
+       +42.9 ps, placed (``runs/g04_place_reading.txt``).
    * - G3
      - The placement gate lets a run go on to a certain miss: release 1.0 lost
        about 40 ps after placement, so a placement at -45.5 ps (5% of 909)
@@ -264,4 +267,7 @@ or check that shows each closed, or says that it is open.
        trees lost 1.7 ps (g03) and 5.5 ps (g04), so the gate stands at
        15.5 ps (``flow/backend.mk``). Run r22 passed it at +21.8 ps and
        read +9.3 ps at 909 ps after two ECO rounds of the routed layout
-       (``runs/r22_route_eco.txt``); open until a sign-off of the grade.
+       (``runs/r22_route_eco.txt``). Closed by run r24, which passed the
+       gate at +21.8 ps, routed with no overflow and ended at +8.6 ps setup
+       (SS) after four ECO rounds; its sign-off passes both configurations
+       (``runs/r24_route_eco.txt``, ``runs/r24_signoff.txt``).

@@ -4,13 +4,13 @@ Realgar-MSU integration notes
 
 Realgar-MSU is delivered as a hardened, flat ASAP7 block for the shader core.
 These notes give the top-level owner what is needed to place, clock, power,
-scan and test it. The figures come from run r19 (a fourth ECO round on a
-copy of r17's build), from run r17 (the third round, for the static IR
-drop) and, for the stages before it, from run r16, one ``make signoff``
-from a clean checkout (runs/runs.rst), as the README's status table states.
-Setup and hold meet sign-off's slack check in r19 (+0.5 ps and +0.2 ps);
-the release run of the release commit is recorded in the README. The
-committed views are r19's;
+scan and test it. The figures come from run r24, the release run of
+release 1.1: one ``make signoff`` from a clean checkout, whose one layout
+sign-off passes under the 1.0 GHz grade (``signoff/realgar_msu.toml``) and
+the 1,100 MHz grade (``signoff/realgar_msu_1100.toml``), as the README's
+status table states (runs/runs.rst, r24). Setup and hold meet sign-off's
+slack check on r24 at 909 ps (setup +8.6 ps at SS, hold +7.5 ps at FF) and
+at 1.0 ns (setup +62.6 ps). The committed views are r24's;
 ``make views`` rebuilds them from the final database of any run.
 
 Outline
@@ -73,20 +73,26 @@ functions and protocols are in doc/interface.rst.
 Clocks
 ======
 
-``clk`` runs at 1.0 GHz. ``rclk`` runs at 500 MHz for the AXI4-Lite register
+``clk`` runs at 1.0 GHz, or at 1.1 GHz in the 1,100 MHz grade (below).
+``rclk`` runs at half of ``clk`` (500 or 550 MHz) for the AXI4-Lite register
 port and must come from the parent's divider of ``clk``: it rises 0 to 80 ps
 after every second ``clk`` edge at the slow corner and 0 to 50 ps at the fast
-corner, at the block's pins. The parent must meet that window; the block's
-constraints assume it (``constraints/common.tcl``). Both clocks enter at the
-middle of the west edge. On the final layout of r19 (the two sessions of ``make final-skew``,
-run directly on r19's build, extracted wires, late arrivals at SS with the constraints' 5% derate) the
-``clk`` registers' mean insertion delay is about 335 ps and the ``rclk``
-registers' about 400 ps; at FF (early arrivals) 170 and 167 ps. The third and fourth ECO rounds delay the clocks of a few clock gates and
-registers on purpose, for setup (runs/runs.rst, r16 and r19), so the
-``clk`` registers spread from 286 to 423 ps at SS. The port registers of ``clk`` lie
-within 35 ps of their mean (50 allowed) and those of ``rclk`` within 6 ps
-in sign-off's port-skew check, and the Liberty models carry these latencies
-in their arcs.
+corner, at the block's pins, at either grade. The parent must meet that
+window; the block's constraints assume it (``constraints/common.tcl``).
+Both clocks enter at the middle of the west edge. The gated and ungated
+registers share one trunk from the port to where their subtrees part near
+the registers. On the final layout of r24 (the two sessions of ``make
+final-skew``, run directly on r24's build, extracted wires, late arrivals
+at SS and early ones at FF with the constraints' 5% derate;
+``runs/r24_final_skew.txt``) the mean insertion delay at SS is 353.0 ps for
+the ungated and 364.1 ps for the gated ``clk`` registers, 327.5 ps for the
+SRAMs, and 434.6 and 441.7 ps for the ``rclk`` registers; at FF 182.6,
+185.0, 171.7, 184.3 and 184.9 ps. The ECO rounds delay the clocks of a few
+clock gates and registers on purpose, for setup, so the ``clk`` registers
+spread from 310.6 to 401.4 ps at SS. Sign-off's port-skew check puts the
+``clk`` port registers within 31.7 ps of their mean at SS (50 allowed,
+mean 337.7 ps) and the ``rclk`` ones within 7.5 ps (mean
+377.6 ps), and the Liberty models carry these latencies in their arcs.
 
 Resets
 ======
@@ -103,7 +109,7 @@ together (``make check-reset-x``). The reset rules are in doc/spec.rst.
 Scan
 ====
 
-The block has 16 scan chains of 697 or 698 flops (11,160 scan flops, one
+The block has 16 scan chains of 717 or 718 flops (11,474 scan flops, one
 lockup latch in chain 15 where it passes between ``rclk`` and ``clk``
 registers). ``scan_mode`` high bypasses the reset synchronizers, holds the
 SRAMs idle and gives the tester direct control of the logic resets;
@@ -133,9 +139,10 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS at 0.7 V. At the sustained
-workload at the typical corner it draws 126.7 mW (sign-off's power check on
-r17 and r19), 107.9 mW of it in the SRAMs, so about 180 mA per rail. The SRAM power
-rests on the kit's typical SRAM view and is an estimate.
+workload at the typical corner it draws 129.1 mW at 1.0 GHz, 107.9 mW of it
+in the SRAMs, so about 185 mA per rail, and 141.6 mW at 1.1 GHz, about
+202 mA per rail (sign-off's power check of each grade on r24). The SRAM
+power rests on the kit's typical SRAM view and is an estimate.
 
 The block's mesh fills M8 and M9 over the whole L, each rail taking 45% of
 each layer in 2 um straps at a 4.4 um pitch per rail, with 0.2 um between the
@@ -151,8 +158,9 @@ from the block's lower left corner, ten of each on the L and none over the
 notch. ``signoff/realgar_msu.bumps.toml`` lists the feed points. The block's
 static drop from bump to cell is its whole share of the IR budget, 3% per
 rail. With the grid derived from the current (specification, Grid from the
-current), sign-off's static drop on r19's final layout is 2.02% on VDD and
-1.21% on VSS, inside that share and the 2.5% aim.
+current), sign-off's static drop on r24's final layout is 2.04% on VDD and
+1.57% on VSS at 1.0 GHz, and 2.23% on VDD and 1.72% on VSS at 1.1 GHz, inside that share and
+the 2.5% aim.
 
 The parent must route nothing over the block on M8 and M9 except its
 connections to these sites, and nothing of its own over the block on M1 to
@@ -162,28 +170,42 @@ to M7).
 The 1,100 MHz grade
 ===================
 
-The block is being made to sign off at a second grade, ``clk`` at 909 ps
-(1.1 GHz) and ``rclk`` at 1,818 ps, on the same layout as the 1.0 GHz grade
-(doc/spec.rst, The 1,100 MHz grade). Until a layout of it is signed off, the
-figures here for that grade are estimates or come from the runs named.
+The block signs off at a second grade, ``clk`` at 909 ps (1.1 GHz) and
+``rclk`` at 1,818 ps, on the same layout as the 1.0 GHz grade (doc/spec.rst,
+The 1,100 MHz grade; run r24, both sign-offs passed). What the parent must
+meet at each grade:
 
-* Clocks. The parent gives ``rclk`` the same window behind every second
-  ``clk`` edge at either grade (0 to 80 ps at SS, 0 to 50 ps at FF). The
-  clock trees of the grade's branch give the gated and ungated registers one
-  trunk: on run g04's trees, before routing, the ``clk`` registers sit at
-  357 to 366 ps on the mean at SS and the ``rclk`` registers at 450 to
-  457 ps, so the parent's balance figures change with that layout and are
-  given with it.
-* Ports. The parent meets the same shares of the period: 318.15, 454.5,
-  409.05 ps outside the block on ``be_``, ``l2_`` and ``cmd_`` and 818.1 ps
-  on ``axi_`` at 1.1 GHz, against 350, 500, 450 and 900 ps at 1.0 GHz.
-* Power. At 1.1 GHz the macros take 3.3 and 1.1 mW at one access per cycle
-  (color and pointer SRAM) against 3.0 and 1.0 mW, and the block about
-  139 mW at the workload (126.7 mW times 1.1, an estimate), about 200 mA
-  per rail.
-* IR drop. The static drop follows the current: about 2.2% on VDD and 1.3%
-  on VSS at 1.1 GHz, from 2.02% and 1.21% at 1.0 GHz (r19), inside the 3%
-  share with the same grid and feed points.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``clk`` / ``rclk`` period
+     - 1,000 / 2,000 ps
+     - 909 / 1,818 ps
+   * - ``rclk`` window behind every second ``clk`` edge
+     - 0 to 80 ps at SS, 0 to 50 ps at FF
+     - the same
+   * - time outside the block on ``be_``, ``l2_``, ``cmd_`` (``clk``) and
+       ``axi_`` (``rclk``)
+     - 350, 500, 450 and 900 ps
+     - 318.15, 454.5, 409.05 and 818.1 ps
+   * - setup / hold slack inside the block (sign-off, r24)
+     - +62.6 ps at SS / +7.5 ps at FF
+     - +8.6 ps at SS / +7.5 ps at FF
+   * - power at the workload, TT (estimate)
+     - 129.1 mW
+     - 141.6 mW
+   * - static IR drop, VDD / VSS (estimate)
+     - 2.04% / 1.57%
+     - 2.23% / 1.72%
+
+The clock insertion delays above are the same layout's at either grade.
+The committed timing models serve both grades: their arcs are delays and
+setup and hold times, which do not depend on the period; the parent
+applies its own period and uncertainty.
 
 Timing views
 ============
@@ -199,13 +221,12 @@ each mode. The abstract and the two models are committed in ``views/`` by
 what the models leave out: on-chip-variation derates, the ``rclk`` window,
 clock uncertainty, the input slew, and an early clock-to-output arc, so a
 hold check at the top against the block's outputs is optimistic. The model
-writer (OpenROAD's write_timing_model) writes only the latest arc; on r21's
-final layout (release 1.0's flow again) ``make check-models`` measures that
-it exceeds the flat earliest clock to output by up to 85.9 ps at FF
-(``cmd_done_valid``) and 191.0 ps at SS, the margin that the parent's hold
-check on the block's outputs must add, and that with the flat earliest arcs
-the outputs still meet the output hold budget by 44.1 ps at FF and 91.4 ps
-at SS. ``make
+writer (OpenROAD's write_timing_model) writes only the latest arc; on r24's
+final layout ``make check-models`` measures that it exceeds the flat
+earliest clock to output by up to 173.0 ps at FF and 216.2 ps at SS
+(``l2_spill_data[90]``), the margin that the parent's hold check on the
+block's outputs must add, and that with the flat earliest arcs the outputs
+still meet the output hold budget by 41.0 ps at FF and 89.7 ps at SS. ``make
 check-models`` compares every arc with flat timing of the same database and
 with the port budgets. Timing figures that pass through an SRAM rest on its
 typical-only view and are estimates. The port budgets of the interfaces

@@ -1036,11 +1036,12 @@ one access per cycle is 3.0 and 1.0 mW at 1.0 GHz and 3.3 and 1.1 mW at
 1.1 GHz (color and pointer SRAM), on top of their Liberty views' internal
 power, which scales with the clock as well. The logic's dynamic power scales
 with the clock. Release 1.0's sign-off measured 126.7 mW at the workload at
-1.0 GHz (run r20), of which 107.9 mW in the SRAMs; at 1.1 GHz the same
-activity comes to about 139 mW (126.7 mW times 1.1, leakage counted as
-dynamic, an estimate until a sign-off run of the grade measures it). The
-static drop follows the current: 2.02% of VDD at 1.0 GHz (run r19) gives
-about 2.2% at 1.1 GHz, inside the 3% limit, so the grid stays.
+1.0 GHz (run r20), of which 107.9 mW in the SRAMs, and the plan estimated
+about 139 mW at 1.1 GHz (126.7 mW times 1.1). Release 1.1's layout (run r24,
+the grade's larger RTL) measured 129.1 mW at 1.0 GHz and 141.6 mW at
+1.1 GHz in sign-off's power check of each grade, and a static drop of 2.04%
+on VDD and 1.57% on VSS at 1.0 GHz and 2.23% on VDD and 1.72% on VSS at 1.1 GHz, inside the 3%
+limit, so the grid stays.
 
 Size
 ====

@@ -7,10 +7,11 @@ of 2,048 slots in 8 SRAMs of 256x32), serves the pixel back-end four pixels a
 cycle with a fixed 5-cycle read latency, and spills and refills the tile to and
 from the L2 slice as a packed stream of 256-bit beats. A March C- BIST tests
 all 24 macros at once, and an AXI4-Lite register file on the 500 MHz register
-clock reads its results. The block is built flat in ASAP7 at 1.0 GHz on an L
-outline whose northeast quarter is left to the texture unit.
+clock reads its results. The block is built flat in ASAP7 on an L outline
+whose northeast quarter is left to the texture unit, and one layout signs off
+at 1.0 GHz, the requirements' grade, and at a 1,100 MHz grade.
 
-![Routed design of the release run r20; the file is r19's picture, which r20's equals byte for byte](runs/r19_final.png)
+![Routed design of release 1.1, run r24](runs/r24_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the design review in
@@ -21,78 +22,110 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ## Status
 
-### The 1,100 MHz grade (branch grade-1100, work in progress)
+### Release 1.1: the 1,100 MHz grade
 
-This branch builds the block with the 1,100 MHz constraints (clk 909 ps,
-rclk 1,818 ps, `constraints/grade_1100/`) and is to sign one layout off under
-both `signoff/realgar_msu.toml` and `signoff/realgar_msu_1100.toml`
-(`make signoff` runs both). It is **not signed off**. Its first final
-layout is the trial r23 (commit e16b4b0's record): run r22's database
-(`make signoff` of the branch merged with main, from a clean checkout)
-through its second ECO round, then the third and fourth rounds and the
-final stage by hand and by make with this branch's later flow, so not a
-clean-checkout run. Both sign-offs of r23 pass slack (54 of 54 items; at
-909 ps setup +9.2 ps SS, hold +9.7 ps FF; at 1.0 ns setup +63.1 ps),
-drc, lvs, equiv, gatesim, ir, power, electrical and routing, and fail on
-three clock pins at 62.4 ps against 60 ps (TT), on the own model check
-(one output buffer 12.8 um from its pin: the model's arc 9 ps fast), and on
-the views, which are still release 1.0's (runs/runs.rst, r23;
-`runs/r23_signoff.txt`, `runs/r23_final.png`). Figures at 909 ps, SS for
-setup:
+Release 1.1 is the commit whose message begins "Release 1.1" (tag
+release-1.1; a clone without the tag makes it with `git tag release-1.1`
+and that commit's hash). One layout signs off under both configurations:
+`signoff/realgar_msu.toml`, the requirements' 1.0 GHz grade, and
+`signoff/realgar_msu_1100.toml`, the 1,100 MHz grade (clk 909 ps, rclk
+1,818 ps; `constraints/grade_1100/`, which the flow builds with). Both
+are **signed off** on run r24's layout:
 
-| step | g01 (release RTL) | r22 / r23 (the grade's RTL and flow) |
-|---|---|---|
-| setup, placed, ideal clocks (with the gates' lead) | -25.2 ps | +21.8 ps (gate: 15.5 ps, the trunk's measured loss plus 10) |
-| setup / hold SS / hold FF after the trees and repair | -45.9 / +11.5 / +5.9 ps | +16.3 / +10.5 / +7.5 ps |
-| global route: overflow; setup, hold SS / FF after repair | not run | 0; +8.1, +5.2 / +3.0 ps |
-| detailed route: router violations; setup (TNS), hold SS / FF | not run | 2 (0 after the first ECO round); -11.2 (-29), +8.1 / -1.2 ps |
-| after the first / second / third ECO round: setup, hold SS / FF | not run | +9.4, +7.7 / -0.5; +9.3, +10.8 / +9.5; +8.6, +11.3 / +9.7 ps |
-| final layout (r23): setup, hold FF in the flow; sign-off slack at 909 ps / 1.0 ns | not run | +9.2, +9.7 ps; PASS / PASS |
-| cells: synthesis; placed, utilization, SLVT | 59,587; 60,429, 49.4%, 9.7% | 63,966; 64,146, 52.6%, 6.7% |
-| final cells, area, utilization of the L (r23) | not run | 73,461, 10,564 um2, 59.6% |
+- r24 is one `make signoff` of commit 0eb1c46 from a clean checkout,
+  build/ empty, 8 threads, from 22:06 UTC on 2026-12-24. It built every
+  stage to GDS (final database at 02:12 UTC on 2026-12-25), the views, and
+  ran every own check of `make check-final check-faults`, each passing and
+  each failing on its planted fault (`runs/r24_route_eco.txt`,
+  `runs/r24_signoff.txt`). Its views were committed (5905b53; the LEF
+  abstract came out equal to release 1.0's). make was then stopped as its
+  first sign-off run began, since a sign-off that writes the record must
+  be a run of its own.
+- On r24's build, `signoff run CONFIG --record` under each configuration
+  gave **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and record not applicable), and wrote runs/signoff.csv's rows for both
+  names; with those rows committed, `signoff run CONFIG --release` under
+  each gave **SIGNOFF PASS** (31 checks passed, the record included; frozen, antenna and levels not applicable), 03:25 to 04:06 UTC on 2026-12-25 (`runs/r24_signoff.txt`).
+- The release commit differs from 0eb1c46 only in views/, runs/, doc/,
+  README.md and signoff/pending's text, none of which the flow reads, so
+  its clean-checkout `make signoff` builds r24's layout; that run was not
+  repeated on the release commit itself (about 4.5 hours).
 
-Done on the branch, as far as the runs named show it: the grade's
-constraints (sign-off's sdc, constrained and exceptions checks of both
-configurations pass on an early run, review finding G1, and in the CI of
-c521a70 (tree 7940a6a9347a), which passed in 902 s with an empty HOME); the placed reading by
-unit and cause with the port groups and the gating checks; the packer's
-select decoded a cycle ahead; the L2 ports (G2: `l2_spill_ready` reaches
-four flops, no port reaches a clock gate's enable); the one clock trunk;
-the gate before routing (G3, at the loss that the trunk's trial trees
-measured plus 10 ps); the ECO's hold bound at every data pin (r22's second
-round: hold +9.5 ps at FF). The ECO rounds route in sessions of their own
-and, after DRT-1231, route the unrouted database again with the named
-pins' nets cleared (r22's third round: 0 router violations; the earlier
-cure, which routed again in the same session, left 1,017); a round that
-changes nothing passes its database through. The floorplan's planned
-utilization is corrected to the grade's RTL, 55.1% of the outline that the
-RTL freeze fixed at 52.14% (doc/spec.rst, Outline). `make drc-seeds` runs
-sign-off's drc check on further draws of windows and counts them
-(`flow/drc_windows.py`; on release 1.0's layout the full run and seed 1
-drew 102 of 324 windows); on r23b the full run and seeds 1 and 2 drew 126 of 324 windows, all passed.
+Figures of r24's final layout (sign-off's figures from its runs, the
+flow's own from its reports):
 
-After r23 the rounds hold clock-gate sinks to 75 ps at SS (85 before) and
-the third and fourth rounds move output buffers over 5 um from their pins
-back beside them (45c100b). Tried on r23's database as its fourth round
-again (r23b, `runs/r23b_eco4_clocks_slack.txt`): four clock-gate size
-steps, 117 buffers moved (62 still over 5 um after legalization, none
-over 8 um), 234 nets routed again, 0 router violations; then the own model
-check passes (largest clock-to-output difference 5.0 ps at SS) and
-sign-off's clocks and slack checks pass under both configurations (worst
-clock pin 49.7 ps at TT; setup +9.2 ps at 909 ps and +64.0 ps at 1.0 ns;
-hold +4.5 ps at FF, down from +9.7 ps, after the gates' size steps). The full
-sign-off of r23b then passed 28 checks under each configuration and failed
-only on the views (release 1.0's are committed) and the record (no row for
-the grade yet; release 1.0's figures for the 1.0 GHz one)
-(`runs/r23b_signoff.txt`). The drc check on two further draws passed
-(126 of 324 windows drawn with the full run). r23b's views were not
-committed: the release layout comes from the clean-checkout run.
+| target | required | 1.0 GHz (realgar_msu) | 1,100 MHz (realgar_msu_1100) | run |
+|---|---|---|---|---|
+| refill cycles over floor(1024/P + F/8 + 32), worst | <= 0 | -23 | the same RTL | sign-off bench, r24 |
+| spill cycles over the bound, summed over the workload | <= 0 | -43 | the same RTL | sign-off bench, r24 |
+| spill cycles of one command against its bound (own target) | <= 352 on every case | 374 on spill_random_order (320 beats, from the command handshake) | the same RTL | sign-off bench of r24 (its spill_cases log) |
+| back-end read latency | <= 5 cycles | 5 | 5 | sign-off bench, r24 |
+| March C- over all 24 macros | <= 6,000 cycles | 2,565 | 2,565 | sign-off bench, r24 |
+| cells (synthesis, with buffers) | at most 150,000 | 63,942 | the same netlist | sign-off size, r24 |
+| die area (bounding box of the L) | <= 32,142 um2 | 32,141.3 um2 (S = 179.28 um) | the same | r24 |
+| utilization over the L | 52% before repair (the grade's RTL: 55.1% planned) | 52.6% placed, 59.6% final | the same | r24 |
+| SLVT share of the cells | <= 35% | 6.12% final (4,498 of 73,473 cells) | the same layout | `checks/vt_share.tcl` on r24's final layout |
+| setup, SS, placed (ideal clocks, 909 ps) | >= 15.5 ps (the gate, G3) | +21.8 ps | | r24 placement gate |
+| setup / hold SS / hold FF after the trees and repair (909 ps) | >= 0 | +16.3 / +10.5 / +7.5 ps | | r24 clock tree stage |
+| global route overflow | 0 | 0 | | r24 global route |
+| detailed route, router violations | 0 | 2, then 0 after each of the four ECO rounds | | r24 |
+| setup, SS, final, func / bist / shift | >= 0 | +62.6 / +62.6 / +4,531.5 ps (TNS 0) | +8.6 / +8.6 / +4,531.5 ps (TNS 0) | sign-off slack, r24 |
+| hold, FF, final, func / bist / shift | >= 0 | +7.5 / +7.5 / +7.5 ps | +7.5 / +7.5 / +7.5 ps | sign-off slack, r24 |
+| clock-pin slew, final | <= 60 ps at TT | 49.6 ps | 49.6 ps | sign-off clocks, r24 |
+| slew at every pin | <= 320 ps | 0 pins over | 0 pins over | sign-off electrical, r24 |
+| static IR drop (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | VDD 2.04%, VSS 1.57% | VDD 2.23%, VSS 1.72% | sign-off ir, r24 |
+| power at the workload (estimate, SRAMs' typical view) | none | 129.1 mW, of which SRAMs 107.9 mW | 141.6 mW | sign-off power, r24 |
+| drc, lvs, routing, equiv, gatesim | pass | pass | pass | sign-off, r24 |
+| drc windows drawn (full run and further seeds) | the die's 324 | 178 of 324: the full run (65) and seeds 1 to 7, each passed | the same layout | `make drc-seeds`' commands, r24 |
+| hand-off models against flat timing | within 2 ps (setup, hold), 6 ps (clock to output) | pass at SS and FF (clock to output -4.97 ps at SS) | the same models | `make check-models`, r24 |
+| whole sign-off run | SIGNOFF PASS | **PASS** (--record, then --release) | **PASS** (--record, then --release) | r24 |
 
-Open: the clean-checkout release run of this tree (about five hours), then
-its views committed, both sign-offs with `--release --record`, the drc
-seeds on its layout, and the merge; the spill gather's further arbitration
-steps, which failed the mutant check (24 and 25 of 30) and are kept in
-branches/unmerged/.
+The worst setup path at 909 ps is in the spill gather
+(`u_spill.u_gather.window_bank[39]` to `col_addr[6]`, +8.6 ps at SS); the
+worst path of every group, mode and corner is in `runs/r24_paths.txt`, the
+clock insertion delay by kind of sink in `runs/r24_final_skew.txt`, the
+layout in `runs/r24_final.png`, and the grade's runs (g01 to g04, r22 to
+r24) in [runs/runs.rst](runs/runs.rst).
+
+What is closed in release 1.1: everything that sign-off judges, under both
+configurations, on one layout; the grade's findings G1 to G3 of the design
+review (doc/design_review.rst); the hand-off views of that layout with
+their own check; every own check with its planted fault.
+
+What is open, in [signoff/pending](signoff/pending) with its figure and
+cause:
+- `spill_per_command` (own target): 374 cycles on spill_random_order against
+  352, the same figure on release 1.1's RTL as on release 1.0's (below).
+- `model_early_arcs` (a 'tool:' row): OpenROAD's model writer gives each
+  output only its latest clock-to-output arc, so the parent's hold check on
+  the block's outputs is optimistic; on r24's layout `make check-models`
+  measures the gap, up to 173.0 ps at FF and 216.2 ps at SS
+  (`l2_spill_data[90]`), which the integration notes give the parent to
+  add; with the flat earliest arcs the outputs meet the output hold budget
+  by 41.0 ps at FF. The check of the models against flat timing
+  (`checks/model_vs_flat.py`) is the own check that stands in.
+- The mutant check on release 1.1's RTL leaves 4 of its 30 mutants alive
+  and none of its 20 control mutants (86.7% and 100% caught, over the bars
+  of 85% and 70%; r24): the pointer bank's BIST address bit and the refill
+  color writer's constant, as in release 1.0, a packer finish flag stuck
+  at 0 (it only stalls one cycle) and a gather same-bank compare bit
+  (runs/runs.rst, g03). The bench is locked for this release, so no test
+  was added for them. The spill gather's further
+  arbitration steps, which failed the mutant check (24 and 25 of 30), are
+  kept as patches in branches/unmerged/, not in this RTL.
+- Weaknesses, not failures: setup at 909 ps is +8.6 ps and hold at FF
+  +7.5 ps, margins that another thread count, tool version or flow
+  change can lose; the flow repeats exactly at 8 threads (r24 repeated
+  r22 to detailed routing line for line). The ECO rounds' routing met
+  DRT-1231 again in the third round on the same pin as r22 and routed
+  clean after clearing that net, as the flow provides.
+- DRC coverage: sign-off's drc drew 178 of the die's 324 windows over the
+  full run and seven further seeds, all passing; the last two seeds added
+  9 and 2 new windows, and the other 146 were not drawn (the notch, which
+  holds nothing of the block, is 81 of the 324).
+- Sign-off's equivalence check passed with a note that 6 of its
+  35,916 compare points (among them `u_spill.u_expand.older_prefix[41]`
+  and `u_spill.u_gather.window_step[0]`) rest on 20,000 random cycles, not
+  on a proof.
 
 ### Release 1.0
 
@@ -193,17 +226,8 @@ cause:
   layout measures the gap, up to 85.9 ps at FF and 191.0 ps at SS, which the
   integration notes give the parent to add. The check of the models against
   flat timing (`checks/model_vs_flat.py`) is the own check that stands in.
-- The 1,100 MHz grade (a second sign-off configuration,
-  `signoff/realgar_msu_1100.toml`, whose locked limits are in
-  `signoff/realgar_msu_1100.limits.toml`, on one layout with the 1.0 GHz
-  grade) is in this tree, with the grade's RTL and flow changes, and is
-  not signed off. Its first final layout, the trial r23 (r22's clean-checkout
-  run through two ECO rounds, the rest by hand and by make with this
-  tree's later flow), passes slack in both sign-offs (setup +9.2 ps at
-  909 ps SS) and fails on three clock pins' slew at TT, on the own model
-  check at one output and on the views, which are release 1.0's; the
-  flow's fixes for the first two are in this tree, not yet in a
-  clean-checkout run (see Status above).
+- The 1,100 MHz grade was not in release 1.0; release 1.1 (above) signs it
+  off.
 - The mutant check leaves 4 of its 30 mutants and 1 of its 20 control
   mutants alive (86.7% and 95% caught, over the bars of 85% and 70%); the
   five survivors, which change no port behaviour that the bench can hold
@@ -243,7 +267,10 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make check-models  # the timing models against flat timing and the budgets
     make views-commit VIEWS_RUN=rNN  # the abstract and models into views/
     make signoff     # every stage to GDS, the views (build/views/), our own
-                     # checks with their planted faults, then the full sign-off run
+                     # checks with their planted faults, then the full sign-off
+                     # run of each grade (realgar_msu, realgar_msu_1100)
+    make -j 2 drc-seeds DRC_SEEDS="1 2"  # sign-off's drc on further draws of
+                     # windows, and the windows that all draws cover
     make ir-estimate IR_DB=...   # static IR estimate of a placed or later
                      # database (flow/ir_estimate.tcl; an estimate, not sign-off)
     make -j2 ir-variants IR_DB=...  # each grid variant of flow/pdn_grid.tcl on
