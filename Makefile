@@ -22,7 +22,10 @@ export OUTLINE_SIDE ?= 179.28
 
 # Sources as design.json lists them, else every file in rtl/
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
-FUNC_SDC ?= constraints/func.sdc
+# The flow builds with the 1,100 MHz grade's constraints; the layout is signed off at both
+# grades, the 1.0 GHz grade with the constraints in constraints/ itself
+GRADE_SDC_DIR ?= constraints/grade_1100
+FUNC_SDC ?= $(GRADE_SDC_DIR)/func.sdc
 
 # The platform sets its own list, so ours goes on make's command line.
 # DFFHQx4 has no scan twin.
@@ -77,8 +80,8 @@ $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/synth.stamp
 # Own OpenROAD stages: $(1) stage, $(2) previous database, $(3) script,
 # $(4) further scripts that it reads, $(5) reports run after it. The
 # constraints of every mode count, since the reports read them all.
-CONSTRAINTS = $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
-MODE_SDCS ?= $(wildcard constraints/*.sdc)
+CONSTRAINTS = $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc constraints/*.tcl constraints/*/*.sdc))
+MODE_SDCS ?= $(wildcard $(GRADE_SDC_DIR)/*.sdc)
 
 define openroad_stage
 $(FLOW_BUILD)/$(1).stamp: $(2) flow/setup.tcl flow/view.tcl flow/$(3).tcl $(4) $(CONSTRAINTS) FORCE
@@ -104,7 +107,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp
 
 # Stages after placement, the hand-off views and the IR feed points
-include flow/backend.mk flow/views.mk flow/bumps.mk flow/ir.mk
+include flow/backend.mk flow/views.mk flow/bumps.mk flow/ir.mk flow/drc_seeds.mk
 
 # Worst path of each path group in every mode and corner
 include flow/paths.mk
@@ -128,15 +131,20 @@ check-scanned: $(FLOW_BUILD)/4_1_scan.odb
 check-vt: $(FLOW_BUILD)/4_place.odb
 	ODB=$< $(CHECK) checks/vt_share.tcl
 
+# The constraints and taps of each grade on the placed database
 check-early: $(FLOW_BUILD)/4_place.odb
 	signoff run signoff/realgar_msu.toml --early $< --out build/signoff/early
+	signoff run signoff/realgar_msu_1100.toml --early $< --out build/signoff/early_1100
 
 test-model:
 	python3 -m pytest -q tests
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+# The bench, coverage and mutants judge the RTL, which both grades share;
+# the lock and the design description are read for each grade
 signoff-ci:
 	signoff run signoff/realgar_msu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+	signoff run signoff/realgar_msu_1100.toml --only lock,design --out build/signoff/ci_1100
 
 # Own checks of the final database and views: the scan flush through every
 # chain, the IR feed points, the abstract, the floorplan rules and the
@@ -159,10 +167,14 @@ check-faults: final views check-reset-x-fault
 	  check-floorplan-faults check-models-fault
 
 # Every stage to GDS, the views and our own checks, then the full sign-off
-# run
+# run of each grade on the one layout: 1.0 GHz (realgar_msu) and 1,100 MHz
+# (realgar_msu_1100). Both run whatever the first one's verdict, and the
+# target fails if either does.
+SIGNOFF_CONFIGS = signoff/realgar_msu.toml signoff/realgar_msu_1100.toml
 .PHONY: signoff
 signoff: check-final check-faults
-	signoff run signoff/realgar_msu.toml
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config || status=1; done; exit $$status
 
 # Continuous integration: the model, the bench through sign-off, the
 # four-state reset simulation, and the flow through placement and scan

@@ -9,152 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_signal_layers
 set_clock_wire_rc
 
-# Clock gates with their enable tied high
-# Such a gate passes every edge, so it serves no function, and OpenSTA
-# passes no edge through it, which leaves its registers untimed and out of
-# the tree. Its registers go onto its clock.
-set open_gates {}
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set driver [[[$inst findITerm ENA] getNet] getFirstOutput]
-  if { $driver != "NULL" && [string match TIEHI* [[[$driver getInst] getMaster] getName]] } {
-    lappend open_gates $inst
-  }
-}
-foreach inst $open_gates {
-  set enable [[$inst findITerm ENA] getNet]
-  set driver [$enable getFirstOutput]
-  set clock [[$inst findITerm CLK] getNet]
-  set gated [[$inst findITerm GCLK] getNet]
-  foreach iterm [$gated getITerms] {
-    if { [$iterm getInst] != $inst } {
-      $iterm disconnect
-      $iterm connect $clock
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $gated
-  if { [llength [$enable getITerms]] == 1 } {
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $enable
-  }
-}
-
-# Clock gates split by location
-# A gate drives its registers directly, with no tree below it, so that it
-# is clocked only its own delay ahead of them, and its enable, launched
-# from registers at the end of the tree, loses no more than that. Gates of
-# more than 16 registers, or whose registers spread over more than 20 um
-# on either side, are split in halves across the longer side of the spread
-# until each part fits both, and each part gets a gate of its own beside
-# it. The spread bounds the gate's wire: on run r12 a gate of 12 registers
-# over 67 by 88 um gave 146 ps of clock slew at the typical corner, and
-# even the largest gate left 100 ps, against 60.
-set gate_size 16
-set gate_span 20.0
-proc split_by_location { iterms size span } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set keyed {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend keyed [list [$box xMin] [$box yMin] $iterm]
-  }
-  set xs [lsort -integer -index 0 $keyed]
-  set ys [lsort -integer -index 1 $keyed]
-  set width [expr { [lindex $xs end 0] - [lindex $xs 0 0] }]
-  set height [expr { [lindex $ys end 1] - [lindex $ys 0 1] }]
-  if { [llength $iterms] <= $size && max($width, $height) <= $span * $dbu } {
-    return [list $iterms]
-  }
-  set ordered [expr { $width >= $height ? $xs : $ys }]
-  set half [expr { [llength $ordered] / 2 }]
-  set parts {}
-  foreach part [list [lrange $ordered 0 [expr { $half - 1 }]] [lrange $ordered $half end]] {
-    set members {}
-    foreach entry $part {
-      lappend members [lindex $entry 2]
-    }
-    lappend parts {*}[split_by_location $members $size $span]
-  }
-  return $parts
-}
-
-set gates_before 0
-set gates_added 0
-set clock_gates {}
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    lappend clock_gates $inst
-  }
-}
-foreach gate $clock_gates {
-  incr gates_before
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend sinks $iterm
-    }
-  }
-  set parts [split_by_location $sinks $gate_size $gate_span]
-  if { [llength $parts] == 1 } {
-    continue
-  }
-
-  # The first part keeps the gate; each gate moves to its part's centre
-  set index 0
-  foreach part $parts {
-    if { $index == 0 } {
-      set part_gate $gate
-    } else {
-      set name "[$gate getName]_part$index"
-      set part_gate [odb::dbInst_create $block [$gate getMaster] $name]
-      foreach pin {CLK ENA SE} {
-        [$part_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set part_net [odb::dbNet_create $block "${name}_clock"]
-      [$part_gate findITerm GCLK] connect $part_net
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $part_net
-      }
-      incr gates_added
-    }
-    set x 0.0
-    set y 0.0
-    foreach iterm $part {
-      set box [[$iterm getInst] getBBox]
-      set x [expr { $x + [$box xMin] }]
-      set y [expr { $y + [$box yMin] }]
-    }
-    $part_gate setLocation [expr { round($x / [llength $part]) }] [expr { round($y / [llength $part]) }]
-    $part_gate setPlacementStatus PLACED
-    incr index
-  }
-}
-
-# Gate sizes by load, then buffers on the enables, which now reach
-# several gates
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set loads [expr { [llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1 }]
-  if { $loads <= 8 } {
-    set gate_master ICGx2_ASAP7_75t_R
-  } elseif { $loads <= 12 } {
-    set gate_master ICGx3_ASAP7_75t_R
-  } else {
-    set gate_master ICGx4_ASAP7_75t_R
-  }
-  $inst swapMaster [[ord::get_db] findMaster $gate_master]
-}
-global_connect
-estimate_parasitics -placement
-repair_design_all_nets
-detailed_placement
+# Clock gates with their enable tied high were removed, and the others
+# split by location and sized, at placement (place.tcl)
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, unbalanced
@@ -169,19 +25,25 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# Only the two clock ports are roots, so the gated nets get no tree. The
-# builder puts the gates on a tree of their own beside the registers', and
-# clusters them like macros, by default four to a buffer over up to 84 um,
-# which put gates of one path up to 55 ps apart (run r07). Smaller
-# clusters keep them closer.
+# Only the two clock ports are roots, so the gated nets get no tree below
+# their gates. The builder would put the gates on a tree of their own
+# beside the registers', parting from it at the clock port, as it does
+# for any sink with an insertion delay: on release 1.0's worst path the
+# launch register sat under a gate on that tree (331 ps) and the capture
+# register on the register tree (298 ps), so pessimism removal credited
+# nothing and the 5% derate acted on the whole of both. Without insertion
+# delays (-no_insertion_delay) the gates are sinks of the register tree,
+# clustered with the registers near them, so that gated and ungated
+# registers share one trunk from the port down to the leaf clusters where
+# they part; the gated registers then come a gate's delay after the
+# ungated ones, which the steps below even out.
 # Register clusters of at most 16 sinks within 25 um: with the builder's
 # 50 um, 51 leaf buffers of run r12 left their registers' clock pins over
 # 60 ps of slew at the typical corner, on wire alone (BUFx12 at 3 to 11
 # sinks).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
-  -repair_clock_nets -clk_nets {clk rclk} \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 20
+  -repair_clock_nets -clk_nets {clk rclk} -no_insertion_delay
 
 # The trees are matched on the latency inside the block. The parent's
 # divider lag of rclk is left out until the constraints are read again.
@@ -263,60 +125,62 @@ proc centre { box } {
 }
 
 
-# Gate tree matched to the register tree
-# The builder balances the gates' tree on its own, and it comes out early.
-# A chain of buffers ahead of its root delays it until the gated registers
-# are clocked with the ungated ones, on the mean at the slow corner.
-proc gate_tree_root { clock } {
-  set block [ord::get_db_block]
-  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-    set inst [$iterm getInst]
-    set queue [list [[$inst findITerm Y] getNet]]
-    while { [llength $queue] > 0 } {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      # The builder's dummy loads drive nothing
-      if { $net == "NULL" } {
+# Ungated registers matched to the gated ones
+# The ungated registers of a leaf cluster come a gate's delay before the
+# gated registers of the same tree level. Buffers ahead of each cluster's
+# ungated registers delay them, with nothing else, to their clock's mean
+# at the slow corner. Two rounds: the first takes 30 ps a buffer (a
+# BUFx4 driving a cluster's registers; 18 ps overshot by half on the
+# trial tree of this step), the second the delay that the first measured.
+proc ungated_groups { clock } {
+  set groups [dict create]
+  foreach pin [clock_registers $clock 0] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend groups [$net getName] $pin
+  }
+  return $groups
+}
+set ungated_buffers 0
+set stage_delay 30.0
+for { set round 0 } { $round < 2 } { incr round } {
+  set delayed {}
+  foreach clock {clk rclk} {
+    set clock_mean [mean_latency [concat [clock_registers $clock 0] [clock_registers $clock 1]]]
+    dict for { net_name pins } [ungated_groups $clock] {
+      set before [mean_latency $pins]
+      set stages [expr { int(round(($clock_mean - $before) / $stage_delay)) }]
+      if { $stages < 1 } {
         continue
       }
-      foreach load [$net getITerms] {
-        set master [[[$load getInst] getMaster] getName]
-        if { [string match ICG* $master] && [[$load getMTerm] getName] == "CLK" } {
-          return $iterm
-        }
-        if { [string match BUF* $master] && [$load isInputSignal] } {
-          lappend queue [[[$load getInst] findITerm Y] getNet]
-        }
+      set xs 0.0
+      set ys 0.0
+      foreach pin $pins {
+        lassign [centre [[[sta::sta_to_db_pin $pin] getInst] getBBox]] x y
+        set xs [expr { $xs + $x }]
+        set ys [expr { $ys + $y }]
       }
+      set location [list [expr { $xs / [llength $pins] }] [expr { $ys / [llength $pins] }]]
+      regsub -all {[^A-Za-z0-9_]} $net_name _ plain
+      for { set stage 0 } { $stage < $stages } { incr stage } {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+          -buffer_name ${plain}_ungated_delay_${round}_$stage -net_name ${plain}_ungated_delayed_${round}_$stage
+        incr ungated_buffers
+      }
+      lappend delayed [list $pins $before $stages]
     }
   }
-  return ""
-}
-set gate_stages [dict create]
-foreach clock {clk rclk} {
-  set root [gate_tree_root $clock]
-  dict set gate_stages $clock 0
-  if { $root == "" } {
-    continue
+  estimate_parasitics -placement
+  set added 0.0
+  set count 0
+  foreach entry $delayed {
+    lassign $entry pins before stages
+    set added [expr { $added + ([mean_latency $pins] - $before) / $stages }]
+    incr count
   }
-  set root_pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
-  set ungated [clock_registers $clock 0]
-  set gated [clock_registers $clock 1]
-  set stage_delay 15.0
-  set gap [expr { [mean_latency $ungated] - [mean_latency $gated] }]
-  lassign [centre [[$root getInst] getBBox]] chain_x chain_y
-  while { $gap > $stage_delay / 2 && [dict get $gate_stages $clock] < 30 } {
-    set stage [dict get $gate_stages $clock]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root_pin \
-      -location [list $chain_x $chain_y] -buffer_name ${clock}_gate_delay_$stage \
-      -net_name ${clock}_gate_delayed_$stage
-    dict incr gate_stages $clock
-    estimate_parasitics -placement
-    set new_gap [expr { [mean_latency $ungated] - [mean_latency $gated] }]
-    set stage_delay [expr { max($gap - $new_gap, 5.0) }]
-    set gap $new_gap
+  if { $count > 0 } {
+    set stage_delay [expr { max($added / $count, 5.0) }]
   }
-  puts "$clock gate tree: [dict get $gate_stages $clock] delay buffers, gap [format %.1f $gap] ps"
+  puts "ungated registers, round $round: [llength $delayed] groups delayed, [format %.1f $stage_delay] ps a buffer"
 }
 
 # Gate groups matched to their clock's registers
@@ -495,11 +359,8 @@ for { set round 0 } { $round < 2 } { incr round } {
 # Tree report
 # The structure that this stage built, read by the repair stage's report
 set report [open $reports/cts_tree.txt w]
-puts $report "open clock gates removed   [llength $open_gates]"
-puts $report "clock gates split          $gates_before gates, $gates_added added"
-dict for { clock stages } $gate_stages {
-  puts $report "$clock gate tree delay      $stages buffers"
-}
+puts $report "clock gates                [llength [get_cells -filter {ref_name =~ ICG*} *]] (split by location at placement)"
+puts $report "ungated delay buffers      $ungated_buffers"
 puts $report "gate group delay buffers   $gate_buffers"
 puts $report "clock gate size steps      $gates_resized, [llength $gates_over] gates over $gate_slew_target ps at their registers"
 puts $report "rclk delay buffers         $rclk_stages"

@@ -24,6 +24,9 @@
 #   eco_slew_margin          ps; 0: none. Otherwise each net with a pin
 #                            within this margin of its slew limit on the
 #                            extracted wires gets a buffer (below)
+#   eco_port_buffer_limit    um; 0: none. Otherwise each output port's
+#                            buffer farther than this from its pin is
+#                            moved beside it (below)
 # Where setup and hold are met at both corners and no pin is over a limit,
 # the database passes through unchanged. flow/eco.tcl, flow/eco_second.tcl
 # and flow/eco_third.tcl set the three rounds.
@@ -38,7 +41,8 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-foreach { name value } { eco_skew_margin 0 eco_slew_margin 0 eco_wire_limit 0 eco_split_limit 0 eco_split_loads 32 } {
+foreach { name value } { eco_skew_margin 0 eco_slew_margin 0 eco_wire_limit 0 eco_split_limit 0 eco_split_loads 32 \
+                          eco_port_buffer_limit 0 } {
   if { ![info exists $name] } {
     set $name $value
   }
@@ -59,11 +63,6 @@ read_stage_db $eco_from
 set_signal_layers
 set_clock_wire_rc
 
-# Row fillers of the three threshold flavours
-set filler_cells {}
-foreach flavour {L R SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
 set block [ord::get_db_block]
 
 # Worst slack of one corner, in ps
@@ -85,6 +84,24 @@ proc cell_states { } {
   return $states
 }
 
+# The net of every pin of every cell but the fillers, to tell a round that
+# changed nothing
+proc connection_states { } {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match FILLER* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr { $net == "NULL" ? "" : [$net getName] }]
+    }
+    dict set states [$inst getName] $nets
+  }
+  return $states
+}
+
 # Parasitics from the kit's extraction rules, as the final stage has them,
 # extracted in a session of their own (flow/extract.tcl)
 proc extract_in_own_session { db spef } {
@@ -96,7 +113,10 @@ foreach corner $corners {
   read_spef -corner $corner $flow_build/$eco_from.spef
 }
 # Clock-pin slew at the slow corner with the extracted wires. Sign-off
-# holds clock pins to 60 ps at the typical corner, about 85 ps here.
+# holds clock pins to 60 ps at the typical corner. Run r23 read 81.9 ps
+# here on the pin that sign-off read at 62.4 ps (3 pins over 60 ps, under
+# a packer row's clock gate), so 60 ps there is about 79 ps here; the
+# rounds set 75 ps (85 ps until r23).
 proc eco_sink_slews { gate } {
   set slews {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -218,24 +238,30 @@ proc eco_worst { paths } {
   return [get_property [lindex $paths 0] slack]
 }
 # Setup slack into the unit, setup slack of the paths it launches, and
-# hold slack at either corner into the data pins that its setup paths end
-# on (D of each register, ENA of the gate), in ps. Hold at the scan inputs
-# is left out: the hold repair that follows buffers the scan path there
-# without touching the functional paths, whose setup in shift mode is
-# over 4 ns.
+# hold slack at either corner into every data pin of its cells: D, SI and
+# SE of each register, ENA and SE of the gate, in ps. The view times the
+# paths of every mode together (view.tcl: scan_en and the BIST select
+# free), so the scan inputs' hold in shift mode is bounded here with the
+# functional pins'. Release 1.0 left the scan inputs to the hold repair
+# that follows, and its worst hold at the fast corner (+0.2 ps, run r19)
+# was on the SI pins of two spill port registers that this step had
+# delayed.
+proc eco_data_pins { cell } {
+  return [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 0"]
+}
 proc eco_unit_slacks { unit } {
   set registers [eco_unit_registers $unit]
   set ends $registers
   set data_pins {}
   foreach register $registers {
-    set pin [get_pins -quiet "[get_full_name $register]/D"]
-    if { $pin != "" } {
-      lappend data_pins $pin
-    }
+    lappend data_pins {*}[eco_data_pins $register]
   }
   if { [string match ICG* [get_property $unit ref_name]] } {
     lappend ends $unit
-    lappend data_pins [get_pins "[get_full_name $unit]/ENA"]
+    lappend data_pins {*}[eco_data_pins $unit]
+  }
+  if { ![llength $data_pins] } {
+    error "eco: no data pin on the cells of clock unit [get_full_name $unit]"
   }
   set setup_in [eco_worst [find_timing_paths -to $ends -path_delay max]]
   set setup_out [eco_worst [find_timing_paths -from $registers -path_delay max]]
@@ -532,6 +558,67 @@ proc eco_split_drivers { margin wire_limit max_loads } {
   return "split drivers: $copies copies on nets with a wire over $wire_limit ps on a path under $margin ps"
 }
 
+# Output port buffers beside their pins
+# The placement stage puts a buffer beside each output pin, but later
+# legalization and repair move some of them away. The timing model that the
+# parent reads has no resistance for the wire from the buffer to the pin:
+# in run r23 the buffer of l2_spill_data[116], 12.8 um from its pin (the
+# farthest of 557 output buffers; 117 over 5 um), had a clock-to-output
+# arc 9.0 ps faster in the model than in flat timing at the slow corner,
+# against 6 ps allowed (make check-models), while the next farthest, at
+# 9.7 um and less, stayed within it. Each output port whose net has one
+# load, a buffer, farther from the pin than the limit gets that buffer
+# moved to the pin, inside the core; legalization then puts it on the
+# nearest free site, and its nets are routed again.
+proc eco_port_buffers_far { limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1 } {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set box [$inst getBBox]
+    set distance [expr { (abs(([$pin_box xMin] + [$pin_box xMax]) - ([$box xMin] + [$box xMax])) \
+      + abs(([$pin_box yMin] + [$pin_box yMax]) - ([$box yMin] + [$box yMax]))) / 2.0 / $dbu }]
+    if { $distance > $limit } {
+      lappend far [list $inst $bterm $distance]
+    }
+  }
+  return $far
+}
+proc eco_port_buffers { limit } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  set farthest 0.0
+  foreach entry [eco_port_buffers_far $limit] {
+    lassign $entry inst bterm distance
+    set farthest [expr { max($farthest, $distance) }]
+    set pin_box [$bterm getBBox]
+    set box [$inst getBBox]
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2 }]
+    set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2 }]
+    set x [expr { min(max($x, [$core xMin]), [$core xMax] - $width) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax] - $height) }]
+    $inst setLocation $x $y
+    incr moved
+  }
+  return [format "port buffers: %d output buffers over %s um from their pin (farthest %.1f um) moved to it" \
+    $moved $limit $farthest]
+}
+
 # Centre of a pin's instance, in um
 proc eco_pin_place { pin } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -650,9 +737,17 @@ if { $eco_slew_margin > 0 } {
 set clock_gates_over [expr { $eco_clock_slew_limit > 0 ? [llength [eco_gates_over $eco_clock_slew_limit]] : 0 }]
 lappend timing_lines [format "%-22s %d clock gates with a register clock pin over %s ps" "" $clock_gates_over $eco_clock_slew_limit]
 puts [lindex $timing_lines end]
+set far_port_buffers 0
+if { $eco_port_buffer_limit > 0 } {
+  set far_port_buffers [llength [eco_port_buffers_far $eco_port_buffer_limit]]
+  lappend timing_lines [format "%-22s %d output port buffers over %s um from their pin" "" \
+    $far_port_buffers $eco_port_buffer_limit]
+  puts [lindex $timing_lines end]
+}
 set changed_nets 0
-if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins > 0 || $clock_gates_over > 0 } {
+if { $far_port_buffers > 0 || $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins > 0 || $clock_gates_over > 0 } {
   set before [cell_states]
+  set connections_before [connection_states]
   remove_fillers
   global_route -start_incremental
   if { $clock_gates_over > 0 } {
@@ -669,6 +764,10 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
   }
   if { $eco_split_limit > 0 && [corner_slack slow max] < $eco_skew_margin } {
     lappend timing_lines [format "%-22s %s" "" [eco_split_drivers $eco_skew_margin $eco_split_limit $eco_split_loads]]
+    puts [lindex $timing_lines end]
+  }
+  if { $far_port_buffers > 0 } {
+    lappend timing_lines [format "%-22s %s" "" [eco_port_buffers $eco_port_buffer_limit]]
     puts [lindex $timing_lines end]
   }
   if { $slew_pins > 0 } {
@@ -703,6 +802,83 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
   }
   check_placement -verbose
 
+  # The detailed route, fill and connection run in a session of their own
+  # (flow/eco_route.tcl), from the unrouted database that this session
+  # writes. The router can stop with DRT-1231 on a pin that kept its old
+  # wire on a net that the round did not change, when a new or moved
+  # neighbour leaves the pin no access point (run r22, third round:
+  # u_be.queue_data[6][189]$_DFFE_PP_/SE). The net of each pin that such
+  # an attempt's log names then loses its wire as well, and a new session
+  # routes the unrouted database again, up to three times. Any other
+  # failure, or DRT-1231 with no new net named, stops the round.
+  proc eco_pins_without_access { log } {
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set pins {}
+    foreach line [split $text "\n"] {
+      if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+        lappend pins $pin
+      }
+    }
+    return [lsort -unique $pins]
+  }
+  proc eco_route_in_own_session { unrouted routed } {
+    set block [ord::get_db_block]
+    set cleared {}
+    set count_file $::reports/${routed}_violations.txt
+    file delete $count_file
+    for { set attempt 1 } { 1 } { incr attempt } {
+      set log $::flow_build/logs/${routed}_route_$attempt.log
+      set failed [catch { exec env ECO_ROUTE_FROM=$unrouted ECO_ROUTE_TO=$routed \
+        ECO_ROUTE_DRC=$::reports/${routed}_drc.rpt ECO_ROUTE_COUNT=$count_file \
+        ECO_ROUTE_CLEAR=$cleared openroad -no_init -exit -threads [thread_count] \
+        flow/eco_route.tcl >& $log } message]
+      if { !$failed } {
+        set file [open $count_file]
+        set count [string trim [read $file]]
+        close $file
+        if { ![string is integer -strict $count] } {
+          error "eco: the routing session wrote '$count' as its count of violations"
+        }
+        return $count
+      }
+      set pins [eco_pins_without_access $log]
+      if { ![llength $pins] } {
+        error "eco: the routing session failed (log $log): $message"
+      }
+      if { $attempt > 3 } {
+        error "eco: the routing session stopped on DRT-1231 in $attempt attempts (log $log)"
+      }
+      set new 0
+      foreach pin $pins {
+        # The log escapes the brackets of a name; the database may not
+        set slash [string last / $pin]
+        set name [string range $pin 0 [expr { $slash - 1 }]]
+        set inst [$block findInst $name]
+        if { $inst == "NULL" } {
+          set inst [$block findInst [string map {"\\" ""} $name]]
+        }
+        if { $inst == "NULL" } {
+          error "eco: DRT-1231 names $pin, whose cell is not in the database"
+        }
+        set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+        if { $iterm == "NULL" } {
+          error "eco: DRT-1231 names $pin, which the cell does not have"
+        }
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] && [lsearch -exact $cleared [$net getName]] < 0 } {
+          lappend cleared [$net getName]
+          incr new
+          puts "eco: DRT-1231 in attempt $attempt on $pin: net [$net getName] is cleared in the next"
+        }
+      }
+      if { !$new } {
+        error "eco: the routing session stopped on DRT-1231 and named no net not yet cleared (log $log)"
+      }
+    }
+  }
+
   # Nets of every new, moved or resized cell lose their wires, so that the
   # router connects them again
   set after [cell_states]
@@ -729,17 +905,24 @@ if { $needs_setup || $needs_skew || $needs_hold || $needs_design || $slew_pins >
     }
   }
   set changed_nets [dict size $touched]
-  global_route -end_incremental
-  detailed_route -output_drc $reports/${eco_to}_drc.rpt -verbose 1 -droute_end_iter 30
-  set router_violations [detailed_route_num_drvs]
-  filler_placement $filler_cells
-  global_connect
-  check_placement -verbose
+  if { $changed_nets == 0 && [connection_states] == $connections_before } {
+    # The steps above changed no cell and no connection (run r23's fourth
+    # round, whose router pass over the unchanged database took 25
+    # minutes): the input database and its list of violations stand
+    file copy -force $reports/$eco_from_drc.rpt $reports/${eco_to}_drc.rpt
+    file copy -force $flow_build/$eco_from.odb $flow_build/$eco_to.odb
+    set router_violations "unchanged (no cell or connection changed)"
+  } else {
+    global_route -end_incremental
+    write_db $flow_build/${eco_to}_unrouted.odb
+    set router_violations [eco_route_in_own_session ${eco_to}_unrouted $eco_to]
+  }
 
 } else {
   # The routing stage's list of violations stands for this database
   file copy -force $reports/$eco_from_drc.rpt $reports/${eco_to}_drc.rpt
   set router_violations "unchanged"
+  write_db $flow_build/$eco_to.odb
 }
 
 set report [open $reports/${eco_to}.txt w]
@@ -750,5 +933,3 @@ puts $report "nets routed again      $changed_nets"
 puts $report "router violations      $router_violations"
 close $report
 puts [exec cat $reports/${eco_to}.txt]
-
-write_db $flow_build/$eco_to.odb

@@ -32,6 +32,7 @@ module msu_refill_parser (
   // Running word pointer and slot base
   reg  [12:0] pointer_q;
   reg  [12:0] pointer_last_q;
+  reg  [7:0]  offset_q;
   reg  [10:0] slot_base_q;
   reg  [6:0]  group_q;
 
@@ -67,23 +68,22 @@ module msu_refill_parser (
   endgenerate
 
   // Realign by the offset of the last descriptor word
-  wire [2:0]          offset;
-  wire [11*WORD-1:0]  shift4;
-  wire [9*WORD-1:0]   shift2;
-  wire [8*WORD-1:0]   shift1;
-  assign offset = pointer_last_q[2:0];
+  // offset_q is the one-hot copy of pointer_last_q[2:0], so the realign is
+  // one AND-OR level and its wide fanout stays off the pointer's adder.
+  reg [8*WORD-1:0] shift1;
+  integer          j;
+  integer          o;
 
-  generate
-    for (w = 0; w < 11; w = w + 1) begin : g_shift4
-      assign shift4[WORD*w +: WORD] = offset[2] ? window[WORD*(w+4) +: WORD] : window[WORD*w +: WORD];
+  always @(*) begin
+    shift1 = {8*WORD{1'b0}};
+    for (j = 0; j < 8; j = j + 1) begin
+      for (o = 0; o < 8; o = o + 1) begin
+        if (offset_q[o]) begin
+          shift1[WORD*j +: WORD] = shift1[WORD*j +: WORD] | window[WORD*(j+o) +: WORD];
+        end
+      end
     end
-    for (w = 0; w < 9; w = w + 1) begin : g_shift2
-      assign shift2[WORD*w +: WORD] = offset[1] ? shift4[WORD*(w+2) +: WORD] : shift4[WORD*w +: WORD];
-    end
-    for (w = 0; w < 8; w = w + 1) begin : g_shift1
-      assign shift1[WORD*w +: WORD] = offset[0] ? shift2[WORD*(w+1) +: WORD] : shift2[WORD*w +: WORD];
-    end
-  endgenerate
+  end
 
   // Bank order: word k of the group serves banks 2(k ^ {y, 0}) and 2(k ^ {y, 0}) + 1
   wire [1:0]          row_flip;
@@ -99,21 +99,40 @@ module msu_refill_parser (
   endgenerate
 
   // Row sums in pixel order, reserved bits
-  wire [19:0] row_sum;
-  wire [7:0]  word_reserved;
-  genvar r;
+  // Row r holds the realigned words 2r and 2r + 1. The sum of every pair of
+  // neighbouring window words is formed before the realign, which then only
+  // selects the pair of each row.
+  wire [14*5-1:0] pair_sum;
+  reg  [19:0]     row_sum;
+  wire [7:0]      word_reserved;
+  integer         r;
+  integer         row_offset;
   generate
-    for (r = 0; r < 4; r = r + 1) begin : g_row_sum
+    for (w = 0; w < 14; w = w + 1) begin : g_pair_sum
       wire [1:0] count0;
       wire [1:0] count1;
       wire [1:0] count2;
       wire [1:0] count3;
-      assign count0 = shift1[WORD*(2*r) +: 2];
-      assign count1 = shift1[WORD*(2*r)+11 +: 2];
-      assign count2 = shift1[WORD*(2*r+1) +: 2];
-      assign count3 = shift1[WORD*(2*r+1)+11 +: 2];
-      assign row_sum[5*r +: 5] = 5'd4 + {3'd0, count0} + {3'd0, count1} + {3'd0, count2} + {3'd0, count3};
+      assign count0 = window[WORD*w +: 2];
+      assign count1 = window[WORD*w+11 +: 2];
+      assign count2 = window[WORD*(w+1) +: 2];
+      assign count3 = window[WORD*(w+1)+11 +: 2];
+      assign pair_sum[5*w +: 5] = 5'd4 + {3'd0, count0} + {3'd0, count1} + {3'd0, count2} + {3'd0, count3};
     end
+  endgenerate
+
+  always @(*) begin
+    row_sum = 20'd0;
+    for (r = 0; r < 4; r = r + 1) begin
+      for (row_offset = 0; row_offset < 8; row_offset = row_offset + 1) begin
+        if (offset_q[row_offset]) begin
+          row_sum[5*r +: 5] = row_sum[5*r +: 5] | pair_sum[5*(2*r+row_offset) +: 5];
+        end
+      end
+    end
+  end
+
+  generate
     for (w = 0; w < 8; w = w + 1) begin : g_reserved
       assign word_reserved[w] = shift1[WORD*w+10] | shift1[WORD*w+21];
     end
@@ -144,19 +163,33 @@ module msu_refill_parser (
   end
 
   // Group total and row bases
+  // Bank row r holds pixel row r ^ row_flip, whose base is the slot base plus
+  // the sums of the pixel rows before it. Those sums come to at most 48, so
+  // each base adds them, masked by the flip, to the low six bits of the slot
+  // base in one sum (a carry-save tree in synthesis), and the carry out of
+  // those bits picks the upper bits of the slot base or the same plus one.
   wire [6:0]  total;
-  wire [10:0] prefix1;
-  wire [10:0] prefix2;
-  wire [10:0] prefix3;
-  wire [43:0] base_pixel;
+  wire [6:0]  slot_low;
+  wire [4:0]  slot_upper;
+  wire [4:0]  slot_upper_next;
+  reg  [6:0]  low_bank;
+  reg  [43:0] base_bank;
+  integer     bank_row;
+  integer     i;
   assign total = {2'd0, row_sum_q[4:0]} + {2'd0, row_sum_q[9:5]} + {2'd0, row_sum_q[14:10]} + {2'd0, row_sum_q[19:15]};
-  assign prefix1 = {6'd0, row_sum_q[4:0]};
-  assign prefix2 = prefix1 + {6'd0, row_sum_q[9:5]};
-  assign prefix3 = prefix2 + {6'd0, row_sum_q[14:10]};
-  assign base_pixel[10:0] = slot_base_q;
-  assign base_pixel[21:11] = slot_base_q + prefix1;
-  assign base_pixel[32:22] = slot_base_q + prefix2;
-  assign base_pixel[43:33] = slot_base_q + prefix3;
+  assign slot_low = {1'b0, slot_base_q[5:0]};
+  assign slot_upper = slot_base_q[10:6];
+  assign slot_upper_next = slot_base_q[10:6] + 5'd1;
+
+  always @(*) begin
+    for (bank_row = 0; bank_row < 4; bank_row = bank_row + 1) begin
+      low_bank = slot_low;
+      for (i = 0; i < 3; i = i + 1) begin
+        low_bank = low_bank + ((i < (bank_row[1:0] ^ row_flip)) ? {2'd0, row_sum_q[5*i +: 5]} : 7'd0);
+      end
+      base_bank[11*bank_row +: 11] = {low_bank[6] ? slot_upper_next : slot_upper, low_bank[5:0]};
+    end
+  end
 
   // Offsets of the pixels inside their row
   wire [63:0] local_sum;
@@ -168,16 +201,6 @@ module msu_refill_parser (
       end else begin : g_next
         assign local_sum[4*b +: 4] = local_sum[4*(b-1) +: 4] + {2'd0, descriptors_q[10*(b-1) +: 2]} + 4'd1;
       end
-    end
-  endgenerate
-
-  // Row bases in bank order
-  wire [43:0] base_bank;
-  generate
-    for (r = 0; r < 4; r = r + 1) begin : g_base_bank
-      wire [1:0] pixel_row;
-      assign pixel_row = r[1:0] ^ row_flip;
-      assign base_bank[11*r +: 11] = base_pixel[11*pixel_row +: 11];
     end
   endgenerate
 
@@ -199,14 +222,19 @@ module msu_refill_parser (
   // Running base
   // The group total is registered, so this add and the start select are the
   // only logic in the loop from one group to the next.
+  wire [2:0] offset_next;
+  assign offset_next = pointer_last_q[2:0] + advance_q[2:0];
+
   always @(posedge clk) begin
     if (start) begin
       pointer_q <= 13'd0;
       pointer_last_q <= 13'd7;
+      offset_q <= 8'b1000_0000;
       slot_base_q <= 11'd0;
     end else if (sum_valid_q) begin
       pointer_q <= pointer_q + {6'd0, advance_q};
       pointer_last_q <= pointer_last_q + {6'd0, advance_q};
+      offset_q <= 8'd1 << offset_next;
       slot_base_q <= slot_base_q + {4'd0, total_q};
     end
   end
