@@ -11,9 +11,12 @@ depends on ``P`` except the cycle bound of the engines.
 Ports
 =====
 
-Every port is registered next to its pin. The only logic between a register and
-an output pin is the AND gate that closes a ready or valid output during reset
-(see `Resets`_).
+Every data and handshake port is registered next to its pin. The only logic
+between a register and an output pin is the AND gate that closes a ready or
+valid output during reset (see `Resets`_), except on ``l2_spill_data`` and
+``cmd_done_data``: each of these is a 2:1 multiplexer between two data
+registers, whose select is one register bit that drives all 256 (or 32)
+selects.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +160,9 @@ outputs, the valid stays high and its data stays unchanged until the transfer,
 unless a reset withdraws it. The block does not rely on the same rule at its
 inputs and takes whatever data is present at the edge of the transfer. The
 AXI4-Lite channels follow the AMBA AXI and ACE Protocol Specification
-(AXI4-Lite chapter).
+(AXI4-Lite chapter), except that ``axi_bvalid`` and ``axi_rvalid``, like every
+valid, fall after the second ``rclk`` edge that samples ``rrst_n`` low (see
+`Resets`_). The master is reset with ``rrst_n``.
 
 Data formats
 ============
@@ -206,7 +211,8 @@ The stream carries a 16-bit descriptor for every pixel instead of its entry.
      - Sample indices, sample 0 in [3:2]
    * - [15:10]
      - Reserved, must be 0. A spill always writes 0 here. A refill that finds
-       a nonzero value completes with a format error.
+       a nonzero value sets its format error flag (see `Spill and refill
+       streams`_).
 
 Groups
 ------
@@ -363,7 +369,8 @@ Lanes are checked from lane 0 upward.
 
 A request with at least one dropped lane, in its entry access or its slot
 access or both, sets the sticky conflict bit (ERRORS bit 0) and adds 1 to
-CONFLICT_COUNT, which saturates at 65,535. A conflict does not change the
+CONFLICT_COUNT, which saturates at 65,535. The conflict bit and CONFLICT_COUNT
+take a request at the edge after its handshake. A conflict does not change the
 latency or the order. Idle lanes let the back-end write fewer than four entries
 or slots without touching others. For example, a write-slot request with lanes
 on slots 0, 4, 0, 4 writes slots 0 and 4, leaves 8 and 12 alone and is not a
@@ -398,8 +405,11 @@ the request handshake.
 
 Responses leave in request order. When ``be_rsp_ready`` is low, responses wait
 in an 8-entry queue behind the response register and no response is lost.
-``be_req_ready`` is low while the queue could not take the reads in flight and
-while the port is closed. The port is closed from the start of a spill, refill
+``be_req_ready`` is high, outside a closure, while fewer than nine reads (the
+response register and the queue) wait for their response handshake; a read
+waits from its request handshake to its response handshake. With
+``be_rsp_ready`` low the port therefore takes reads until nine wait: exactly
+nine when none was waiting. The port is closed from the start of a spill, refill
 or BIST until that operation has finished with the arrays, and during a core
 reset. A write-only request is accepted under the same ``be_req_ready``.
 
@@ -417,6 +427,8 @@ descriptors say, and then completes. ``l2_fill_ready`` is high while a refill
 still needs beats, so the refill takes a beat in every cycle in which
 ``l2_fill_valid`` is high. It is low at all other times, so beats offered while
 no refill runs, or after the refill has its count, stay for the next refill.
+The port has no end marker, so the refill waits for each of its beats. For
+every refill the L2 slice sends exactly 64 + ceil(F\ :sub:`cmd` / 8) beats.
 
 The refill parses the words it takes as described in `Tile stream`_. A group
 whose descriptor words or colors lie beyond the beats taken is missing. The
@@ -433,7 +445,8 @@ refill sets these flags, which it reports at completion:
        do not add up to F\ :sub:`cmd`. Words after the last group's colors
        are ignored.
    * - format error
-     - A descriptor that was taken has a nonzero bit in [15:10].
+     - A descriptor of a group whose eight descriptor words were all taken
+       has a nonzero bit in [15:10].
    * - overflow
      - F\ :sub:`cmd` is above 2,048.
 
@@ -508,14 +521,18 @@ with one completion on ``cmd_done_``, in the order of the commands.
 
 When several refill flags are set, the status is the first of F mismatch,
 format error and overflow. Each flag that is set also sets its sticky bit in
-ERRORS, as does a refused command. For example, a refill with tag 0x0042 and
+ERRORS, as does a refused command, at the edge that loads the completion onto
+``cmd_done_data``, after which ``cmd_done_valid`` is high. For example, a refill with tag 0x0042 and
 F\ :sub:`cmd` = 1,500 is the command 0x0000_05DC_0042_0002. It completes with
 0x05DC0042 when all is well and with 0x65DC0042 on a mismatch.
 
 ``cmd_ready`` is high while the 2-entry command queue has room, no BIST start
-is being handled and the core is out of reset. Commands run one at a time in
-arrival order. A command starts when it is at the head of the queue, no command
-runs and the previous completion has been accepted. Its completion is held in a
+is being handled and the core is out of reset. A command keeps its queue entry
+until its completion is written, so one more command is taken while one runs,
+and two while its completion waits. Commands run one at a time in arrival
+order. A command starts in a cycle in which it is at the head of the queue, no
+command runs and the completion register is empty or its completion is
+accepted at the edge that ends the cycle. Its completion is held in a
 one-entry output register until ``cmd_done_ready`` takes it. While it waits,
 the next command does not start, the queue can fill and ``cmd_ready`` falls.
 The back-end port reopens after each command even while its completion waits.
@@ -526,8 +543,28 @@ command becomes the owner of the arrays, after the back-end has drained. A
 testbench can count from the later of the command handshake and the previous
 completion handshake instead, which can only make the count larger. A refill
 meets the bound whenever ``l2_fill_valid`` stays high. A spill meets it on
-average over the sustained workload with ``l2_spill_ready`` high. A refused
-command completes at once.
+average over the four spills of the sustained workload: their cycles over the
+bound sum to at most 0. That workload, as the testbench's workload run builds
+it, holds ``l2_spill_ready``, ``l2_fill_valid``, ``be_rsp_ready`` and
+``cmd_done_ready`` high and offers no back-end request while a command runs:
+
+* A tile with 1, 2, 3 or 4 colors a pixel (60, 30, 8 and 2 percent, F at most
+  1,600) is refilled.
+* Three rounds follow. In each, the back-end rewrites the 256 aligned 2x2
+  quads in raster order: one request writes a quad's four entries and first
+  four colors, write-slot requests carry four colors each, and one request
+  reads the four entries and the quad's first four slots (every eighth such
+  request also writes those slots). Each pixel takes 1 to 4 colors (70/25/5/0, 45/35/15/5 and
+  30/40/20/10 percent; F at most 1,400, 1,800 and 2,048) in the slots after
+  the previous pixel's, mod 2048, from the resident tile's F on.
+* After each round's requests have their responses, the tile is spilled. In
+  the second and third rounds the refill of the previous round's stream is
+  queued behind the spill, and the refilled tile is then read back.
+* Last, the third round's stream is refilled, read back and spilled.
+
+A refused command is completed in the cycle in which it would otherwise start
+(as above), and ``cmd_done_valid`` rises after the edge that ends that cycle.
+It does not close the back-end port.
 
 Registers
 =========
@@ -636,7 +673,8 @@ Bits not listed below read 0.
      - The core logic is in reset or its ports are closed for reset
    * - 9
      - core_busy
-     - An engine or the BIST owns the arrays
+     - An engine or the BIST owns the arrays. A refused command or a refused
+       BIST start does not set it.
 
 .. list-table:: Other registers
    :header-rows: 1
@@ -711,8 +749,8 @@ still complete at the first two edges and none completes from the third. The
 logic's reset rises after the third edge. When the reset is released, the
 first transfer can happen at the fifth edge that samples it high, and
 ``be_req_ready``, ``cmd_ready`` and the AXI readies are high again no later
-than the eighth. Transfers offered from the first cycle after the release are
-accepted once the readies rise.
+than the eighth, so a transfer offered from the first cycle after the release
+completes at the eighth edge at the latest.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -736,12 +774,16 @@ accepted once the readies rise.
        may or may not be done.
      - Not affected
    * - BIST start not finished (bist_busy 1)
-     - Ended, or dropped if the March has not begun. STATUS shows bist_busy 0
-       and bist_aborted 1.
+     - Ended, or dropped if the March has not begun. STATUS shows bist_busy 0,
+       bist_done 0 and bist_aborted 1.
      - A March that has begun continues to its end, but STATUS bits 0 to 4
-       keep their reset values. core_busy shows when it ends and BIST_FAIL
-       holds its result. A start still on its way to the core may be
-       dropped.
+       keep their reset values until a start is written. core_busy shows when
+       it ends and BIST_FAIL holds its result. A start still on its way to the
+       core may be dropped. A start written while that March still runs is
+       answered by its end: bist_done rises with that March's result, and
+       BIST_CYCLES is its length. If that start reaches the core in the
+       March's last cycle, it also starts a second March, which closes the
+       ports while it runs and changes BIST_FAIL and BIST_CYCLES.
    * - BIST_FAIL, BIST_CYCLES, ERRORS, CONFLICT_COUNT
      - Cleared
      - Kept
@@ -808,17 +850,23 @@ Where requests meet
    * - BIST start and a command arriving together
      - The order is free. Either the command is queued first, the BIST is
        refused and the command runs, or the BIST runs first while
-       ``cmd_ready`` stays low and the command is accepted afterwards.
-       Neither is lost.
+       ``cmd_ready`` stays low and the command is accepted afterwards, or the
+       command starts first, and the start is handled after its completion,
+       as for a start while a command runs. Neither is lost.
    * - BIST start while bist_busy is 1
      - Ignored with OKAY. The running BIST goes on and reports its own result.
    * - BIST start while core_in_reset is 1
-     - Held off. The write gets no response until the core is out of reset,
-       then it is performed as if written at that moment. Reads go on
-       meanwhile.
+     - Held off. A start is held off when core_in_reset is 1 at the ``rclk``
+       edge that ends the cycle in which it would be performed. That is the
+       cycle after both its address and its data have been taken, or after
+       the previous write response has been taken if that is later. The
+       write gets no response until the core is out of reset, then it is
+       performed as if written at that moment. Reads go on meanwhile. A start
+       performed before core_in_reset rises, and not finished by then, is
+       ended by the reset (bist_aborted).
    * - Core reset during a BIST
-     - The BIST ends, bist_busy falls and bist_aborted rises. BIST_FAIL and
-       BIST_CYCLES read 0.
+     - The BIST ends: bist_busy 0, bist_done 0 and bist_aborted 1. BIST_FAIL
+       and BIST_CYCLES read 0.
    * - Error clear and a new error together
      - The order is free. The new error may or may not survive the clear.
    * - CONTROL write and a STATUS read accepted together

@@ -188,9 +188,9 @@ rotation. The parser stays at least one group ahead of the colors, so a group
 boundary costs no cycle and the port can take a beat every cycle.
 
 The engine takes exactly 64 + ceil(F\ :sub:`cmd` / 8) beats and then
-completes. It does not wait for data that will not come, and it leaves no
-beat behind for the next refill. It drops colors for slots past 2,047, checks
-the reserved descriptor bits as it goes, and compares the descriptor sum with
+completes. The fill port has no end marker, so the engine waits for each of
+those beats. It drops colors for slots past 2,047, checks the reserved
+descriptor bits as it goes, and compares the descriptor sum with
 F\ :sub:`cmd` at the end. The conditions are listed in the interface document
 (Spill and refill streams).
 
@@ -202,7 +202,8 @@ each command it closes the back-end port, waits until ``msu_be`` has no access
 in flight to the banks, makes the engine the owner of the arrays, starts it,
 waits for its done, writes the completion into a one-entry output register,
 returns the arrays to the back-end and reopens the port. A command with an
-unknown operation completes at once with status refused and touches no array.
+unknown operation is completed with status refused in the cycle in which it
+would otherwise start, and touches neither the arrays nor the port.
 
 A BIST start from the registers is handled between commands, before a queued
 command starts. The unit closes ``be_`` and ``cmd_``, drains the back-end, and
@@ -364,13 +365,11 @@ Clock gating and scan
 ---------------------
 
 The RTL has no clock gates. Data registers are written as groups with a common
-enable, and synthesis turns each group into an integrated clock gate from the
-library whose test enable is ``scan_en``, so clock gating covers the back-end
-stages, the engines, the collars, the queue and the register file. The one
-exception is the L2 spill port register, whose enable comes from
-``l2_spill_ready``. A gate needs its enable about 140 ps before the edge at
-its registers (its setup and its own delay), which the port's 500 ps input
-budget does not leave, so these 256 flops keep their enable as a multiplexer.
+enable, and synthesis turns each group of four or more flops into an
+integrated clock gate from the library whose test enable is ``scan_en``, so
+clock gating covers the back-end stages, the engines, the collars, the queue,
+the register file and the two L2 spill port registers. The synthesis settings
+exclude no register from clock gating.
 
 Every flop except the six reset synchronizer flops is a scan flop. The flops
 are stitched into 16 chains after placement, with lengths within one flop of
@@ -389,6 +388,8 @@ Requirements on the parent
   least 2 ``rclk`` cycles.
 * After ``rst_n`` during a spill or refill, the L2 slice discards the rest of
   that stream.
+* For every refill the L2 slice sends exactly 64 + ceil(F\ :sub:`cmd` / 8)
+  beats.
 * The AXI4-Lite master is reset with ``rrst_n``.
 
 Floorplan
@@ -823,9 +824,14 @@ and the setup uncertainty.
      - 60 ps
      - 1,040 ps
 
-Every port has a register next to its pin, so the inside path is a pin wire,
-at most the port-close gate and a flop. The tightest case is the ``l2_`` port,
-whose 516 pins spread over the whole south edge.
+Every port in the table has a register next to its pin. An output leaves its
+register through at most the port-close gate, except ``l2_spill_data`` and
+``cmd_done_data``: each is a 2:1 multiplexer between two data registers, whose
+select is one register bit that drives all 256 (or 32) selects. An input
+reaches its register through at most its handshake logic, an address or
+operation decode or, on ``be_req_data``, the lane compares and the bank decode
+(see Back-end). The tightest case is the ``l2_`` port, whose 516 pins
+spread over the whole south edge.
 
 Far-bank read
 -------------

@@ -8,7 +8,7 @@ file mkdir $reports
 
 source $platform/liberty_suppressions.tcl
 
-# SS at 0.63 V and 100 C, FF at 0.77 V and 25 C. The SRAMs have one
+# SS at 0.63 V and 100 C, FF at 0.77 V and 0 C. The SRAMs have one
 # typical view, which serves both corners.
 set corners {slow fast}
 if { [info exists ::env(CORNERS)] } {

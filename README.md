@@ -118,6 +118,12 @@ cause:
   r22 to detailed routing line for line). The ECO rounds' routing met
   DRT-1231 again in the third round on the same pin as r22 and routed
   clean after clearing that net, as the flow provides.
+- BIST after a register reset alone: while a March that `rrst_n` did not
+  stop still runs, a new start is answered by that March's end; if the
+  start reaches the core in the March's last cycle, it also starts a second
+  March, which closes the ports while it runs and changes BIST_FAIL and
+  BIST_CYCLES (doc/interface.rst, Resets). This was found by reading the
+  RTL; no test covers it, and the RTL is unchanged.
 - DRC coverage: sign-off's drc drew 178 of the die's 324 windows over the
   full run and seven further seeds, all passing; the last two seeds added
   9 and 2 new windows, and the other 146 were not drawn (the notch, which

@@ -22,7 +22,7 @@ hash that the views were made from.
 |---|---|---|
 | realgar_msu.lef | LEF abstract: the L outline (an OVERLAP polygon), obstructions over the L only on every layer, the notch free; each signal pin with its layer and shape; VDD and VSS as their M9 straps | views-lef |
 | realgar_msu_ss.lib | Liberty timing model at SS (0.63 V, 100 C) | views-lib-ss |
-| realgar_msu_ff.lib | Liberty timing model at FF (0.77 V, 25 C) | views-lib-ff |
+| realgar_msu_ff.lib | Liberty timing model at FF (0.77 V, 0 C) | views-lib-ff |
 
 `make views` also writes, into `build/views/` only: the GDS as the flow
 streamed it (views-gds), the netlist without and with supply pins
