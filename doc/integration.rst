@@ -124,12 +124,12 @@ Memory test
 
 A March C- over all 24 SRAMs runs from the register port:
 
-1. Write 1 to CONTROL (0x004) bit 0 (``bist_start``). A start while a command
-   is queued is refused (STATUS bit 3).
+1. Write 1 to CONTROL (0x004) bit 0 (``bist_start``). The start is refused
+   (STATUS bit 3) if a command is queued when it is handled.
 2. Poll STATUS (0x008) until bit 1 (``bist_done``) is set; bit 0
    (``bist_busy``) is high meanwhile. The command port is closed from the
-   moment the start is handled (after a running command's completion) until
-   the March ends or the start is refused.
+   moment the start is handled (after a running command has written its
+   completion) until the March ends or the start is refused.
 3. STATUS bit 2 (``bist_pass``) is set if no SRAM failed. BIST_FAIL (0x00C)
    has one bit per SRAM: bits 0 to 15 for the pointer SRAMs, 16 to 23 for
    the color SRAMs. BIST_CYCLES (0x010) gives the March length in ``clk``

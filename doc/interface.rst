@@ -162,7 +162,7 @@ inputs and takes whatever data is present at the edge of the transfer. The
 AXI4-Lite channels follow the AMBA AXI and ACE Protocol Specification
 (AXI4-Lite chapter), except that ``axi_bvalid`` and ``axi_rvalid``, like every
 valid, fall after the second ``rclk`` edge that samples ``rrst_n`` low (see
-`Resets`_). The master is reset with ``rrst_n``.
+`Resets`_). The AXI4-Lite master is reset with ``rrst_n``.
 
 Data formats
 ============
@@ -522,19 +522,20 @@ with one completion on ``cmd_done_``, in the order of the commands.
 When several refill flags are set, the status is the first of F mismatch,
 format error and overflow. Each flag that is set also sets its sticky bit in
 ERRORS, as does a refused command, at the edge that loads the completion onto
-``cmd_done_data``, after which ``cmd_done_valid`` is high. For example, a refill with tag 0x0042 and
-F\ :sub:`cmd` = 1,500 is the command 0x0000_05DC_0042_0002. It completes with
-0x05DC0042 when all is well and with 0x65DC0042 on a mismatch.
+``cmd_done_data``, after which ``cmd_done_valid`` is high. For example, a
+refill with tag 0x0042 and F\ :sub:`cmd` = 1,500 is the command
+0x0000_05DC_0042_0002. It completes with 0x05DC0042 when all is well and with
+0x65DC0042 on a mismatch.
 
 ``cmd_ready`` is high while the 2-entry command queue has room, no BIST start
 is being handled and the core is out of reset. A command keeps its queue entry
 until its completion is written, so one more command is taken while one runs,
 and two while its completion waits. Commands run one at a time in arrival
-order. A command starts in a cycle in which it is at the head of the queue, no
-command runs and the completion register is empty or its completion is
-accepted at the edge that ends the cycle. Its completion is held in a
-one-entry output register until ``cmd_done_ready`` takes it. While it waits,
-the next command does not start, the queue can fill and ``cmd_ready`` falls.
+order. A command is taken from the queue, to run or to be refused, in a cycle
+in which it is at the head, no command runs and no completion waits or the
+waiting one is accepted at the edge that ends the cycle. Its completion is
+held at ``cmd_done_data`` until ``cmd_done_ready`` takes it. While it waits,
+the next command is not taken, the queue can fill and ``cmd_ready`` falls.
 The back-end port reopens after each command even while its completion waits.
 
 Spill and refill have a cycle bound, floor(1024 / P + F / 8 + 32), counted from
@@ -554,17 +555,18 @@ it, holds ``l2_spill_ready``, ``l2_fill_valid``, ``be_rsp_ready`` and
   quads in raster order: one request writes a quad's four entries and first
   four colors, write-slot requests carry four colors each, and one request
   reads the four entries and the quad's first four slots (every eighth such
-  request also writes those slots). Each pixel takes 1 to 4 colors (70/25/5/0, 45/35/15/5 and
-  30/40/20/10 percent; F at most 1,400, 1,800 and 2,048) in the slots after
-  the previous pixel's, mod 2048, from the resident tile's F on.
+  request also writes those slots). Each pixel takes 1 to 4 colors
+  (70/25/5/0, 45/35/15/5 and 30/40/20/10 percent; F at most 1,400, 1,800 and
+  2,048) in the slots after the previous pixel's, mod 2048, from the
+  resident tile's F on.
 * After each round's requests have their responses, the tile is spilled. In
   the second and third rounds the refill of the previous round's stream is
   queued behind the spill, and the refilled tile is then read back.
 * Last, the third round's stream is refilled, read back and spilled.
 
-A refused command is completed in the cycle in which it would otherwise start
-(as above), and ``cmd_done_valid`` rises after the edge that ends that cycle.
-It does not close the back-end port.
+A refused command is completed in the cycle in which it is taken from the
+queue, and ``cmd_done_valid`` rises after the edge that ends that cycle. It
+does not close the back-end port.
 
 Registers
 =========
@@ -780,10 +782,11 @@ completes at the eighth edge at the latest.
        keep their reset values until a start is written. core_busy shows when
        it ends and BIST_FAIL holds its result. A start still on its way to the
        core may be dropped. A start written while that March still runs is
-       answered by its end: bist_done rises with that March's result, and
+       answered by that March's end: bist_done rises with its result, and
        BIST_CYCLES is its length. If that start reaches the core in the
-       March's last cycle, it also starts a second March, which closes the
-       ports while it runs and changes BIST_FAIL and BIST_CYCLES.
+       March's last ``clk`` cycle, it also starts a second March, which
+       closes the ports while it runs and changes BIST_FAIL and
+       BIST_CYCLES.
    * - BIST_FAIL, BIST_CYCLES, ERRORS, CONFLICT_COUNT
      - Cleared
      - Kept

@@ -166,12 +166,12 @@ oldest first, and only for beats for which it holds a credit. The crossbar
 puts each bank's read data at the word position of its color. Beats are
 assembled in an 8-beat buffer that also serves as the output queue, so the
 credits cover the read latency and a stop of ``l2_spill_ready`` without losing
-a beat or a cycle. A beat leaves the buffer into the L2 port register, or into
-a spare register behind it while the port register waits for
-``l2_spill_ready``, so that the ready input reaches only the port side and not
-the buffer's pop. The gather keeps its window's rows in age order, the oldest
-in row 0, so that its choice of reads starts from registers. The engine sends 64 + ceil(F / 8) beats and reports
-the fragment count it found.
+a beat or a cycle. Beats leave the buffer into the two L2 port registers in
+turn, and the two take turns on the port through one multiplexer, so that the
+ready input reaches only the output state and not the buffer's pop.
+The gather keeps its window's rows in age order, the oldest in row 0, so that
+its choice of reads starts from registers. The engine sends 64 + ceil(F / 8)
+beats and reports the fragment count it found.
 
 Refill
 ------
@@ -200,10 +200,11 @@ Command unit
 ``msu_cmd`` keeps a 2-entry queue of commands and runs them one at a time. For
 each command it closes the back-end port, waits until ``msu_be`` has no access
 in flight to the banks, makes the engine the owner of the arrays, starts it,
-waits for its done, writes the completion into a one-entry output register,
-returns the arrays to the back-end and reopens the port. A command with an
-unknown operation is completed with status refused in the cycle in which it
-would otherwise start, and touches neither the arrays nor the port.
+waits for its done, writes the completion into the free one of two output
+registers, which then goes on the port, returns the arrays to the back-end
+and reopens the port. A command with an unknown operation is completed with
+status refused in the cycle in which it is taken from the queue, and touches
+neither the arrays nor the back-end port.
 
 A BIST start from the registers is handled between commands, before a queued
 command starts. The unit closes ``be_`` and ``cmd_``, drains the back-end, and
@@ -829,9 +830,9 @@ register through at most the port-close gate, except ``l2_spill_data`` and
 ``cmd_done_data``: each is a 2:1 multiplexer between two data registers, whose
 select is one register bit that drives all 256 (or 32) selects. An input
 reaches its register through at most its handshake logic, an address or
-operation decode or, on ``be_req_data``, the lane compares and the bank decode
-(see Back-end). The tightest case is the ``l2_`` port, whose 516 pins
-spread over the whole south edge.
+operation decode, a strobe check or, on ``be_req_data``, the lane compares and
+the bank decode (see `Back-end`_). The tightest case is the ``l2_`` port,
+whose 516 pins spread over the whole south edge.
 
 Far-bank read
 -------------
