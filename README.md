@@ -46,9 +46,12 @@ are **signed off** on run r24's layout:
   names; with those rows committed, `signoff run CONFIG --release` under
   each gave **SIGNOFF PASS** (31 checks passed, the record included; frozen, antenna and levels not applicable), 03:25 to 04:06 UTC on 2026-12-25 (`runs/r24_signoff.txt`).
 - The release commit differs from 0eb1c46 only in views/, runs/, doc/,
-  README.md and signoff/pending's text, none of which the flow reads, so
-  its clean-checkout `make signoff` builds r24's layout; that run was not
-  repeated on the release commit itself (about 4.5 hours).
+  README.md and signoff/pending's text, none of which the flow reads. Run
+  r25, a clean-checkout `make signoff` of the release commit itself on a
+  new, slower machine, repeated r24's reports up to the first ECO round's
+  reading of the routed database and was stopped in that round, before
+  the session's end (runs/runs.rst, r25). No complete run of the release
+  commit itself exists.
 
 Figures of r24's final layout (sign-off's figures from its runs, the
 flow's own from its reports):
