@@ -48,9 +48,9 @@ are **signed off** on run r24's layout:
 - The release commit differs from 0eb1c46 only in views/, runs/, doc/,
   README.md and signoff/pending's text, none of which the flow reads. Run
   r25, a clean-checkout `make signoff` of the release commit itself on a
-  new, slower machine, repeated r24's reports up to the first ECO round's
-  reading of the routed database and was stopped in that round, before
-  the session's end (runs/runs.rst, r25). No complete run of the release
+  new, slower machine, repeated r24's reports through the first of the
+  four ECO rounds and was stopped in the second, before the session's end
+  (runs/runs.rst, r25). No complete run of the release
   commit itself exists.
 
 Figures of r24's final layout (sign-off's figures from its runs, the
