@@ -38,6 +38,7 @@ module msu_cmd (
   input  wire        bist_start_toggle,
   input  wire        error_clear_toggle,
   output reg         bist_done_toggle,
+  output reg         bist_done_start_toggle,
   output reg         bist_refused,
 
   output wire        core_busy,
@@ -269,20 +270,28 @@ module msu_cmd (
   assign core_busy = (state == STATE_COMMAND_RUN) | (state == STATE_BIST_RUN);
 
   // BIST requests
-  // A start event while a request is pending or running is dropped.
+  // A start event while a request is pending or running is dropped. The end
+  // of a request, a finished March or a refusal, answers every start that
+  // has reached the core up to and including its own cycle: a start event in
+  // that cycle is dropped too, and bist_done_start_toggle takes the value of
+  // bist_start_toggle that the end answers. The register block takes an end
+  // as the answer to its start only if that value equals its own toggle, so
+  // both sides agree on which start an end answers.
   always @(posedge clk) begin
     if (reset) begin
       bist_pending <= 1'b0;
       bist_done_toggle <= 1'b0;
+      bist_done_start_toggle <= 1'b0;
       bist_refused <= 1'b0;
     end else begin
-      if (bist_start_event) begin
-        bist_pending <= 1'b1;
-      end else if (bist_refuse | bist_finish) begin
+      if (bist_refuse | bist_finish) begin
         bist_pending <= 1'b0;
+      end else if (bist_start_event) begin
+        bist_pending <= 1'b1;
       end
       if (bist_refuse | bist_finish) begin
         bist_done_toggle <= ~bist_done_toggle;
+        bist_done_start_toggle <= bist_start_toggle;
         bist_refused <= bist_refuse;
       end
     end

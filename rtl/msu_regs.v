@@ -32,6 +32,7 @@ module msu_regs (
   output reg         bist_start_toggle,
   output reg         error_clear_toggle,
   input  wire        bist_done_toggle,
+  input  wire        bist_done_start_toggle,
   input  wire        bist_refused,
   input  wire [15:0] ptr_bist_fail,
   input  wire [7:0]  col_bist_fail,
@@ -176,7 +177,11 @@ module msu_regs (
 
   // BIST status
   // A core reset ends a running BIST as aborted. A done event that no start
-  // of this register file is waiting for is ignored.
+  // of this register file is waiting for is ignored, and so is one whose
+  // bist_done_start_toggle differs from bist_start_toggle: that end came
+  // before the core saw the start, which then gets a request of its own.
+  wire done_answers_start;
+  assign done_answers_start = done_event & (bist_done_start_toggle == bist_start_toggle);
   reg  bist_done;
   reg  bist_pass;
   reg  bist_refused_q;
@@ -201,7 +206,7 @@ module msu_regs (
       end else if (bist_busy && core_in_reset) begin
         bist_busy <= 1'b0;
         bist_aborted <= 1'b1;
-      end else if (bist_busy && done_event) begin
+      end else if (bist_busy && done_answers_start) begin
         bist_busy <= 1'b0;
         bist_done <= 1'b1;
         bist_pass <= ~bist_refused & ~bist_failed;

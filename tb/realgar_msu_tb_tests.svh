@@ -1445,6 +1445,86 @@ endtask
 
 // ---------------------------------------------------------------------------
 
+// rrst_n during a March, then a BIST start written at each clk edge around
+// the end of that March. The start is answered by that March's end, or, if
+// taken after it, by a March of its own. Once STATUS shows bist_done, no
+// March runs and BIST_CYCLES keeps the March length. The March waits behind
+// a refill of 192 beats, then of 193, so that its end falls in either phase
+// of rclk.
+static task automatic start_at_orphaned_march_end();
+  logic [31:0] status;
+  logic [31:0] march;
+  logic [31:0] cycles;
+  longint closed_at;
+  int closure;
+  int fragments;
+  int id;
+  int offset;
+  int waited;
+
+  // Reference March: how long cmd_ready stays low
+  fork
+    start_bist();
+    begin
+      while (cmd_ready) begin
+        wait_cycles(1);
+      end
+      closed_at = cycle;
+    end
+  join
+  model_forget_all();
+  while (!cmd_ready) begin
+    wait_cycles(1);
+  end
+  closure = int'(cycle - closed_at);
+  wait_status(32'h1, 32'h0, 8000, status);
+  axi_read(REG_BIST_CYCLES, march);
+
+  for (int round = 0; round < 14; round++) begin
+    /*verilator unroll_disable*/
+    offset = -9 + round % 7;
+    fragments = round < 7 ? generate_uniform_tile(1) : generate_tile(98, 2, 0, 1032);
+    id = refill_generated(16'(16'hC100 + round), fragments, fragments);
+    fork
+      start_bist();
+      begin
+        while (cmd_ready) begin
+          wait_cycles(1);
+        end
+        closed_at = cycle;
+      end
+    join
+    wait_command(id, 5000);
+    model_forget_all();
+    wait_cycles(600);
+    regs_reset_assert();
+    wait_rclk_cycles(2);
+    regs_reset_release();
+    while (cycle < closed_at + closure + offset) begin
+      wait_cycles(1);
+    end
+    start_bist();
+    wait_status(32'h1, 32'h0, 8000, status);
+    axi_read(REG_BIST_CYCLES, cycles);
+    if (status !== 32'h6 || cycles !== march) begin
+      report_error($sformatf("start written %0d cycles from the end of a March that rrst_n left running: STATUS %h and BIST_CYCLES %0d at bist_done, expected 00000006 and %0d",
+                             offset, status, cycles, march));
+    end
+    wait_cycles(100);
+    axi_read(REG_STATUS, status);
+    axi_read(REG_BIST_CYCLES, cycles);
+    if (status !== 32'h6 || cycles !== march || !cmd_ready) begin
+      report_error($sformatf("start written %0d cycles from the end of a March that rrst_n left running: 100 cycles after bist_done, STATUS %h, BIST_CYCLES %0d, cmd_ready %b",
+                             offset, status, cycles, cmd_ready));
+    end
+    waited = 0;
+    while (!cmd_ready && waited < 8000) begin
+      wait_cycles(1);
+      waited++;
+    end
+  end
+endtask
+
 static task automatic test_reset_regs();
   logic [31:0] status;
   logic [31:0] march;
@@ -1540,6 +1620,9 @@ static task automatic test_reset_regs();
   if (status[STATUS_BIST_BUSY] || status[STATUS_CORE_BUSY] || status[STATUS_CORE_IN_RESET]) begin
     report_error($sformatf("STATUS %h after a March that outlived rrst_n", status));
   end
+
+  // A start at the end of a March that rrst_n left running
+  start_at_orphaned_march_end();
 
   // Registers work again
   run_bist(status);
