@@ -783,10 +783,7 @@ completes at the eighth edge at the latest.
        it ends and BIST_FAIL holds its result. A start still on its way to the
        core may be dropped. A start written while that March still runs is
        answered by that March's end: bist_done rises with its result, and
-       BIST_CYCLES is its length. If that start reaches the core in the
-       March's last ``clk`` cycle, it also starts a second March, which
-       closes the ports while it runs and changes BIST_FAIL and
-       BIST_CYCLES.
+       BIST_CYCLES is its length.
    * - BIST_FAIL, BIST_CYCLES, ERRORS, CONFLICT_COUNT
      - Cleared
      - Kept

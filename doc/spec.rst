@@ -336,6 +336,16 @@ domain thus drops an event in flight and never invents one. A BIST start
 written while the core is in reset is held at ``axi_`` until the core is out of
 reset, so it is not dropped.
 
+The end of a BIST request in the core, a finished March or a refusal, answers
+every start that has reached the core up to and including the end's own
+``clk`` cycle; a start event in that cycle does not start another request.
+With the ``bist_done`` toggle the core sends the value of the ``bist_start``
+toggle that the end answers, and ``msu_regs`` takes the end as the answer to
+its start only if that value equals its own toggle. An end that came before
+the core saw the start is thus ignored, and the start gets a request of its
+own. So both domains agree on which start an end answers, which matters
+after ``rrst_n`` alone, when a March that has begun still runs.
+
 Modes
 -----
 
@@ -1165,8 +1175,10 @@ command allows twelve runs:
      - BIST start while busy and together with a command
    * - ``reset_core``, ``reset_regs``
      - Each reset alone in mid-traffic with the crossing toggles at 1, a BIST
-       start during core reset, a core reset during BIST, and an access in
-       the first cycle after the reset ends
+       start during core reset, a core reset during BIST, an access in the
+       first cycle after the reset ends, and (``reset_regs``) BIST starts
+       written at seven ``clk`` offsets around the end of a March that
+       ``rrst_n`` left running, with that end in either phase of ``rclk``
    * - ``reset_spill`` (in the run of ``reset_core``)
      - ``rst_n`` low for its minimum of 4 cycles at each of the cycles 0 to
        47 after a spill's command handshake. No ``l2_spill_valid`` until the

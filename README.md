@@ -22,6 +22,38 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ## Status
 
+### Main after release 1.1: BIST start at the end of a March (layout open)
+
+Main's RTL, from commit 4da4599, differs from release 1.1's in one place:
+how the BIST start and its end cross between the register clock and the
+core clock. In release 1.1's RTL, after `rrst_n` alone, a start written at
+the end of a March that kept running was taken by the register block as
+answered by that March's end, while the core, which saw the start in the
+March's last `clk` cycle or in its first idle one, ran a second March:
+STATUS read 0x206 with BIST_CYCLES 11 at bist_done, and the ports stayed
+closed for another 2,568 cycles. Now the core sends, with its done toggle,
+the value of the start toggle that the end answers, and the register block
+takes only an end with its own value as its answer (doc/spec.rst,
+Crossings).
+
+- Closed on main's RTL: the bench's case `start_at_orphaned_march_end`
+  (run `reset_regs`) fails on release 1.1's RTL (STATUS 00000206 and
+  BIST_CYCLES 11 at bist_done, `cmd_ready` low 100 cycles later, at start
+  offsets -7, -6 and -5 in one phase of `rclk` and -6 in the other) and
+  passes on main's; `signoff run signoff/realgar_msu.toml --only
+  lock,design,bench,coverage,mutants` passes on 4da4599 (16 of 16 bench
+  items; lines 99.4%, branches 99.3%; mutants 26 of 30 and 20 of 20
+  control mutants caught, the same four survivors as release 1.1's).
+- Open: the layout of main's RTL, and with it every check that reads a
+  layout or a netlist (gatesim on the synthesized and final netlists,
+  equiv, timing, drc, lvs and the rest) under both configurations. The
+  views in views/ and every layout figure below are release 1.1's, from
+  run r24, whose RTL is the previous one; main itself is not signed off.
+  Run r26, `make signoff` of 4da4599 from a clean checkout (build/ empty,
+  8 threads), started at 16:24 UTC on 2026-12-25 on a machine on which
+  such a run takes about eight hours (r25); its state is in
+  runs/runs.rst (r26).
+
 ### Release 1.1: the 1,100 MHz grade
 
 Release 1.1 is the commit whose message begins "Release 1.1" (tag
@@ -121,12 +153,6 @@ cause:
   r22 to detailed routing line for line). The ECO rounds' routing met
   DRT-1231 again in the third round on the same pin as r22 and routed
   clean after clearing that net, as the flow provides.
-- BIST after a register reset alone: while a March that `rrst_n` did not
-  stop still runs, a new start is answered by that March's end; if the
-  start reaches the core in the March's last cycle, it also starts a second
-  March, which closes the ports while it runs and changes BIST_FAIL and
-  BIST_CYCLES (doc/interface.rst, Resets). This was found by reading the
-  RTL; no test covers it, and the RTL is unchanged.
 - DRC coverage: sign-off's drc drew 178 of the die's 324 windows over the
   full run and seven further seeds, all passing; the last two seeds added
   9 and 2 new windows, and the other 146 were not drawn (the notch, which
