@@ -44,6 +44,19 @@ Crossings).
   lock,design,bench,coverage,mutants` passes on 4da4599 (16 of 16 bench
   items; lines 99.4%, branches 99.3%; mutants 26 of 30 and 20 of 20
   control mutants caught, the same four survivors as release 1.1's).
+- The refusal path, which flips the same done toggle and which the bench
+  does not cover, was probed by a short simulation outside the repository
+  (a copy of the bench with one added test, Verilator): a start refused
+  after `rrst_n` because a refill was queued, and a new start written at 19
+  clk offsets from 13 before to 5 after the refusal. Main's RTL gave one
+  outcome at each (the refusal answered the new start up to the cycle
+  before it; from the refusal's own edge on, the new start got a request
+  and a March of its own, after which nothing ran). Release 1.1's RTL
+  disagreed at two offsets: at one it took the refusal as the answer while
+  the core ran a March after bist_done, at the other the core handled a
+  second request that it also refused. Not probed there: other queued
+  commands, other `rrst_n` lengths, AXI channel delays, and the refusal in
+  the other phase of `rclk`.
 - Open: the layout of main's RTL, and with it every check that reads a
   layout or a netlist (gatesim on the synthesized and final netlists,
   equiv, timing, drc, lvs and the rest) under both configurations. The
@@ -51,8 +64,13 @@ Crossings).
   run r24, whose RTL is the previous one; main itself is not signed off.
   Run r26, `make signoff` of 4da4599 from a clean checkout (build/ empty,
   8 threads), started at 16:24 UTC on 2026-12-25 on a machine on which
-  such a run takes about eight hours (r25); its state is in
-  runs/runs.rst (r26).
+  such a run takes about eight hours (r25). When this was written it was
+  in its second ECO round: placement gate +28.8 ps at 909 ps (r24:
+  +21.8), global route 0 overflow and +10.7 ps after repair, detailed
+  route 0 router violations, the routed reading +3.4 ps setup (TNS 0),
+  +4.6 ps hold at SS and -0.1 ps at FF, and the first ECO round 0 router
+  violations (runs/runs.rst, r26; runs/r26_route.txt). These are the
+  flow's own readings, not sign-off's.
 
 ### Release 1.1: the 1,100 MHz grade
 
