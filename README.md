@@ -69,8 +69,10 @@ Crossings).
   +21.8), global route 0 overflow and +10.7 ps after repair, detailed
   route 0 router violations, the routed reading +3.4 ps setup (TNS 0),
   +4.6 ps hold at SS and -0.1 ps at FF, and the first ECO round 0 router
-  violations (runs/runs.rst, r26; runs/r26_route.txt). These are the
-  flow's own readings, not sign-off's.
+  violations, after which setup read +4.8 ps and hold +6.0 ps at SS and
+  -11.0 ps at FF, which the later rounds' hold repair has to mend
+  (runs/runs.rst, r26; runs/r26_route.txt). These are the flow's own
+  readings, not sign-off's.
 
 ### Release 1.1: the 1,100 MHz grade
 
