@@ -64,15 +64,19 @@ Crossings).
   run r24, whose RTL is the previous one; main itself is not signed off.
   Run r26, `make signoff` of 4da4599 from a clean checkout (build/ empty,
   8 threads), started at 16:24 UTC on 2026-12-25 on a machine on which
-  such a run takes about eight hours (r25). When this was written it was
-  in its second ECO round: placement gate +28.8 ps at 909 ps (r24:
-  +21.8), global route 0 overflow and +10.7 ps after repair, detailed
-  route 0 router violations, the routed reading +3.4 ps setup (TNS 0),
-  +4.6 ps hold at SS and -0.1 ps at FF, and the first ECO round 0 router
-  violations, after which setup read +4.8 ps and hold +6.0 ps at SS and
-  -11.0 ps at FF, which the later rounds' hold repair has to mend
-  (runs/runs.rst, r26; runs/r26_route.txt). These are the flow's own
-  readings, not sign-off's.
+  such a run takes about eight hours (r25), and was resumed from its
+  stage databases at 22:40 UTC after its session's end stopped it in the
+  second ECO round. Its flow readings so far, at 909 ps: placement gate
+  +28.8 ps (r24: +21.8), global route 0 overflow and +10.7 ps after
+  repair, detailed route 0 router violations, the routed reading +3.4 ps
+  setup (TNS 0), +4.6 ps hold at SS and -0.1 ps at FF; after the first
+  ECO round +4.8 ps setup, hold +6.0 ps at SS and -11.0 ps at FF; after
+  the second, 0 router violations (its first two routing sessions stopped
+  on DRT-1231, on pins of nets that the round had not changed, and the
+  third routed clean with those nets cleared), setup +4.1 ps, hold
+  +13.3 ps at SS and +3.0 ps at FF. The third round was running when this
+  was written (runs/runs.rst, r26; runs/r26_route.txt). These are the
+  flow's own readings, not sign-off's.
 
 ### Release 1.1: the 1,100 MHz grade
 
