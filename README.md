@@ -74,9 +74,11 @@ Crossings).
   the second, 0 router violations (its first two routing sessions stopped
   on DRT-1231, on pins of nets that the round had not changed, and the
   third routed clean with those nets cleared), setup +4.1 ps, hold
-  +13.3 ps at SS and +3.0 ps at FF. The third round was running when this
-  was written (runs/runs.rst, r26; runs/r26_route.txt). These are the
-  flow's own readings, not sign-off's.
+  +13.3 ps at SS and +3.0 ps at FF; after the third, 0 router
+  violations, setup +11.3 ps, hold +12.2 ps at SS and +5.6 ps at FF, and
+  no pin over a slew or capacitance limit. The fourth round was running
+  when this was written (runs/runs.rst, r26; runs/r26_route.txt). These
+  are the flow's own readings, not sign-off's.
 
 ### Release 1.1: the 1,100 MHz grade
 
