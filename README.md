@@ -76,9 +76,15 @@ Crossings).
   third routed clean with those nets cleared), setup +4.1 ps, hold
   +13.3 ps at SS and +3.0 ps at FF; after the third, 0 router
   violations, setup +11.3 ps, hold +12.2 ps at SS and +5.6 ps at FF, and
-  no pin over a slew or capacitance limit. The fourth round was running
-  when this was written (runs/runs.rst, r26; runs/r26_route.txt). These
-  are the flow's own readings, not sign-off's.
+  no pin over a slew or capacitance limit. After the fourth round the
+  final stage wrote the database and GDS (04:08 UTC on 2026-12-26): 74,213
+  cells, 59.9% of the L, 0 router markers, and in mode bist at 909 ps
+  setup +9.7 ps, hold +9.2 ps at SS and +6.2 ps at FF (runs/runs.rst, r26;
+  runs/r26_route.txt; picture runs/r26_final.png). These are the flow's
+  own readings, not sign-off's. The views, the own checks and both
+  sign-off runs of this layout had not run when main last landed, and the
+  session's end stops the run; all four ECO rounds changed this layout, so
+  no ECO script became unneeded.
 
 ### Release 1.1: the 1,100 MHz grade
 
