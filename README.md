@@ -78,8 +78,8 @@ Crossings).
   violations, setup +11.3 ps, hold +12.2 ps at SS and +5.6 ps at FF, and
   no pin over a slew or capacitance limit. After the fourth round the
   final stage wrote the database and GDS (04:08 UTC on 2026-12-26): 74,213
-  cells, 59.9% of the L, 0 router markers, and in mode bist at 909 ps
-  setup +9.7 ps, hold +9.2 ps at SS and +6.2 ps at FF (runs/runs.rst, r26;
+  cells, 59.9% of the L, 0 router markers, and in modes func and bist at
+  909 ps setup +9.7 ps, hold +9.2 ps at SS and +6.2 ps at FF (runs/runs.rst, r26;
   runs/r26_route.txt; picture runs/r26_final.png). These are the flow's
   own readings, not sign-off's. The views, the own checks and both
   sign-off runs of this layout had not run when main last landed, and the
