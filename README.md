@@ -24,6 +24,9 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ### Main after release 1.1: BIST start at the end of a March (layout open)
 
+This section's figures come from runs r26 (of commit 4da4599) and r27 (of
+commit f44ee79), whose RTL and flow main still has.
+
 Main's RTL, from commit 4da4599, differs from release 1.1's in one place:
 how the BIST start and its end cross between the register clock and the
 core clock. In release 1.1's RTL, after `rrst_n` alone, a start written at
@@ -58,33 +61,50 @@ Crossings).
   commands, other `rrst_n` lengths, AXI channel delays, and the refusal in
   the other phase of `rclk`.
 - Open: the layout of main's RTL, and with it every check that reads a
-  layout or a netlist (gatesim on the synthesized and final netlists,
-  equiv, timing, drc, lvs and the rest) under both configurations. The
-  views in views/ and every layout figure below are release 1.1's, from
-  run r24, whose RTL is the previous one; main itself is not signed off.
-  Run r26, `make signoff` of 4da4599 from a clean checkout (build/ empty,
-  8 threads), started at 16:24 UTC on 2026-12-25 on a machine on which
-  such a run takes about eight hours (r25), and was resumed from its
-  stage databases at 22:40 UTC after its session's end stopped it in the
-  second ECO round. Its flow readings so far, at 909 ps: placement gate
-  +28.8 ps (r24: +21.8), global route 0 overflow and +10.7 ps after
-  repair, detailed route 0 router violations, the routed reading +3.4 ps
-  setup (TNS 0), +4.6 ps hold at SS and -0.1 ps at FF; after the first
-  ECO round +4.8 ps setup, hold +6.0 ps at SS and -11.0 ps at FF; after
-  the second, 0 router violations (its first two routing sessions stopped
-  on DRT-1231, on pins of nets that the round had not changed, and the
-  third routed clean with those nets cleared), setup +4.1 ps, hold
-  +13.3 ps at SS and +3.0 ps at FF; after the third, 0 router
-  violations, setup +11.3 ps, hold +12.2 ps at SS and +5.6 ps at FF, and
-  no pin over a slew or capacitance limit. After the fourth round the
-  final stage wrote the database and GDS (04:08 UTC on 2026-12-26): 74,213
-  cells, 59.9% of the L, 0 router markers, and in modes func and bist at
-  909 ps setup +9.7 ps, hold +9.2 ps at SS and +6.2 ps at FF (runs/runs.rst, r26;
-  runs/r26_route.txt; picture runs/r26_final.png). These are the flow's
-  own readings, not sign-off's. The views, the own checks and both
-  sign-off runs of this layout had not run when main last landed, and the
-  session's end stops the run; all four ECO rounds changed this layout, so
-  no ECO script became unneeded.
+  layout or a netlist under both configurations. The views in views/ and
+  the layout figures of release 1.1 below are run r24's, whose RTL is the
+  previous one; main itself is not signed off. Run r26, `make signoff` of
+  4da4599 from a clean checkout, reached the final database and GDS
+  (74,213 cells, 59.9% of the L, 0 router markers; at 909 ps in modes
+  func and bist setup +9.7 ps, hold +9.2 ps at SS and +6.2 ps at FF, the
+  flow's own readings; runs/runs.rst, r26; picture runs/r26_final.png),
+  but its views, own checks and sign-off runs were never made, and its
+  build went with its machine. Run r27, `make signoff` of f44ee79 (the
+  same RTL and flow) from a clean checkout at 8 threads on a new machine,
+  repeated r26 stage for stage up to global route (placement gate
+  +28.8 ps; global route +10.7 ps after repair, hold +10.7 ps at SS and
+  +4.2 ps at FF) and was in its detailed route when main last landed
+  (runs/runs.rst, r27). A later session resumes it from its stage
+  databases.
+- Open, on the pending list with a reason that starts with 'tool:':
+  sign-off's rtl check fails its random item on run r27's global-route
+  database of this RTL (372 differences in 64 random runs of 20,000
+  cycles, the first at the address pins of `g_ptr[9]`'s SRAM in cycle
+  17842), while every proof of the same check passes (all 547 outputs
+  and 824 macro inputs, and the next states of 11,520 of 11,526
+  registers, proved equal to the RTL's; the other 6, in the spill expand
+  and gather, rest on the random runs). On run r27's
+  databases (runs/r27_rtl_random.txt, written by
+  runs/probes/rtl_random.sh) the check passes from synthesis to the
+  repaired clock trees and fails from global route on, whose netlist
+  differs from the trees' only by buffers, two gate clones and 24 pairs of
+  like pins exchanged. Sign-off's own equiv proves the two netlists equal,
+  and copies of the global-route database with some of those exchanges
+  undone, or with other like pins exchanged, pass or fail by which pins
+  they exchange: the verdict follows the netlist's structure, not its
+  logic. These runs do not settle whether some start state exists from
+  which the RTL and the netlist part. Two RTL changes and a synthesis
+  change tried against it (runs/runs.rst, r27) left the same pattern, and
+  none is on main. Standing in are two of sign-off's own checks: rtl on
+  the synthesized netlist (it passes on r27's) and equiv from the
+  synthesized to the final netlist (a complete proof, run with the full
+  sign-off). No own check was written for it.
+- Open, on the pending list: the record. runs/signoff.csv holds release
+  1.1's figures (run r24), and main's RTL moves one of them beyond the 2%
+  band: `signoff run --early` on run r27's scan-stitched placement counts
+  2,390 excepted endpoints against 2,500 recorded. `signoff run --record`
+  renews the file only from a final layout of main's RTL, which no run has
+  finished.
 
 ### Release 1.1: the 1,100 MHz grade
 
@@ -359,6 +379,6 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | flow/ | ORFS synthesis settings and our OpenROAD stages |
 | checks/ | own checks (floorplan, pins, scan chains and routing layers; threshold mix, scan flush, IR feed points, IR drop by layer, abstract, timing models) and their planted faults |
 | signoff/ | sign-off configuration, locked limits and open items |
-| runs/ | the run table, run records and report excerpts |
+| runs/ | the run table, run records and report excerpts, and the probes that wrote some of them (runs/probes/) |
 | doc/ | specification, interface, design review, integration notes |
 | views/ | the committed hand-off abstract and timing models (views/README.md) |
