@@ -1,7 +1,8 @@
 #!/bin/bash
 # Sign-off's rtl check on the flow's stage databases and on copies of the
 # global-route database whose logic is unchanged (like pins exchanged, gate
-# clones taken out), and sign-off's equiv between such netlists. Writes the
+# clones taken out), sign-off's equiv between such netlists, and its
+# gatesim (the bench on the netlist) on the global-route database. Writes the
 # check's result lines to runs/r27_rtl_random.txt. Needs the flow's
 # databases from 1_synth to 5_1_global_route in build/flow. Six checks run
 # side by side; the whole probe takes about 30 minutes. REPORT_ONLY=1
@@ -84,6 +85,8 @@ equiv_check() {
 }
 equiv_check cts build/signoff/probe_cts/layout/final.v &
 equiv_check wide_1 build/signoff/probe_wide_1/layout/final.v &
+signoff run $CONFIG -D db=flow/5_1_global_route --only gatesim \
+  --out build/signoff/probe_gatesim > $PROBE/gatesim.log 2>&1 || true &
 wait
 fi
 test -s $PROBE/exchanges.txt || { echo "rtl_random: $PROBE/exchanges.txt is missing"; exit 1; }
@@ -91,7 +94,7 @@ count=$(wc -l < $PROBE/exchanges.txt)
 
 result() {
   local line
-  line=$(grep -h -E '^(PASS|FAIL|ERROR) +(rtl|equiv)' $PROBE/$1.log || true)
+  line=$(grep -h -E '^(PASS|FAIL|ERROR) +(rtl|equiv|gatesim)' $PROBE/$1.log || true)
   if [ -z "$line" ]; then
     echo "rtl_random: no result line in $PROBE/$1.log" >&2
     exit 1
@@ -103,7 +106,8 @@ result() {
   echo "# Written by runs/probes/rtl_random.sh: sign-off's rtl check (signoff run"
   echo "# $CONFIG --only rtl) on the flow's stage databases of the"
   echo "# build and on copies of its global-route database whose logic is unchanged,"
-  echo "# and sign-off's equiv between the global-route netlist and two others."
+  echo "# sign-off's equiv between the global-route netlist and two others, and"
+  echo "# its gatesim (the bench on the synthesized and global-route netlists)."
   echo "# undo_*: gate clones taken out and the numbered like-pin exchanges of"
   echo "# $PROBE/exchanges.txt undone ($count exchanges between the tree stage and"
   echo "# global route); wide_N and narrow_N: swap_like_pins.tcl with seed N."
@@ -119,5 +123,6 @@ result() {
   echo
   result equiv_cts
   result equiv_wide_1
+  result gatesim
 } > $REPORT
 cat $REPORT

@@ -95,10 +95,11 @@ Crossings).
   logic. These runs do not settle whether some start state exists from
   which the RTL and the netlist part. Two RTL changes and a synthesis
   change tried against it (runs/runs.rst, r27) left the same pattern, and
-  none is on main. Standing in are two of sign-off's own checks: rtl on
-  the synthesized netlist (it passes on r27's) and equiv from the
-  synthesized to the final netlist (a complete proof, run with the full
-  sign-off). No own check was written for it.
+  none is on main. Standing in are three of sign-off's own checks: rtl on
+  the synthesized netlist (it passes on r27's), equiv from the synthesized
+  to the final netlist (a complete proof, run with the full sign-off), and
+  gatesim, the bench on the final netlist (on r27's global-route database
+  it passes, 24 of 24 items). No own check was written for it.
 - Open, on the pending list: the record. runs/signoff.csv holds release
   1.1's figures (run r24), and main's RTL moves one of them beyond the 2%
   band: `signoff run --early` on run r27's scan-stitched placement counts
