@@ -2,7 +2,10 @@
 # Sign-off's rtl check on the flow's stage databases and on copies of the
 # global-route database whose logic is unchanged (like pins exchanged, gate
 # clones taken out), sign-off's equiv between such netlists, and its
-# gatesim (the bench on the netlist) on the global-route database. Writes the
+# gatesim (the bench on the netlist) on the global-route database; then
+# the rtl check on two failing databases with one input port more held at
+# 0 in the random runs (axi_awvalid: no register writes, so no BIST start;
+# cmd_valid: no commands). Writes the
 # check's result lines to runs/r27_rtl_random.txt. Needs the flow's
 # databases from 1_synth to 5_1_global_route in build/flow. Six checks run
 # side by side; the whole probe takes about 30 minutes. REPORT_ONLY=1
@@ -88,6 +91,18 @@ equiv_check wide_1 build/signoff/probe_wide_1/layout/final.v &
 signoff run $CONFIG -D db=flow/5_1_global_route --only gatesim \
   --out build/signoff/probe_gatesim > $PROBE/gatesim.log 2>&1 || true &
 wait
+
+# The rtl check with one more input port held at 0
+for port in axi_awvalid cmd_valid; do
+  sed "s/hold = { scan_en = 0, scan_mode = 0 }/hold = { scan_en = 0, scan_mode = 0, $port = 0 }/" \
+    $CONFIG > $PROBE/hold_$port.toml
+  grep -q "$port = 0" $PROBE/hold_$port.toml || { echo "rtl_random: no hold line in $CONFIG"; exit 1; }
+  for check in global_route:flow/5_1_global_route wide_4:probes/wide_4; do
+    signoff run $PROBE/hold_$port.toml -D db=${check#*:} --only rtl \
+      --out build/signoff/probe_hold_${port}_${check%%:*} > $PROBE/hold_${port}_${check%%:*}.log 2>&1 || true &
+  done
+done
+wait
 fi
 test -s $PROBE/exchanges.txt || { echo "rtl_random: $PROBE/exchanges.txt is missing"; exit 1; }
 count=$(wc -l < $PROBE/exchanges.txt)
@@ -124,5 +139,10 @@ result() {
   result equiv_cts
   result equiv_wide_1
   result gatesim
+  echo
+  for port in axi_awvalid cmd_valid; do
+    result hold_${port}_global_route
+    result hold_${port}_wide_4
+  done
 } > $REPORT
 cat $REPORT

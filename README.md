@@ -92,7 +92,9 @@ Crossings).
   and copies of the global-route database with some of those exchanges
   undone, or with other like pins exchanged, pass or fail by which pins
   they exchange: the verdict follows the netlist's structure, not its
-  logic. These runs do not settle whether some start state exists from
+  logic. With register writes held off in the random runs (no BIST start)
+  both failing databases pass, so the differences come with BIST runs.
+  These runs do not settle whether some start state exists from
   which the RTL and the netlist part. Two RTL changes and a synthesis
   change tried against it (runs/runs.rst, r27) left the same pattern, and
   none is on main. Standing in are three of sign-off's own checks: rtl on
