@@ -105,7 +105,8 @@ Crossings).
 - Open, on the pending list: the record. runs/signoff.csv holds release
   1.1's figures (run r24), and main's RTL moves one of them beyond the 2%
   band: `signoff run --early` on run r27's scan-stitched placement counts
-  2,390 excepted endpoints against 2,500 recorded. `signoff run --record`
+  2,390 excepted endpoints against 2,500 recorded, and on release 1.1's
+  commit, placed the same way on the same machine, 2,500. `signoff run --record`
   renews the file only from a final layout of main's RTL, which no run has
   finished.
 
