@@ -94,6 +94,10 @@ Crossings).
   they exchange: the verdict follows the netlist's structure, not its
   logic. With register writes held off in the random runs (no BIST start)
   both failing databases pass, so the differences come with BIST runs.
+  Release 1.1's RTL, built to global route on the same machine, shows
+  the same pattern (its database passes, 2 of 4 equal copies fail;
+  runs/r27_rtl_random_release_1_1.txt), so the BIST start mend did not
+  bring the failure, and r24's pass of the item was one passing structure.
   These runs do not settle whether some start state exists from
   which the RTL and the netlist part. Two RTL changes and a synthesis
   change tried against it (runs/runs.rst, r27) left the same pattern, and
