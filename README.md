@@ -217,10 +217,13 @@ cause:
   full run and seven further seeds, all passing; the last two seeds added
   9 and 2 new windows, and the other 146 were not drawn (the notch, which
   holds nothing of the block, is 81 of the 324).
-- Sign-off's equivalence check passed with a note that 6 of its
-  35,916 compare points (among them `u_spill.u_expand.older_prefix[41]`
+- Sign-off's equivalence check with the RTL passed with a note that 6 of
+  its 35,916 compare points (among them `u_spill.u_expand.older_prefix[41]`
   and `u_spill.u_gather.window_step[0]`) rest on 20,000 random cycles, not
-  on a proof.
+  on a proof. Its random item passed on r24's layout, but copies of this
+  RTL's global-route database that its equiv check proves equal pass or
+  fail that item (runs/r27_rtl_random_release_1_1.txt; see main's status
+  above).
 
 ### Release 1.0
 
