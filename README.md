@@ -95,7 +95,8 @@ Crossings).
   logic. With register writes held off in the random runs (no BIST start)
   both failing databases pass, so the differences come with BIST runs.
   Release 1.1's RTL, built to global route on the same machine, shows
-  the same pattern (its database passes, 2 of 4 equal copies fail;
+  the same pattern (its database passes, and 2 of 4 copies of it with
+  like pins exchanged fail;
   runs/r27_rtl_random_release_1_1.txt), so the BIST start mend did not
   bring the failure, and r24's pass of the item was one passing structure.
   These runs do not settle whether some start state exists from
@@ -221,8 +222,8 @@ cause:
   its 35,916 compare points (among them `u_spill.u_expand.older_prefix[41]`
   and `u_spill.u_gather.window_step[0]`) rest on 20,000 random cycles, not
   on a proof. Its random item passed on r24's layout, but copies of this
-  RTL's global-route database that its equiv check proves equal pass or
-  fail that item (runs/r27_rtl_random_release_1_1.txt; see main's status
+  RTL's global-route database with like pins exchanged (the same logic)
+  pass or fail that item (runs/r27_rtl_random_release_1_1.txt; see main's status
   above).
 
 ### Release 1.0
