@@ -73,9 +73,10 @@ Crossings).
   same RTL and flow) from a clean checkout at 8 threads on a new machine,
   repeated r26 stage for stage up to global route (placement gate
   +28.8 ps; global route +10.7 ps after repair, hold +10.7 ps at SS and
-  +4.2 ps at FF) and through its detailed route (0 router violations;
-  routed setup +3.4 ps, hold +4.6 ps at SS and -0.1 ps at FF), and its
-  first ECO round was running when main last landed (runs/runs.rst, r27).
+  +4.2 ps at FF), its detailed route (0 router violations; routed setup
+  +3.4 ps, hold +4.6 ps at SS and -0.1 ps at FF) and its first ECO round
+  (setup +4.8 ps, hold +6.0 ps at SS and -11.0 ps at FF after it), and its
+  second ECO round was running when main last landed (runs/runs.rst, r27).
   A later session resumes it from its stage databases.
 - Open, on the pending list with a reason that starts with 'tool:':
   sign-off's rtl check fails its random item on run r27's global-route
