@@ -76,7 +76,9 @@ Crossings).
   +4.2 ps at FF), its detailed route (0 router violations; routed setup
   +3.4 ps, hold +4.6 ps at SS and -0.1 ps at FF) and its first ECO round
   (setup +4.8 ps, hold +6.0 ps at SS and -11.0 ps at FF after it), and its
-  second ECO round was running when main last landed (runs/runs.rst, r27).
+  second ECO round, whose first routing session stopped on DRT-1231 at
+  r26's pin, was in its second session when main last landed
+  (runs/runs.rst, r27).
   A later session resumes it from its stage databases.
 - Open, on the pending list with a reason that starts with 'tool:':
   sign-off's rtl check fails its random item on run r27's global-route
