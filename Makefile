@@ -147,24 +147,27 @@ signoff-ci:
 	signoff run signoff/realgar_msu_1100.toml --only lock,design --out build/signoff/ci_1100
 
 # Own checks of the final database and views: the scan flush through every
-# chain, the IR feed points, the abstract, the floorplan rules and the
-# SLVT share, each also shown to fail on a planted fault
+# chain, the IR feed points, the abstract, the floorplan rules, the SLVT
+# share and the lockstep simulation of the final netlist against the RTL,
+# each also shown to fail on a planted fault
 include checks/scan_flush.mk
 include checks/reset_x.mk
 include checks/floorplan.mk
 include checks/ir_breakdown.mk
 include checks/models.mk
+include checks/rtl_lockstep.mk
 FINAL_DB = $(FLOW_BUILD)/6_final.odb
 
 .PHONY: check-final check-faults
 check-final: final views check-reset-x
 	ODB=$(FINAL_DB) UTIL_MAX=100 $(CHECK) checks/floorplan.tcl
 	ODB=$(FINAL_DB) $(CHECK) checks/vt_share.tcl
-	$(MAKE) --no-print-directory check-scan-flush check-ir-sources check-lef-abstract check-models
+	$(MAKE) --no-print-directory check-scan-flush check-ir-sources check-lef-abstract check-models \
+	  check-rtl-lockstep
 
 check-faults: final views check-reset-x-fault
 	$(MAKE) --no-print-directory check-scan-flush-faults check-ir-sources-fault check-lef-abstract-fault \
-	  check-floorplan-faults check-models-fault
+	  check-floorplan-faults check-models-fault check-rtl-lockstep-fault
 
 # Every stage to GDS, the views and our own checks, then the full sign-off
 # run of each grade on the one layout: 1.0 GHz (realgar_msu) and 1,100 MHz
