@@ -106,11 +106,25 @@ Crossings).
   These runs do not settle whether some start state exists from
   which the RTL and the netlist part. Two RTL changes and a synthesis
   change tried against it (runs/runs.rst, r27) left the same pattern, and
-  none is on main. Standing in are three of sign-off's own checks: rtl on
-  the synthesized netlist (it passes on r27's), equiv from the synthesized
-  to the final netlist (a complete proof, run with the full sign-off), and
-  gatesim, the bench on the final netlist (on r27's global-route database
-  it passes, 24 of 24 items). No own check was written for it.
+  none is on main. The list of points that the check leaves to its random
+  runs is the same six registers on a passing copy and on a failing one.
+  Standing in is an own check, `make check-rtl-lockstep`
+  (checks/rtl_lockstep.sh, bench tb/rtl_lockstep_tb.sv): the final
+  netlist, written by Yosys as gates from the kit's Liberty functions, runs
+  beside the RTL in four-state Icarus Verilog from reset, with random
+  inputs, windows without commands in which BIST runs start, and the same
+  SRAM contents in both, for four seeds of 20,000 cycles; every output bit
+  that the RTL knows must match (data outputs while their valid is high;
+  `scan_out` is not compared). It compares ports only, not the macro
+  inputs and registers that the sign-off item compares, and it starts from
+  reset, not from random states. On r27's global-route netlist it passes
+  (4 of 4 seeds, 2 to 4 BIST runs in each), and with an inverter planted
+  for the output buffer of `l2_spill_data[0]` it fails in cycle 27
+  (`make check-rtl-lockstep-fault`). Beside it stand sign-off's own rtl on
+  the synthesized netlist (it passes on r27's), its equiv from the
+  synthesized to the final netlist (a complete proof, run with the full
+  sign-off) and its gatesim, the bench on the final netlist (on r27's
+  global-route database it passes, 24 of 24 items).
 - Open, on the pending list: the record. runs/signoff.csv holds release
   1.1's figures (run r24), and main's RTL moves one of them beyond the 2%
   band: `signoff run --early` on run r27's scan-stitched placement counts
@@ -369,6 +383,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
                      # one target each; VIEWS_DB names another run's database
     make check-models  # the timing models against flat timing and the budgets
     make views-commit VIEWS_RUN=rNN  # the abstract and models into views/
+    make check-rtl-lockstep  # the final netlist beside the RTL in a lockstep
+                     # simulation from reset (four seeds of 20,000 cycles)
     make signoff     # every stage to GDS, the views (build/views/), our own
                      # checks with their planted faults, then the full sign-off
                      # run of each grade (realgar_msu, realgar_msu_1100)
@@ -388,12 +404,12 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | folder | contents |
 |---|---|
 | rtl/ | the RTL, one module per file; top `realgar_msu` |
-| tb/ | the top-level testbench and the SRAM simulation models |
+| tb/ | the top-level testbench, the four-state reset bench, the scan flush bench, the lockstep bench of the RTL against a netlist, and the simulation models of the SRAMs and the clock gate |
 | model/ | the Python reference model and the case generator |
 | tests/ | model tests and the generated cases (tests/cases/) |
 | constraints/ | one SDC per mode (func, bist, shift) |
 | flow/ | ORFS synthesis settings and our OpenROAD stages |
-| checks/ | own checks (floorplan, pins, scan chains and routing layers; threshold mix, scan flush, IR feed points, IR drop by layer, abstract, timing models) and their planted faults |
+| checks/ | own checks (floorplan, pins, scan chains and routing layers; threshold mix, scan flush, IR feed points, IR drop by layer, abstract, timing models, four-state reset, lockstep of the final netlist against the RTL) and their planted faults |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | the run table, run records and report excerpts, and the probes that wrote some of them (runs/probes/) |
 | doc/ | specification, interface, design review, integration notes |
