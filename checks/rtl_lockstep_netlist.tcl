@@ -65,16 +65,21 @@ foreach macro {fakeram7_64x21 fakeram7_256x32} {
   yosys read_liberty -lib $liberty_folder/$macro.lib
 }
 
-# The planted fault of the check's own test: the netlist is read from a
-# copy in which the buffer that drives l2_spill_data[0] is an inverter
-set netlist $::env(NETLIST)
+# The netlist is read from a copy. Instances without connections (the taps
+# and fill cells that the flow's own netlist lists) carry no function and
+# have no Liberty model, so the copy leaves them out.
+set channel [open $::env(NETLIST)]
+set text [read $channel]
+close $channel
+set removed [regsub -all {\n\s*[A-Za-z_]\w*\s+\S+\s*\(\);} $text "" text]
+puts "rtl lockstep netlist: $removed instances without connections left out"
+
+# The planted fault of the check's own test: in the copy, the buffer that
+# drives l2_spill_data[0] is an inverter
 if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
   if {$::env(FAULT) ne "spill_data_0"} {
     fail "unknown fault $::env(FAULT)"
   }
-  set channel [open $netlist]
-  set text [read $channel]
-  close $channel
   set pattern {\n(\s*)(BUF\w+)(\s+\S+\s*\([^;]*\.Y\(l2_spill_data\[0\]\)[^;]*;)}
   set found [regexp -all $pattern $text]
   if {$found != 1} {
@@ -82,12 +87,12 @@ if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
   }
   regexp $pattern $text whole indent cell rest
   set text [regsub $pattern $text "\n\\1INVx1_ASAP7_75t_R\\3"]
-  set netlist $::env(OUT).fault.v
-  set channel [open $netlist w]
-  puts -nonewline $channel $text
-  close $channel
   puts "rtl lockstep netlist: fault: the $cell that drives l2_spill_data\[0\] is an INVx1_ASAP7_75t_R"
 }
+set netlist $::env(OUT).in.v
+set channel [open $netlist w]
+puts -nonewline $channel $text
+close $channel
 yosys read_verilog $netlist
 
 # Every clock gate of the netlist, by its cell type
