@@ -10,7 +10,7 @@ header as a comment; the LEF abstract carries none, since sign-off's
 the one that `make views` writes in `build/views/`, and a clean checkout's
 has no header.
 
-Committed from: run r24, database build/flow/6_final.odb (sha256 de6d0db1ae0b4384), copied at commit 0eb1c4604a06.
+Committed from: run r27, database build/flow/6_final.odb (sha256 3acd45a72e064837), copied at commit 41e19c689d08.
 
 views-commit rewrites the line above. It copies the views of a final
 database only (`6_final.odb`), and only while that database still has the
