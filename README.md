@@ -22,10 +22,11 @@ hand-off views (LEF abstract, SS and FF timing models) are in
 
 ## Status
 
-### Main after release 1.1: BIST start at the end of a March (layout open)
+### Main after release 1.1: BIST start at the end of a March (sign-off open on one 'tool:' item)
 
 This section's figures come from runs r26 (of commit 4da4599) and r27 (of
-commit f44ee79), whose RTL and flow main still has.
+commit f44ee79, its layout, views and record), whose RTL and flow main
+still has.
 
 Main's RTL, from commit 4da4599, differs from release 1.1's in one place:
 how the BIST start and its end cross between the register clock and the
@@ -60,26 +61,23 @@ Crossings).
   second request that it also refused. Not probed there: other queued
   commands, other `rrst_n` lengths, AXI channel delays, and the refusal in
   the other phase of `rclk`.
-- Open: the layout of main's RTL, and with it every check that reads a
-  layout or a netlist under both configurations. The views in views/ and
-  the layout figures of release 1.1 below are run r24's, whose RTL is the
-  previous one; main itself is not signed off. Run r26, `make signoff` of
-  4da4599 from a clean checkout, reached the final database and GDS
-  (74,213 cells, 59.9% of the L, 0 router markers; at 909 ps in modes
-  func and bist setup +9.7 ps, hold +9.2 ps at SS and +6.2 ps at FF, the
-  flow's own readings; runs/runs.rst, r26; picture runs/r26_final.png),
-  but its views, own checks and sign-off runs were never made, and its
-  build went with its machine. Run r27, `make signoff` of f44ee79 (the
-  same RTL and flow) from a clean checkout at 8 threads on a new machine,
-  repeated r26 stage for stage up to global route (placement gate
-  +28.8 ps; global route +10.7 ps after repair, hold +10.7 ps at SS and
-  +4.2 ps at FF), its detailed route (0 router violations; routed setup
-  +3.4 ps, hold +4.6 ps at SS and -0.1 ps at FF) and its first ECO round
-  (setup +4.8 ps, hold +6.0 ps at SS and -11.0 ps at FF after it), and its
-  second ECO round, whose first routing session stopped on DRT-1231 at
-  r26's pin, was in its second session when main last landed
-  (runs/runs.rst, r27).
-  A later session resumes it from its stage databases.
+- Main's layout, run r27: `make signoff` of f44ee79 (the RTL and flow of
+  4da4599) from a clean checkout at 8 threads, resumed once from its stage
+  databases after a session's end, repeated run r26 stage for stage and
+  reached the final database and GDS with r26's figures (74,213 cells,
+  59.9% of the L, 0 router markers; at 909 ps setup +9.7 ps, hold +9.2 ps
+  at SS and +6.2 ps at FF, the flow's own readings; runs/r27_route.txt,
+  picture runs/r27_final.png). Its views are committed (views/, run r27;
+  the LEF abstract is unchanged from r24's), and every own check of `make
+  check-final check-faults` passed and failed on its planted fault, the
+  lockstep check below included (runs/r27_signoff.txt). make was stopped
+  as its first sign-off run began, and `signoff run CONFIG --record`
+  under both configurations renewed runs/signoff.csv from r27's layout.
+- Main is **not signed off**: under both configurations sign-off reads
+  SIGNOFF OPEN on r27's layout (see the table below and
+  runs/r27_signoff.txt), with the rtl check's random item, the 'tool:' row
+  below, as the one open item; every other check passes or has nothing to
+  judge. A release needs SIGNOFF PASS, so none was made from main.
 - Open, on the pending list with a reason that starts with 'tool:':
   sign-off's rtl check fails its random item on run r27's global-route
   database of this RTL (372 differences in 64 random runs of 20,000
@@ -108,6 +106,7 @@ Crossings).
   change tried against it (runs/runs.rst, r27) left the same pattern, and
   none is on main. The list of points that the check leaves to its random
   runs is the same six registers on a passing copy and on a failing one.
+  On r27's final layout the item fails with the same 372 differences.
   Standing in is an own check, `make check-rtl-lockstep`
   (checks/rtl_lockstep.sh, bench tb/rtl_lockstep_tb.sv): the final
   netlist, written by Yosys as gates from the kit's Liberty functions, runs
@@ -117,21 +116,40 @@ Crossings).
   that the RTL knows must match (data outputs while their valid is high;
   `scan_out` is not compared). It compares ports only, not the macro
   inputs and registers that the sign-off item compares, and it starts from
-  reset, not from random states. On r27's global-route netlist it passes
-  (4 of 4 seeds, 2 to 4 BIST runs in each), and with an inverter planted
+  reset, not from random states. On r27's global-route netlist and on its
+  final netlist it passes (4 of 4 seeds, 2 to 4 BIST runs in each;
+  runs/r27_rtl_lockstep.txt), and with an inverter planted
   for the output buffer of `l2_spill_data[0]` it fails in cycle 27
   (`make check-rtl-lockstep-fault`). Beside it stand sign-off's own rtl on
   the synthesized netlist (it passes on r27's), its equiv from the
   synthesized to the final netlist (a complete proof, run with the full
-  sign-off) and its gatesim, the bench on the final netlist (on r27's
-  global-route database it passes, 24 of 24 items).
-- Open, on the pending list: the record. runs/signoff.csv holds release
-  1.1's figures (run r24), and main's RTL moves one of them beyond the 2%
-  band: `signoff run --early` on run r27's scan-stitched placement counts
-  2,390 excepted endpoints against 2,500 recorded, and on release 1.1's
-  commit, placed the same way on the same machine, 2,500. `signoff run --record`
-  renews the file only from a final layout of main's RTL, which no run has
-  finished.
+  sign-off) and its gatesim, the bench on the final netlist (both pass on
+  r27's final layout, gatesim 24 of 24 items).
+- Closed: the record. runs/signoff.csv now holds r27's figures (written
+  by `signoff run CONFIG --record` under both configurations), whose
+  excepted endpoints (2,390 against release 1.1's 2,500) moved with main's
+  RTL; the pending row for it is gone.
+
+Figures of r27's final layout (sign-off's figures from its `--record`
+runs, the flow's own from its reports):
+
+| target | required | 1.0 GHz (realgar_msu) | 1,100 MHz (realgar_msu_1100) | run |
+|---|---|---|---|---|
+| refill / summed spill cycles over their bounds | <= 0 | -23 / -43 | the same RTL | sign-off bench, r27 |
+| back-end read latency; March C- over all 24 macros | <= 5; <= 6,000 cycles | 5; 2,565 | the same RTL | sign-off bench, r27 |
+| cells (synthesis, with buffers) | at most 150,000 | 64,442 | the same netlist | sign-off size, r27 |
+| utilization over the L | 52% before repair | 52.9% placed, 59.9% final | the same layout | r27 |
+| setup, SS, placed (ideal clocks, 909 ps) | >= 15.5 ps (the gate) | +28.8 ps | | r27 placement gate |
+| global route overflow; router violations | 0; 0 | 0; 0 after the detailed route and each of the four ECO rounds | | r27 |
+| setup, SS, final, func and bist / shift | >= 0 | +60.7 / +4,502.9 ps | +9.7 / +4,502.9 ps | sign-off slack, r27 |
+| hold, final, FF / SS | >= 0 | +6.2 / +9.2 ps | +6.2 / +9.2 ps | sign-off slack, r27 |
+| clock-pin slew, final | <= 60 ps at TT | 51.5 ps | 51.5 ps | sign-off clocks, r27 |
+| static IR drop (estimate: SRAMs have a typical view only) | <= 3% (aim 2.5%) | VDD 2.06%, VSS 1.73% | VDD 2.26%, VSS 1.90% | sign-off ir, r27 |
+| power at the workload (estimate, SRAMs' typical view) | none | 129.2 mW, of which SRAMs 107.9 mW | 141.7 mW | sign-off power, r27 |
+| drc, lvs, routing, equiv, gatesim, mutants | pass | pass (drc on the full run's 65 of the die's 324 windows, no further draws made on r27; mutants 26 of 30, the same four survivors) | pass | sign-off, r27 |
+| rtl | pass | open: the random item fails ('tool:' row); the own lockstep check passes | the same | sign-off rtl, r27; `make check-rtl-lockstep`, r27 |
+| hand-off models against flat timing | within 2 ps (setup, hold), 6 ps (clock to output) | pass at SS and FF | the same models | `make check-models`, r27 |
+| whole sign-off run | SIGNOFF PASS | **OPEN** (rtl random, 'tool:') | **OPEN** (rtl random, 'tool:') | r27 |
 
 ### Release 1.1: the 1,100 MHz grade
 
