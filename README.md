@@ -69,8 +69,9 @@ Crossings).
   at SS and +6.2 ps at FF, the flow's own readings; runs/r27_route.txt,
   picture runs/r27_final.png). Its views are committed (views/, run r27;
   the LEF abstract is unchanged from r24's), and every own check of `make
-  check-final check-faults` passed and failed on its planted fault, the
-  lockstep check below included (runs/r27_signoff.txt). make was stopped
+  check-final check-faults` passed and failed on its planted fault; the
+  lockstep check below, added after make had read the Makefile, was run by
+  hand on the same build and did the same (runs/r27_signoff.txt). make was stopped
   as its first sign-off run began, and `signoff run CONFIG --record`
   under both configurations renewed runs/signoff.csv from r27's layout.
 - Main is **not signed off**: under both configurations sign-off reads
